@@ -79,7 +79,7 @@ The top has one parameter, which is fixed for a given netlist.
 ====================  =======  ==========================================================
 Parameter             Value    Meaning
 ====================  =======  ==========================================================
-``UPPER_CANDIDATES``  5        candidates taken from the row above, centred on the pixel
+``UPPER_CANDIDATES``  3        candidates taken from the row above, centred on the pixel
                                (3 or 5)
 ====================  =======  ==========================================================
 

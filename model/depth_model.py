@@ -260,7 +260,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Recompute every output file of a case from its input files.")
     parser.add_argument("cases", nargs="+", help="case directory")
-    parser.add_argument("--upper", type=int, choices=(3, 5), default=5)
+    parser.add_argument("--upper", type=int, choices=(3, 5), default=3)
     arguments = parser.parse_args()
 
     failures = sum(check_case(directory, arguments.upper) for directory in arguments.cases)

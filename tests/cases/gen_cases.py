@@ -251,7 +251,7 @@ CASES = {"workload":    case_workload,
 
 def main():
     parser = argparse.ArgumentParser(description="Write the stream test cases.")
-    parser.add_argument("--upper", type=int, choices=(3, 5), default=5,
+    parser.add_argument("--upper", type=int, choices=(3, 5), default=3,
                         help="UPPER_CANDIDATES of the netlist under test")
     parser.add_argument("--out", default=HERE, help="directory that receives the cases")
     parser.add_argument("cases", nargs="*", help="cases to write, all by default")
