@@ -153,6 +153,16 @@ lane takes and gives its pixels in raster order, row by row, left to right.
   the end of a lane's part of one pass and the start of the next pass.
 * An output holds ``tdata``, ``tlast`` and ``tuser`` stable while ``tvalid``
   is 1 and ``tready`` is 0, as AXI4-Stream requires.
+* A ``tuser`` at any pixel but (0, 0), and a ``tlast`` on pixel (0, 0) of a
+  strip wider than one pixel, set FRAMING_ERROR.
+
+A lane's pipeline moves only when a new pixel comes in, so a pixel's output
+can wait for up to 10 later input beats of the same lane and pass. Only the
+end of a pass drains without further input. The DMA must therefore keep
+each lane's input flowing and must not make it wait on that pass's output.
+Lane ``n`` starts row r only after lane ``n`` - 1 has taken the first pixels
+of row r + 1 (or has ended its pass), so the four inputs must be served
+independently.
 
 3.4 Passes and directions
 -------------------------
@@ -163,8 +173,11 @@ reversed. The engine never knows the direction. Passes 1, 3 and 5 are
 backward and passes 2, 4 and 6 are forward, so pass 6 leaves in raster order.
 
 The next pass starts once every lane has delivered the last pixel of the
-current pass at its output. A frame ends when every lane has delivered the
-last pixel of pass 6.
+current pass at its output. Input ``tready`` of the next pass rises no
+earlier than the edge after that, so beats that the DMA offers early wait. A
+frame ends when every lane has delivered the last pixel of pass 6. BUSY falls
+and DONE rises on the same HCLK edge, so the first STATUS read that shows
+BUSY 0 also shows DONE.
 
 4 Computed values
 =================
@@ -303,7 +316,9 @@ The slave has zero wait states: ``HREADYOUT`` is always 1 and ``HRESP`` is
 always OKAY. A transfer is taken when ``HSEL``, ``HREADY`` and ``HTRANS[1]``
 are 1 in its address phase. IDLE and BUSY transfers do nothing. Byte and
 halfword writes change only the bytes that ``HADDR[1:0]`` and ``HSIZE``
-select. Reads return the whole word. A read that directly follows a write to
+select, and a size above a word is taken as a word. The whole 12-bit address
+is decoded, so no register has an alias. Reads return the whole word, and
+HRDATA is 0 outside read data phases. A read that directly follows a write to
 the same register returns the written value. A W1C bit that hardware sets in
 the same cycle as a write of 1 clears it stays set.
 
@@ -319,7 +334,8 @@ A write of 1 to START is taken as follows.
   registers (WEIGHTS, STEPS, GEOMETRY, CONFIDENCE0 to CONFIDENCE3) are copied
   in the same cycle, BUSY reads 1 from the next transfer on, and the frame
   runs with the copy. The copy cannot change until the core has taken it.
-* If BUSY is 1 or CORE_READY is 0, nothing starts and START_IGNORED is set.
+* If BUSY is 1 or CORE_READY is 0, nothing starts and START_IGNORED is set,
+  whatever GEOMETRY holds.
 * If BUSY is 0 and CORE_READY is 1 but GEOMETRY is illegal, nothing starts
   and GEOMETRY_ERROR is set.
 
@@ -353,9 +369,14 @@ same bit
                                                     not start; either may happen, never a mix of old and new
 both resets together                                every register and the core take their reset state; no
                                                     status bit is set
-AHB-Lite transfer while ``HRESETn`` is low          ignored, with ``HREADYOUT`` 1, OKAY and ``HRDATA`` 0
+AHB-Lite transfer while ``HRESETn`` is low          ignored, with ``HREADYOUT`` 1 and OKAY; ``HRDATA`` is 0 when
+                                                    both phases fall inside the reset
 AHB-Lite transfer while ``core_rst_n`` is low       served normally; CORE_READY reads 0
 input beat offered after a core reset               dropped at the next pass start unless it carries ``tuser``
+``core_rst_n`` falling within 2 core_clk cycles      START_IGNORED or ABORTED, never both
+before the core takes a START
+``core_rst_n`` after the last output pixel but       DONE or ABORTED, never both; DONE once a read has shown
+before the frame end reaches STATUS                 BUSY 0
 ==================================================  ===========================================================
 
 7 Resets

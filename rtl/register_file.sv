@@ -97,8 +97,10 @@ module register_file (
   logic        read_active;
   logic [31:0] lane_mask;
 
+  // HRESETn stays out of the read path, which has no time for a pin-to-pin
+  // path, so a data phase in the first reset cycle still returns its word.
   assign write_active = HRESETn & data_valid & data_write;
-  assign read_active  = HRESETn & data_valid & ~data_write;
+  assign read_active  = data_valid & ~data_write;
   assign lane_mask    = {{8{data_lanes[3]}}, {8{data_lanes[2]}}, {8{data_lanes[1]}}, {8{data_lanes[0]}}};
 
   function automatic logic [31:0] merge(input logic [31:0] current);
