@@ -353,6 +353,33 @@ module depth_completion_tb;
   endtask
 
   // ==========================================================
+  // Generated strip
+  // ==========================================================
+  // Strips too tall for a case file are generated. Every pixel is a seed,
+  // so its result on passes 1 to 5 is its own label and depth at distance
+  // 0, whatever the guide, weights and steps.
+  bit generated_strip = 1'b0;
+
+  function automatic logic [41:0] generated_state(input int lane, input int index);
+    int row;
+    int column;
+
+    row    = index / strip_width;
+    column = index % strip_width;
+    return {2'(lane), 8'(column), 6'(row >> 6), 12'(row), 14'd0};
+  endfunction
+
+  // The prior distance is random on pass 1, where a seed must enter at 0
+  function automatic logic [79:0] generated_input(input int pass, input int lane, input int index);
+    logic [41:0] state;
+
+    state = generated_state(lane, index);
+    if (pass == 1)
+      state[13:0] = 14'(random_word());
+    return {7'(random_word()), 1'b1, state, 30'(random_word())};
+  endfunction
+
+  // ==========================================================
   // Stream engine state
   // ==========================================================
   bit          frame_armed = 1'b0;
@@ -503,7 +530,10 @@ module depth_completion_tb;
     bit          expected_last;
 
     index         = output_count[lane];
-    expected      = output_words[word_slot(current_pass, lane, index)];
+    if (generated_strip)
+      expected = {6'd0, generated_state(lane, index)};
+    else
+      expected = output_words[word_slot(current_pass, lane, index)];
     expected_user = (index == 0);
     expected_last = ((index % strip_width) == strip_width - 1);
 
@@ -698,7 +728,10 @@ module depth_completion_tb;
       s_tlast[lane]        = random_word()[0];
       offer_is_pixel[lane] = 0;
     end else begin
-      s_tdata[lane]        = input_words[word_slot(pass, lane, index)];
+      if (generated_strip)
+        s_tdata[lane] = generated_input(pass, lane, index);
+      else
+        s_tdata[lane] = input_words[word_slot(pass, lane, index)];
       s_tuser[lane]        = (index == 0);
       s_tlast[lane]        = ((index % strip_width) == strip_width - 1);
       for (int i = 0; i < flip_total; i++)
@@ -1941,6 +1974,7 @@ module depth_completion_tb;
 
   task automatic test_core_reset();
     int width;
+    int cycles;
 
     load_case("small");
     write_config();
@@ -2002,6 +2036,37 @@ module depth_completion_tb;
     clear_stimulus();
     wait_frame_outputs("frame after a reset at a pass end");
     close_frame(0, "frame after a reset at a pass end");
+
+    // 2049 rows carry the row count of every lane past 2048. Pass 1 is
+    // checked in full, and a core reset ends the frame as pass 2 opens.
+    clear_stimulus();
+    generated_strip = 1;
+    loaded_case     = "";
+    strip_width     = 48;
+    row_count       = 2049;
+    pixel_count     = strip_width * row_count;
+    bus_write(GEOMETRY_ADDR, {4'h0, 12'(row_count), 6'h0, 10'(strip_width)});
+    arm_frame();
+    start_frame(32'h0);
+    cycles = 0;
+    while (current_pass == 1 && frame_running && cycles < pixel_count) begin
+      bus_idle();
+      cycles++;
+    end
+    if (current_pass == 1)
+      fatal($sformatf("2049-row strip: pass 1 not delivered (out %0d %0d %0d %0d)",
+                      output_count[0], output_count[1], output_count[2], output_count[3]));
+
+    // Pass 2 must open before the reset ends the frame
+    cycles = 0;
+    while (input_count[0] + input_count[1] + input_count[2] + input_count[3] == 0 && cycles < 200) begin
+      bus_idle();
+      cycles++;
+    end
+    if (cycles == 200)
+      error("2049-row strip: no beat of pass 2 taken");
+    core_reset_in_frame(core_reset_minimum(), "2049-row strip in pass 2", 1'b0);
+    generated_strip = 0;
   endtask
 
   // ==========================================================
