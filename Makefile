@@ -1,0 +1,140 @@
+# ==========================================================================
+# Makefile  Physical flow targets for depth_completion
+# ==========================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK      ?= build/flow
+RTL_DIR   ?= rtl
+NUM_CORES ?= 4
+
+RESULTS = $(WORK)/results/asap7/depth_completion/base
+STAMPS  = $(WORK)/stamps
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+
+# Trial variants override the outline (CORE_WIDTH, CORE_HEIGHT in um) and
+# the floorplan.mk settings on the command line.
+OVERRIDES = $(foreach name,CORE_WIDTH CORE_HEIGHT FLOORPLAN_NORTH_BAND FLOORPLAN_SOUTH_BAND \
+              FLOORPLAN_GUIDE_CHANNEL FLOORPLAN_MOUTH_DEPTH,$(if $($(name)),$(name)=$($(name))))
+
+# SLVT stays out of synthesis and placement and is freed for the clock tree
+# and later repair. DFFHQx4 has no scan twin.
+DONT_USE_BASE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_EARLY = $(DONT_USE_BASE) *_ASAP7_75t_SL
+DONT_USE_LATE  = $(DONT_USE_BASE)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+       RTL_DIR=$(RTL_DIR) $(OVERRIDES)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+export FLOW_HOME
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) flow/config.mk,$(DONT_USE_EARLY))
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	$(call stamp,$< flow/floorplan.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl,$(OVERRIDES))
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(DONT_USE_LATE))
+
+$(STAMPS)/final.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$< flow/final_pre.tcl,)
+
+# --------------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------------
+
+.PHONY: synth floorplan place ci-place cts route final
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
+
+# --------------------------------------------------------------------------
+# Checks and reports
+# --------------------------------------------------------------------------
+
+ci-place: $(WORK)/ci_place.ok
+
+$(WORK)/ci_place.ok: $(RESULTS)/3_3_place_gp.odb $(SDC_FILES) flow/ci_checks.tcl flow/setup.tcl
+	rm -f $@
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(WORK)/ci_place.log
+	touch $@
+
+.PHONY: check-floorplan place-report picture power-sources
+
+check-floorplan: $(RESULTS)/3_place.odb
+	ODB_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_floorplan.log
+
+place-report: $(RESULTS)/3_place.odb
+	ODB_FILE=$< REPORT_FILE=$(WORK)/place_timing.rpt \
+	    $(OPENROAD) flow/place_report.tcl 2>&1 | tee $(WORK)/place_report.log
+
+picture: $(WORK)/place.png
+
+# The image is drawn off-screen: the GUI under the offscreen platform
+# writes no file, while the batch session renders it.
+$(WORK)/place.png: $(RESULTS)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/picture.log
+	test -s $@
+
+power-sources: $(RESULTS)/2_floorplan.odb flow/power_sources.tcl
+	ODB_FILE=$< SOURCES_FILE=$(WORK)/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	NUM_CORES=8 scripts/ci.sh

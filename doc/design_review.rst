@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. design_review.rst  Faults found in the plan and their cover
+.. ==========================================================================
+
+=========================================
+Depth completion engine: design review
+=========================================
+
+1 Findings
+==========
+
+The plan was worked through case by case against the requirements, at
+limits, at mode and reset changes, and against its own budgets. Each fault
+that could be shown with a failing case is listed below with its severity,
+the fix now in the specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane n sends its first pair west in every row, but lane n - 1 uses it
+       only in the next row, so the pair of the last row stays in the FIFO
+       and the next pass reads its neighbour's previous row at every strip
+       boundary.
+     - serious
+     - No west send on the last row, the left pair is popped after column 0
+       uses it, a FIFO that is not empty at a pass end sets EXCHANGE_ERROR,
+       and a core reset empties every FIFO.
+     - bench run ``boundary`` (six passes against the model at every strip
+       edge), the RTL's FIFO-empty assertion, EXCHANGE_ERROR read as 0
+   * - R2
+     - With every port registered at the boundary, a one-cycle ``tready``
+       drop overwrites the output word on offer, and an AHB-Lite read
+       returns data from the cycle before its address phase.
+     - serious
+     - Two-entry skid buffers at the stream ports. The AHB-Lite slave drives
+       HRDATA and HREADYOUT from its address-phase register.
+     - bench runs ``backpressure`` and ``registers``
+   * - R3
+     - The SRAM model drives unknown read data in every cycle without an
+       access, so a stall in the cycle after a read loses the word.
+     - moderate
+     - An ungated register captures each read word in the cycle after its
+       read, and a stall only holds back the next read.
+     - bench runs ``backpressure`` and ``stalls`` with a macro model that
+       returns random data outside a read, on RTL and both netlists
+   * - R4
+     - With three forward and backward pairs the sixth pass is backward, so
+       the ISP back end would get the map turned through 180 degrees.
+     - moderate
+     - Each pair runs backward first, so pass 6 is forward.
+     - bench run ``workload`` (pass 6 in raster order)
+   * - R5
+     - A seed never reaches its own pixel when the minimum covers only the
+       upper row, and a backward pass drops what the forward pass found.
+     - moderate
+     - The best upper candidate includes the pixel's own prior or seed at
+       edge cost 0.
+     - bench run ``stalls`` on case ``single_seed``
+   * - R6
+     - Behind a reset synchronizer the AHB-Lite slave is still in reset
+       when the first address phase after ``HRESETn`` is sampled, and drops
+       the write with an OKAY.
+     - serious
+     - ``HRESETn`` is a synchronous reset of the HCLK logic, timed as an
+       HCLK input.
+     - bench reset runs (write and read in the first HCLK cycle after
+       ``HRESETn``)
+   * - R7
+     - A synchronous reset does not reach registers behind a closed clock
+       gate, so a blocked output keeps ``tvalid`` high through a core reset.
+     - serious
+     - ``clock_gate`` ORs its domain's reset into the enable, and the
+       minimum reset length covers the gated pipeline.
+     - bench reset runs (core reset with each output blocked and with a lane
+       stalled at a row start)
+   * - R8
+     - In the ECO, a clip flag flop on the recursion's clock leaf shifts only
+       when the recursion takes a pixel, so the flag drifts from its pixel
+       under stalls.
+     - serious (ECO)
+     - One flag flop per stage on that stage's enable and gated clock, with
+       room and leaf headroom kept at every stage.
+     - ECO bench run (not built yet)
+   * - R9
+     - Indexing the confidence table by the top four distance bits wraps
+       16383 towards point 0, so an unreached pixel reports high confidence.
+     - moderate
+     - Points at 1024 i, flat at point 15 from 15360 upward.
+     - bench run ``stalls`` on case ``confidence`` (15359, 15360, 16382 and
+       16383), model self-test
+   * - R10
+     - A hand-built trunk with gating by stage group leaves gated branches
+       unbalanced, and the ICG's own delay puts port registers outside the
+       80 ps window.
+     - serious
+     - The tree builder builds the whole core_clk tree, gates included, and
+       skew is measured at SS and FF on every sink before routing.
+     - clock tree run (not run yet)
+   * - R11
+     - The allowance for tree, hold and repair cells was half of what this
+       kit needs, so an outline fixed from synthesis is too small.
+     - serious
+     - 9,000 cells budgeted, macro clock pins tapped early, the outline fixed
+       from the first routed design.
+     - first synthesis count and trial run in the run records
+   * - R12
+     - An RVT tree over the 199 um from the north pin to a quadrant takes
+       about 440 ps at SS, over the 350 ps cap.
+     - moderate
+     - Clock buffers and gates move to LVT or SLVT after the tree, with 170 ps
+       of trunk and 150 ps of leaves.
+     - clock tree run and the project's clock script (not run yet)
+   * - S1
+     - An ``HRESETn`` or an AHB-Lite write just after START changes the
+       configuration while the core captures it, so a frame can start with
+       a mixed row count or width.
+     - serious
+     - START copies the configuration into HCLK holding registers that
+       ``HRESETn`` does not clear and that cannot reload until the core has
+       taken them.
+     - bench runs ``collisions`` (write in the cycle after START) and the
+       minimum-length reset sweep
+   * - S2
+     - The ECO adds a gate in series with the recursion, which may sign off
+       with a few picoseconds of slack, and after freeze the loop can no
+       longer be restructured.
+     - serious (ECO)
+     - A trial ECO runs on the placed base before freeze, and the base must
+       keep at least the setup slack that the trial uses on the recursion.
+     - trial ECO and its slack check (not built yet)
+   * - S3
+     - After a core reset the DMA still offers the beat that it held, and the
+       engine takes it as pixel (0, 0), so every later frame is one pixel
+       late.
+     - serious
+     - ``tuser`` marks pixel (0, 0) of every pass, each lane drops beats
+       until it, and a misplaced ``tuser`` or ``tlast`` sets FRAMING_ERROR.
+     - bench reset runs (stale beat held across a core reset) and
+       ``collisions`` (misplaced ``tuser`` and ``tlast``)
+   * - S4
+     - Strip widths that are not multiples of 12, or below the read-to-write
+       lag, make a single-port macro see two accesses in one cycle or read
+       the row before last.
+     - serious
+     - Only multiples of 12 from 48 to 960 are legal, and START with any
+       other width sets GEOMETRY_ERROR.
+     - bench run ``collisions`` (widths 36, 958, 972) and the 48-pixel cases

@@ -1,0 +1,341 @@
+.. ==========================================================================
+.. plan.rst  Specification of the depth completion engine
+.. ==========================================================================
+
+=================================================
+Depth completion engine: specification
+=================================================
+
+1 Design
+========
+
+The engine fills sparse dToF depth samples out to a dense depth map at full
+4K resolution, guided by the camera's YCbCr image. It sits between the camera
+DMA and the ISP back end. The distance that it propagates is geodesic: a
+step between two pixels costs a weighted L1 colour difference plus a fixed
+spatial step, so depth spreads along surfaces and stops at image edges.
+
+Four identical lanes each process one 960-pixel column strip of a
+3840 x 2160 frame, one pixel per core clock. A pass is one raster over the
+frame, and a frame takes six passes (three backward and forward pairs). Each
+pass is a causal recursion. A pixel takes the cheapest of its own prior
+state, five pixels of the row above and its left neighbour, and carries that
+candidate's seed label and depth. The DMA turns the frame through 180
+degrees for each backward pass, so the lanes always run forward. The ports,
+word formats, registers and exact arithmetic are given in *Depth completion
+engine: interface*. This document covers how the engine is built.
+
+The block is implemented flat as one level, ``depth_completion``.
+Synthesis keeps the module hierarchy, so every cell keeps its lane's name.
+
+2 Performance
+=============
+
+Six passes of a 4K60 frame ask for 3840 x 2160 x 60 x 6 = 2.99 G pixel/s.
+Four lanes at 891 MHz give 3.56 G pixel/s, so the engine is 84% busy. The
+core clock is 1.5 times the 594 MHz 4K60 pixel clock.
+
+A pass must end within 1 / (60 x 6) s, which is 2.475 M core cycles. Each
+lane needs 2160 + 3 rows of 960 cycles, 2.076 M cycles, because lane 3
+starts three rows after lane 0. That leaves 16% for backpressure, the row
+start waits and the DMA's turnaround between passes.
+
+3 Units
+=======
+
+The RTL has one module per file. The units are listed below, hardest first.
+
+=====================  ==================  ================================================
+Unit                   Module              Contents
+=====================  ==================  ================================================
+Lane datapath (x4)     ``depth_lane``      candidate window, edge costs, best-upper tree,
+                                           recursion, confidence map
+Line buffer (x4)       ``line_buffer``     three SRAMs, word packing, read-ahead,
+                                           write-behind
+Boundary exchange      ``boundary_fifo``   4-entry FIFO, one per direction per boundary
+Stream skid buffer     ``stream_skid``     two-entry buffer at every stream port
+Pass sequencer         ``pass_sequencer``  pass count, lane start, pass and frame end
+Register file          ``register_file``   AHB-Lite slave, configuration, status, irq
+Configuration crossing ``config_crossing`` start handshake to core_clk, status back
+Wrappers               ``sram_256x128``,   kit SRAM macro, ICG cell, two-flop synchronizer,
+                       ``clock_gate``,     reset synchronizer
+                       ``sync_cell``,
+                       ``reset_sync``
+=====================  ==================  ================================================
+
+4 Lane datapath
+===============
+
+4.1 Recursion
+-------------
+
+Everything that depends only on row r - 1 and on the pixel's own input word
+is computed in a pipeline ahead of the recursion. That covers the edge cost
+of each upper candidate, each upper candidate's cost, their minimum together
+with the pixel's own prior state (the best upper candidate) and the edge cost
+to the left neighbour. The only feedback is the left neighbour::
+
+    left(x)   = sat(dist(x - 1) + edge_left(x))
+    dist(x)   = left(x) < best_upper(x).dist ? left(x) : best_upper(x).dist
+    label(x), depth(x) follow the winner
+
+This loop closes in one cycle, because a lane takes a pixel in every cycle.
+It holds a 14-bit add, a saturation, a 14-bit compare and a 42-bit select.
+Its 42-bit result feeds the next compare, the line-buffer write data and the
+output register, so it is placed as one tight cluster between the state
+macros' write pins and the output stage.
+
+4.2 Pipeline
+------------
+
+The stages of a lane are listed below.
+
+.. The stage table is filled in from the RTL.
+
+The number of upper candidates is the sizing parameter ``UPPER_CANDIDATES``
+(5 or 3). Section 11 gives the choice.
+
+5 Line buffer
+=============
+
+Each lane has three ``fakeram_256x128`` macros, which are single port with
+one access per cycle and read data in the cycle after a read. Two of them
+hold the previous row's 42-bit state, three pixels to a 126-bit word, with
+even words in one macro and odd words in the other (320 words at 960
+pixels). The third holds the previous row's 30-bit guide, four pixels to a
+word (240 words).
+
+Reads run ahead of the window and writes lag behind the recursion. Each state
+macro sees one read and one write in every six pixels, and the guide macro
+one of each in every four, in fixed slots counted in pixels. A stall freezes
+the schedule. The slots repeat from row to row only if a row holds a whole
+number of slot periods, so the strip width must be a multiple of 12. The
+first word of a row must be written before the next row reads it, which sets
+the lower bound of 48 pixels.
+
+The kit's model drives its read data unknown in every cycle without an
+access. Each read word is therefore captured in the cycle after its read by
+an ungated register, and a stall only holds back the next read. The kit's
+Liberty for the macro is typical-only, so its arcs carry a 10% derate and
+every figure that rests on it is an estimate.
+
+6 Boundary exchange
+===================
+
+Lane n runs one row behind lane n - 1. At the end of row r lane n - 1 sends
+its last two pixels (state and guide, 72 bits each) east to lane n, which
+uses them as the left candidate of its column 0 in row r and as upper
+candidates x - 2 and x - 1 in row r + 1. At the start of row r lane n sends
+its first two pixels west to lane n - 1, which uses them as upper candidates
+x + 1 and x + 2 at its last two columns in row r + 1.
+
+Lane n may not start row r until pixel (r, W - 1) of lane n - 1 is in its
+FIFO. Lane n - 1 may not reach column W - 2 of row r + 1 until pixels (r, 0)
+and (r, 1) of lane n are in its FIFO. Each wait points to an earlier row of
+the other lane, so no wait can close a cycle. At most two rows of two
+entries are in flight, which sets the FIFO depth at 4.
+
+On the last row of a pass no lane sends west, and each lane pops its left
+neighbour's last pair once its column 0 has used it. Every exchange FIFO is
+then empty at the end of a pass. A FIFO that is not empty there sets
+EXCHANGE_ERROR, and a core reset empties all of them. Every signal between
+lanes is registered at both ends.
+
+7 Passes and framing
+====================
+
+The pass sequencer counts passes 1 to 6 and tells the lanes whether a pass
+is the first (the seed rule) or the last (the pass-6 word and the confidence
+map). A new pass starts once every lane has delivered the last pixel of the
+current one. At each pass start a lane drops input beats until it takes one
+with ``tuser`` set, so a beat that the DMA held across a core reset cannot
+shift the frame. A misplaced ``tuser`` or ``tlast`` after that sets
+FRAMING_ERROR, and the lane keeps its own count.
+
+8 Control and clock domains
+===========================
+
+8.1 Configuration crossing
+--------------------------
+
+The register file runs on HCLK and the lanes on core_clk, which are
+asynchronous. An accepted START copies the configuration registers into
+HCLK-side holding registers in the same cycle. The holding registers are not
+reset by ``HRESETn`` and cannot reload until the core has taken them, so a
+register write or an ``HRESETn`` right after START never tears the copy. A
+level request and acknowledge pair through ``sync_cell`` carries the start
+to the core, which captures the 182-bit holding bus into its own registers
+while the bus is stable. Core state (ready, busy, frame end, errors) returns
+through ``sync_cell`` as levels.
+
+8.2 Resets
+----------
+
+``HRESETn`` is released in step with HCLK by the SoC, as AHB-Lite assumes,
+so the HCLK logic takes it directly as a synchronous reset and serves a
+transfer in the first cycle after it rises. It is timed as an HCLK input
+under the AHB-Lite budget. ``core_rst_n`` is asynchronous and goes through
+``reset_sync``. Each domain's side of a crossing is reset by its own
+domain, and a reset of one domain reaches the other only through a
+synchronizer. The ``clock_gate`` wrapper ORs its domain's reset into the
+enable, so every gated register is clocked while in reset.
+
+9 Clocks, modes and budgets
+===========================
+
+9.1 Clocks and modes
+--------------------
+
+The clocks are given below for both modes.
+
+===========  ================  ================  =======================
+Clock        Period (func)     Period (shift)    Setup / hold uncertainty
+===========  ================  ================  =======================
+core_clk     1.122 ns          10 ns             35 ps / 10 ps
+HCLK         2.5 ns            10 ns             75 ps / 10 ps
+===========  ================  ================  =======================
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and the mode
+``shift`` holds both at 1. Setup is signed off at SS (0.63 V, 100 C) and hold
+at SS and FF, with 5% OCV on cells and nets.
+
+9.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers. The budgets
+are given below.
+
+================================  ===========  ============  ==============================
+Ports                             Input delay  Output delay  Left for the block at SS
+================================  ===========  ============  ==============================
+``s_axis*``, ``m_axis*``          505 ps       450 ps        582 ps in, 637 ps out
+AHB-Lite, ``HRESETn``, ``irq``    1.25 ns      1.25 ns       1.175 ns each way
+================================  ===========  ============  ==============================
+
+The figures left for the block take off the setup uncertainty. Each stream
+port meets a skid buffer register at the boundary, so the input budget
+covers only a pin-to-register path and the output budget a register-to-pin
+path.
+
+9.3 Clock crossings
+-------------------
+
+Every signal between the clocks passes ``sync_cell`` or is the holding bus
+of the configuration crossing, which is stable while it is captured. These
+paths carry a ``set_max_delay`` of one core_clk period without clock
+latency and no hold check, so the holding bus settles within the two
+synchronizer cycles that the request takes.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The twelve macros are 16.72 x 84 um each (16,854 um2 together), with all
+signal pins on one long edge on M4. An upright macro keeps those pins
+reachable straight from the channel, so every macro stays upright (R0 or
+MY). The die is therefore a portrait rectangle, 1.6 times as tall as it is
+wide.
+
+Utilization is the standard-cell area (placed cells and taps, no fill or
+decap) over the core area minus the macro footprints. At about 7,500 um2 of
+cells, 52% asks for 14,400 um2 of free area and 31,300 um2 of core, about
+140 x 224 um, with the macros on 54% of it. The outline is fixed at RTL
+freeze from the measured cell area.
+
+10.2 Regions
+------------
+
+The regions are listed below from north to south.
+
+================  ========  =====================================================
+Region            Height    Contents
+================  ========  =====================================================
+North band        18 um     register file, crossing, sequencer, reset
+                            synchronizers, AHB-Lite, clock and test pins
+North macro row   84 um     lane 0 west half, lane 1 east half
+Middle band       20 um     clock trunk centre, lane 1 to lane 2 exchange at the
+                            east end, overflow of lane logic
+South macro row   84 um     lane 3 west half, lane 2 east half
+South band        18 um     overflow of lanes 2 and 3
+================  ========  =====================================================
+
+Lanes follow a U (0 north-west, 1 north-east, 2 south-east, 3 south-west),
+so every pair of neighbours shares an edge. Each quadrant is about 70 um
+wide with its three macros facing the lane's own channels. The two state
+macros face one channel and the guide macro faces the other, and the
+recursion cluster sits at the state macros' write pins. Lanes 0 and 3 take
+their inputs straight from the west edge, and lanes 1 and 2 send their
+outputs straight to the east edge.
+
+10.3 Pins and layers
+--------------------
+
+Stream inputs are on the west edge and stream outputs on the east edge, on
+M4, with each lane's pins in the rows nearest its quadrant. Control, clocks,
+resets and test ports are on the north edge on M5. Signals use M1 to M7.
+Power uses the M1 and M2 rails, M5 straps over the macros, M6 and M7 straps,
+and an M8 and M9 mesh that carries no signal.
+
+10.4 Power and IR drop
+----------------------
+
+The SoC feeds each rail from bumps on a 50 um pitch, modelled as feed points
+on the M9 straps under each bump's 16 um pad. Static IR drop must stay within
+3% of the 0.63 V supply (18.9 mV) per rail at SS, with each macro at 2 mW on
+top of its Liberty power.
+
+10.5 Clock tree
+---------------
+
+The core clock enters at the middle of the north edge. The tree builder
+builds the whole core_clk tree, gates included, with its wire estimate set
+to the trunk's layer, and the centre line is kept free for the trunk. The
+middle band's centre is 112 um below the pin and each quadrant centre a
+further 87 um, 199 um in all. Insertion delay must stay at or under 350 ps
+and skew within 80 ps on every register and macro clock pin at every corner.
+In RVT the tree would take about 440 ps at SS, so clock buffers and gates are
+moved to LVT or SLVT after the tree. The macros' inputs need 50 ps of hold,
+so their clock pins are tapped about 40 ps ahead of the register leaves,
+inside the skew window. SLVT cells may be at most 35% of all cells.
+
+11 Size
+=======
+
+The estimate below is per unit, at five upper candidates.
+
+===============================================  ==============
+Unit                                             Cells
+===============================================  ==============
+Lane datapath, line buffer, exchange             9,500 per lane
+Control, crossing, register file                 3,000
+Clock tree, scan hold, macro hold, repair        9,000
+Total                                            about 50,000
+===============================================  ==============
+
+``UPPER_CANDIDATES`` is set within 3 to 5 so that the projected placed
+count, with the growth measured on a trial run through clock tree and hold
+repair, comes nearest 50,000.
+
+12 ECO readiness
+================
+
+The second revision makes a pixel with the clip flag set leave the
+recursion at distance 16383 and depth 0, under a new enable bit in CONTROL
+bit 3, which the base reserves. The flag is carried from the input register
+to the recursion stage, one flop per stage, each loading on its stage's
+enable and hanging on its stage's gated clock so that the flag stays with its
+pixel through stalls. The base keeps free room and clock-leaf headroom at
+every stage from the input register to the recursion.
+
+13 Verification
+===============
+
+A bit-exact reference model comes before the RTL, and the case files that
+it writes drive the top-level testbench. The testbench is written from the
+interface specification by another author than the RTL's. Its runs are
+listed in the testbench's own README. Sign-off is the ``signoff`` command on
+the block's configuration. The project's own scripts cover the floorplan and
+scan targets, the scan shift simulation, the four-state reset simulation and
+the clock tree's insertion delay and skew at every corner.

@@ -1,0 +1,8 @@
+# ==========================================================================
+# final_pre.tcl  Resistance of the M8 and M9 bump mesh
+# ==========================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis (PSM-0021). The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,334 @@
+# ==========================================================================
+# check_floorplan.tcl  Floorplan, pin, layer and scan chain targets
+# ==========================================================================
+
+set failures 0
+proc report {name ok detail} {
+    puts [format "%-4s  %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} { incr ::failures }
+}
+
+proc stop {message} {
+    puts "FAIL  $message"
+    exit 1
+}
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+
+set target_utilization 52.0
+set utilization_margin 2.0
+
+set configs {flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk}
+if {![info exists ::env(ODB_FILE)]} { stop "ODB_FILE is not set" }
+foreach file [list $::env(ODB_FILE) {*}$configs] {
+    if {![file exists $file]} { stop "$file not found" }
+}
+
+# Settings are read from the flow configuration as written there
+set text ""
+foreach file $configs {
+    set handle [open $file]
+    append text [read $handle]
+    close $handle
+}
+foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)\\s*$" $text -> value]} {
+        stop "$name not found in the flow settings"
+    }
+    set setting($name) $value
+}
+foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+    if {![string is double -strict $setting($name)]} { stop "$name = '$setting($name)' is not a number" }
+}
+
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+if {$block eq "NULL"} { stop "no block in $::env(ODB_FILE)" }
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# --------------------------------------------------------------------------
+# Utilization
+# --------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
+set macro_area 0.0
+set cell_area  0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
+    set cell_area [expr {$cell_area + $area}]
+}
+if {![llength $macros] || $core_area <= $macro_area} { stop "no macros or no free core area" }
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+report "utilization" [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+    [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, target %.0f +/- %.0f)" \
+        $utilization $cell_area [expr {$core_area - $macro_area}] $target_utilization $utilization_margin]
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+set bad_orient {}
+set outside {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY}} { lappend bad_orient "[$inst getName] [$inst getOrient]" }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+}
+report "macro orientation" [expr {![llength $bad_orient]}] \
+    [expr {[llength $bad_orient] ? [join $bad_orient ", "] : "[llength $macros] macros, all R0 or MY"}]
+report "macros inside core" [expr {![llength $outside]}] \
+    [expr {[llength $outside] ? [join $outside ", "] : "[llength $macros] macros"}]
+
+# The halo is the band around each macro that the tap cell step cut out of
+# the rows, so no row may reach into it.
+set halo_x [expr {round($setting(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($setting(MACRO_ROWS_HALO_Y) * $dbu)}]
+set intrusions {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo_x}]
+    set y1 [expr {[$box yMin] - $halo_y}]
+    set x2 [expr {[$box xMax] + $halo_x}]
+    set y2 [expr {[$box yMax] + $halo_y}]
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] < $x2 && [$r xMax] > $x1 && [$r yMin] < $y2 && [$r yMax] > $y1} {
+            lappend intrusions "[$row getName] at [$inst getName]"
+            break
+        }
+    }
+}
+report "macro halos" [expr {$halo_x > 0 && $halo_y > 0 && ![llength $intrusions]}] \
+    [format "%s x %s um keep-out%s" $setting(MACRO_ROWS_HALO_X) $setting(MACRO_ROWS_HALO_Y) \
+        [expr {[llength $intrusions] ? ", rows inside: [join [lrange $intrusions 0 4] {, }]" : ""}]]
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set misplaced {}
+set unplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[string match s_axis* $name]} {
+        set side west
+        set layer M4
+    } elseif {[string match m_axis* $name]} {
+        set side east
+        set layer M4
+    } else {
+        set side north
+        set layer M5
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend unplaced $name
+        continue
+    }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set where ""
+            if {[$box xMin] == [$die xMin]} { set where west }
+            if {[$box xMax] == [$die xMax]} { set where east }
+            if {[$box yMax] == [$die yMax]} { set where north }
+            if {[$box yMin] == [$die yMin]} { set where south }
+            set on [[$box getTechLayer] getName]
+            if {$where ne $side || $on ne $layer} { lappend misplaced "$name ($where $on)" }
+        }
+    }
+    incr count
+}
+report "pin sides" [expr {![llength $misplaced] && ![llength $unplaced]}] \
+    [expr {[llength $misplaced] || [llength $unplaced] ? "wrong: [lrange $misplaced 0 4] unplaced: [lrange $unplaced 0 4]" : "$count ports: s_axis west M4, m_axis east M4, others north M5"}]
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+
+set top_signal [$tech findLayer $setting(MAX_ROUTING_LAYER)]
+set bottom_signal [$tech findLayer $setting(MIN_ROUTING_LAYER)]
+if {$top_signal eq "NULL" || $bottom_signal eq "NULL"} { stop "routing layers $setting(MIN_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER) unknown" }
+set top_level [$top_signal getRoutingLevel]
+
+set high {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+}
+report "signal layers" [expr {$setting(MAX_ROUTING_LAYER) eq "M7" && $setting(MIN_ROUTING_LAYER) in {M1 M2} && ![llength $high]}] \
+    [format "%s-%s set%s" $setting(MIN_ROUTING_LAYER) $setting(MAX_ROUTING_LAYER) \
+        [expr {[llength $high] ? ", above M7: [lrange $high 0 4]" : ", no signal wire above M7"}]]
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Cells with a single signal input and output are passed through, so the
+# trace follows buffers that repair put on a chain.
+proc pass_through {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+    }
+    if {[llength $inputs] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isSequential]} {
+        return [lindex $outputs 0]
+    }
+    return ""
+}
+
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        set output [pass_through $inst]
+        if {$output eq ""} { return "" }
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} { set iterm $candidate }
+        }
+    }
+    return ""
+}
+
+# Scan inputs and scan output ports reached from a net, through pass-through cells
+proc scan_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend sinks $bterm }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend sinks $iterm
+                continue
+            }
+            set output [pass_through [$iterm getInst]]
+            if {$output ne "" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return $sinks
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+
+set stitched 0
+for {set index 0} {$index < 16} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port ne "NULL" && [$port getNet] ne "NULL" && [llength [scan_sinks [$port getNet]]]} { incr stitched }
+}
+
+if {!$stitched} {
+    report "scan chains" 1 "not stitched yet, $scan_flops scan flops"
+} else {
+    set problems {}
+    set lengths {}
+    set visited 0
+    for {set index 0} {$index < 16} {incr index} {
+        set port [$block findBTerm "scan_in\[$index\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend problems "scan_in\[$index\] open"
+            continue
+        }
+        set net [$port getNet]
+        set domains {}
+        set length 0
+        set ended ""
+        while {$length <= $scan_flops} {
+            set sinks [scan_sinks $net]
+            set inputs {}
+            set ports {}
+            foreach sink $sinks {
+                if {[string match *BTerm* $sink]} {
+                    lappend ports [$sink getName]
+                } else {
+                    lappend inputs $sink
+                }
+            }
+            if {[llength $inputs] == 1 && ![llength $ports]} {
+                set flop [[lindex $inputs 0] getInst]
+                dict set domains [clock_source [$flop findITerm CLK]] 1
+                incr length
+                set net [[$flop findITerm QN] getNet]
+                if {$net eq "NULL"} { set ended "open after [$flop getName]"; break }
+                continue
+            }
+            if {![llength $inputs] && $ports eq [list "scan_out\[$index\]"]} { set ended ok; break }
+            set ended "branches to [llength $inputs] scan inputs and ports {$ports}"
+            break
+        }
+        incr visited $length
+        lappend lengths $length
+        if {$ended ne "ok"} { lappend problems "chain $index $ended" }
+        if {[dict size $domains] != 1 || [lindex [dict keys $domains] 0] eq ""} {
+            lappend problems "chain $index clocks: [dict keys $domains]"
+        }
+    }
+    report "scan chains" [expr {![llength $problems] && $visited == $scan_flops}] \
+        [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 chains, one clock each, lengths $lengths, $visited of $scan_flops scan flops"}]
+}
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ============================================================
+# ci.sh  Integration checks for every landing
+# ============================================================
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_CORES:-8}
+work=build/ci
+results=$work/flow/results/asap7/depth_completion/base
+mkdir -p $work
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "PASS  $name"
+        passed=$((passed + 1))
+    else
+        tail -40 "$work/$name.log"
+        echo "FAIL  $name (log: $work/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Reference model and its cases
+step model python3 model/check_model.py
+
+regenerate() {
+    rm -rf $work/cases
+    python3 tests/cases/gen_cases.py --out $work/cases
+    for case in $work/cases/*/; do
+        diff -r "$case" "tests/cases/$(basename "$case")" || return 1
+    done
+}
+step cases regenerate
+
+# Sign-off checks of the sources
+step function signoff run signoff/depth_completion.toml -j $threads \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# Flow through global placement, then its constraint and macro checks
+step place make ci-place WORK=$work/flow NUM_CORES=$threads
+
+step early signoff run signoff/depth_completion.toml -j $threads \
+    --early $results/3_3_place_gp.odb --out build/signoff/ci-early
+
+floorplan() {
+    test -f $results/3_3_place_gp.odb || return 1
+    ODB_FILE=$results/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+}
+step floorplan floorplan
+
+cat $work/function.log $work/early.log 2>/dev/null | grep -E "^(PASS|FAIL|SIGNOFF)" || true
+grep -E "^(PASS|FAIL)" $work/floorplan.log 2>/dev/null || true
+echo "$passed passed, $failed failed"
+test $failed -eq 0

@@ -1,0 +1,71 @@
+# depth_completion
+
+The geodesic depth completion engine of a phone camera SoC. It fills sparse
+dToF depth samples out to a dense 4K60 depth map, guided by the camera's
+YCbCr image, in four lanes of 960-pixel strips at one pixel per cycle, with
+twelve SRAM macros as line buffers. The block is implemented flat in ASAP7
+at 891 MHz.
+
+![Placed design, R4](runs/r04_place.png)
+
+The figures below come from commit 55abb4e and the runs named beside them
+(records in `runs/`). The design is **not signed off**: it has been placed,
+but no clock tree, routing or full sign-off run has been made yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 891 MHz (1.122 ns) at SS | WNS -46.8 ps, TNS -141.3 ps after placement, ideal clocks | R4 |
+| Hold | SS and FF | -9.7 ps at FF after placement, before repair | R4 |
+| Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | bench workload |
+| Size | about 50,000 cells, estimated | 81,182 placed cells before the tree (UPPER_CANDIDATES = 3) | R4 |
+| Outline | near 1.6:1, 52% utilization | 155.25 x 248.4 um core (1.6:1), 52.4% | R4 |
+| Pins | streams in west, out east, control north | as specified | R4, floorplan check |
+| Scan | full scan, 16 chains | 13,164 flops in 16 chains | R4 |
+| SLVT share | at most 35% | 0% before the tree | R4 |
+| Insertion delay, skew | 350 ps, 80 ps | not run | |
+| Static IR drop | 3% per rail | not run | |
+| Layers | M1 to M7 signal, M8 and M9 power | set in the flow | R4 |
+
+Closed: specification, reference model, RTL, testbench (twelve runs, coverage
+and mutants pass), constraints by mode, and the flow through placement.
+Open: clock tree, routing, GDS, hand-off views, the full sign-off run and
+RTL freeze. The cell count is 60% above the estimate with the smallest
+accepted number of upper candidates.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | bit-exact reference model and its self-test |
+| `tests/cases/` | case files written by the model's generator |
+| `tb/` | self-checking top-level testbench and SRAM model |
+| `constraints/` | SDC by mode (`func`, `shift`) and by interface |
+| `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
+| `scripts/` | floorplan and scan target check, CI steps |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `runs/` | table of runs and a record of each deciding run |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and Yosys, Verilator, OpenROAD with OpenROAD-flow-scripts and the ASAP7
+platform in `$FLOW_HOME`, and Python 3.
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It runs the model's self-test, regenerates the cases and compares them,
+runs `signoff run signoff/depth_completion.toml --only
+lock,design,bench,mutants,coverage`, takes the flow through global placement
+with its constraint, macro and supply checks, runs `signoff run --early` on
+the placed database, and runs the floorplan and scan check. It ends with a
+line `N passed, M failed`.
+
+Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final`, with `make check-floorplan`,
+`make place-report` and `make picture`. Outputs go to `build/flow/`.
