@@ -70,16 +70,16 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - ``HRESETn`` is a synchronous reset of the HCLK logic, timed as an
        HCLK input.
-     - bench reset runs (write and read in the first HCLK cycle after
-       ``HRESETn``)
+     - bench runs ``bus_reset`` and ``reset_min`` (write and read in the
+       first HCLK cycle after ``HRESETn``)
    * - R7
      - A synchronous reset does not reach registers behind a closed clock
        gate, so a blocked output keeps ``tvalid`` high through a core reset.
      - serious
      - ``clock_gate`` ORs its domain's reset into the enable, and the
        minimum reset length covers the gated pipeline.
-     - bench reset runs (core reset with each output blocked and with a lane
-       stalled at a row start)
+     - bench run ``core_reset`` (core reset with each output blocked and
+       with a lane stalled at a row start)
    * - R8
      - In the ECO, a clip flag flop on the recursion's clock leaf shifts only
        when the recursion takes a pixel, so the flag drifts from its pixel
@@ -102,21 +102,24 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - The tree builder builds the whole core_clk tree, gates included, and
        skew is measured at SS and FF on every sink before routing.
-     - clock tree run (not run yet)
+     - clock tree runs; the first (F5) misses with 420 ps of skew, so the
+       finding stays open
    * - R11
      - The allowance for tree, hold and repair cells was half of what this
        kit needs, so an outline fixed from synthesis is too small.
      - serious
      - 9,000 cells budgeted, macro clock pins tapped early, the outline fixed
        from the first routed design.
-     - first synthesis count and trial run in the run records
+     - runs F1, F2 and F4 (synthesis counts and placement); the trial
+       through the tree and hold repair is not run yet
    * - R12
      - An RVT tree over the 199 um from the north pin to a quadrant takes
        about 440 ps at SS, over the 350 ps cap.
      - moderate
      - Clock buffers and gates move to LVT or SLVT after the tree, with 170 ps
        of trunk and 150 ps of leaves.
-     - clock tree run and the project's clock script (not run yet)
+     - clock tree runs and the project's clock script; F5 read 640 ps at
+       SS, so the finding stays open
    * - S1
      - An ``HRESETn`` or an AHB-Lite write just after START changes the
        configuration while the core captures it, so a frame can start with
@@ -125,8 +128,8 @@ the fix now in the specification and the test or run that covers it.
      - START copies the configuration into HCLK holding registers that
        ``HRESETn`` does not clear and that cannot reload until the core has
        taken them.
-     - bench runs ``collisions`` (write in the cycle after START) and the
-       minimum-length reset sweep
+     - bench runs ``collisions`` (write in the cycle after START) and
+       ``reset_sweep`` (each reset across the start handshake)
    * - S2
      - The ECO adds a gate in series with the recursion, which may sign off
        with a few picoseconds of slack, and after freeze the loop can no
@@ -142,7 +145,7 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - ``tuser`` marks pixel (0, 0) of every pass, each lane drops beats
        until it, and a misplaced ``tuser`` or ``tlast`` sets FRAMING_ERROR.
-     - bench reset runs (stale beat held across a core reset) and
+     - bench runs ``core_reset`` (stale beat held across a core reset) and
        ``collisions`` (misplaced ``tuser`` and ``tlast``)
    * - S4
      - Strip widths that are not multiples of 12, or below the read-to-write
@@ -151,4 +154,5 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - Only multiples of 12 from 48 to 960 are legal, and START with any
        other width sets GEOMETRY_ERROR.
-     - bench run ``collisions`` (widths 36, 958, 972) and the 48-pixel cases
+     - bench run ``collisions`` (widths 36, 958, 972 and row count 0) and
+       the 48-pixel cases

@@ -90,10 +90,42 @@ macros' write pins and the output stage.
 
 The stages of a lane are listed below.
 
-.. The stage table is filled in from the RTL.
+The stages of a lane are listed below. The whole lane moves as one: each
+stage has a valid bit, its own enable and its own gated clock, and the
+enable of every stage is the lane's advance.
+
+===============  ============================================================
+Stage            Contents
+===============  ============================================================
+input skid       two entries of guide, prior state and seed (73 bits)
+input            the pixel word and its position flags
+window           the upper pixels (state and guide), own guide, prior after
+                 the seed rule, left guide, and at column 0 the left state
+                 from the exchange FIFO
+delta            per candidate: absolute Y, Cb and Cr differences, distance
+                 plus step, label and depth
+weight           per candidate: a carry-save pair of W_Y dY + W_C (dCb + dCr)
+                 + 4 (distance + step)
+cost             per candidate: the final add, the shift by 2 and the
+                 saturation, also for the left edge cost
+pick             first lowest of two groups of candidates, compared in parallel
+best             the best upper candidate; at column 0 the left candidate is
+                 folded in here
+result           the recursion and its 42-bit state
+level            confidence point, slope and fraction
+blend            slope times fraction
+output skid      two entries of the 44-bit output word, after the final add
+                 and the pass-6 format
+===============  ============================================================
+
+The compare of the recursion is taken as the sign of the previous distance
+plus the left edge cost minus the best upper distance, so one carry chain
+decides it. No saturation is needed inside the loop, because a winning sum
+is below 16383. A pixel leaves the output register 11 cycles after it was
+taken, with continuous input and no backpressure.
 
 The number of upper candidates is the sizing parameter ``UPPER_CANDIDATES``
-(5 or 3). Section 11 gives the choice.
+(3 or 5). Section 11 gives the choice.
 
 5 Line buffer
 =============
@@ -112,6 +144,24 @@ the schedule. The slots repeat from row to row only if a row holds a whole
 number of slot periods, so the strip width must be a multiple of 12. The
 first word of a row must be written before the next row reads it, which sets
 the lower bound of 48 pixels.
+
+The slots are counted by the column x that moves from the input register
+into the window, and are given below.
+
+============  =========  ===========  ==========  ============
+Macro         Read slot  Word read    Write slot  Word written
+============  =========  ===========  ==========  ============
+state even    x mod 6 0  x / 3 + 2    x mod 6 3   x / 3 - 3
+state odd     x mod 6 3  x / 3 + 2    x mod 6 0   x / 3 - 3
+guide         x mod 4 0  x / 4 + 1    x mod 4 3   x / 4
+============  =========  ===========  ==========  ============
+
+A state word is read four pixels before its first use and written 15 pixels
+after its read, as its last pixel enters the recursion. A guide word is read
+two pixels before its first use. Word 0 is written at x = 9 (state) or x = 3
+(guide) and read for the next row at x = W - 6 or W - 4, so a 48-pixel row
+keeps a margin. Guide words alternate between two capture banks, so widths
+with an odd number of guide words also work.
 
 The kit's model drives its read data unknown in every cycle without an
 access. Each read word is therefore captured in the cycle after its read by
@@ -223,8 +273,10 @@ path.
 Every signal between the clocks passes ``sync_cell`` or is the holding bus
 of the configuration crossing, which is stable while it is captured. These
 paths carry a ``set_max_delay`` of one core_clk period without clock
-latency and no hold check, so the holding bus settles within the two
-synchronizer cycles that the request takes.
+latency and no hold check. The core loads the holding bus on the output of
+the request synchronizer's second stage, at least two core_clk periods
+after the bus changed, so the bound leaves a full period of margin. The
+core reset input carries the same bound to its synchronizer.
 
 10 Floorplan
 ============
@@ -239,10 +291,21 @@ MY). The die is therefore a portrait rectangle, 1.6 times as tall as it is
 wide.
 
 Utilization is the standard-cell area (placed cells and taps, no fill or
-decap) over the core area minus the macro footprints. At about 7,500 um2 of
-cells, 52% asks for 14,400 um2 of free area and 31,300 um2 of core, about
-140 x 224 um, with the macros on 54% of it. The outline is fixed at RTL
-freeze from the measured cell area.
+decap) over the core area minus the macro footprints. The plan's 7,500 um2
+of cells would have asked for 31,300 um2 of core. Placement at three
+candidates measured 11,367 um2 of cells and taps, so 52% asks for 21,860
+um2 of free area and 38,700 um2 of core. At 1.6:1 that is a core of
+155.25 x 248.4 um, on the site and row grid, with the macros on 44% of it.
+The outline is fixed at RTL freeze from the cell area of the first routed
+design.
+
+Each half of the core holds one lane's three macros (50.16 um), its guide
+channel at the core edge and its state channel, whose far side is the
+centre line. The two channels share 27.5 um. The state channel holds the
+window, the cost stages and the recursion, so it takes 16.4 um and the guide
+channel 11.0 um. Every row segment gets a tap at each end, because the
+platform uses the tap cell as its end cap, so the narrow guide rows stay
+within the tap distance.
 
 10.2 Regions
 ------------
@@ -318,12 +381,25 @@ Total                                            about 50,000
 count, with the growth measured on a trial run through clock tree and hold
 repair, comes nearest 50,000.
 
+The first synthesis of the flow gave 99,940 cells at five candidates and
+81,470 at three. A lane carries about 3,000 flops, because the state and guide
+of every candidate are carried through several stages, and each flop with
+an enable costs a mux in this library. Both counts lie far above the estimate before
+any tree or hold cell, so the parameter is set to 3, the value nearest the
+estimate. Function is not trimmed to reach the count. The outline follows
+from the measured area, as section 10.1 derives. Run records give the
+figures (F1, F2, F4).
+
 12 ECO readiness
 ================
 
 The second revision makes a pixel with the clip flag set leave the
 recursion at distance 16383 and depth 0, under a new enable bit in CONTROL
-bit 3, which the base reserves. The flag is carried from the input register
+bit 3, which the base reserves. The new select adds a gate in series with
+the recursion after the base is frozen, when the loop can no longer be
+restructured. A trial ECO therefore runs on the placed base before freeze,
+and the base recursion must keep at least the setup slack at SS that the
+trial uses, checked at base sign-off. The flag is carried from the input register
 to the recursion stage, one flop per stage, each loading on its stage's
 enable and hanging on its stage's gated clock so that the flag stays with its
 pixel through stalls. The base keeps free room and clock-leaf headroom at

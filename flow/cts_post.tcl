@@ -18,7 +18,11 @@ set swapped 0
 foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![string match clkbuf* $name] && ![string match clkload* $name] && ![string match ICG* $master]} continue
+    set tree_cell 0
+    foreach pattern {clkbuf* clkload* delaybuf*} {
+        if {[string match $pattern $name]} { set tree_cell 1 }
+    }
+    if {!$tree_cell && ![string match ICG* $master]} continue
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} continue
     set twin [$db findMaster ${stem}SL]
     if {$twin eq "NULL"} {

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r01_trial_five_candidates.rst  Trial placement at five candidates
+.. f1_trial_five_candidates.rst  Trial placement at five candidates
 .. ==========================================================================
 
 ========================================
-R1: trial placement, five candidates
+F1: trial placement, five candidates
 ========================================
 
 1 Run
@@ -52,7 +52,7 @@ The count was far above the plan. At 99,940 cells before the tree and hold
 repair, the placed design would pass 110,000, against the 50,000 that the
 plan estimated. A hierarchical area mapping of the RTL gave 63,683 cells at
 five candidates and 53,201 at three, so three candidates come nearest the
-estimate and the parameter was set to 3 (R2). Function is not trimmed to
+estimate and the parameter was set to 3 (F2). Function is not trimmed to
 reach the count, so the block stays above the estimate.
 
 The configuration path from the north band to lane 2 crossed the die. It is

@@ -1,22 +1,22 @@
 .. ==========================================================================
-.. r02_three_candidates.rst  Synthesis and floorplan at three candidates
+.. f2_three_candidates.rst  Synthesis and floorplan at three candidates
 .. ==========================================================================
 
 ============================================
-R2 and R3: three candidates, new outline
+F2 and F3: three candidates, new outline
 ============================================
 
-1 Synthesis (R2)
+1 Synthesis (F2)
 ================
 
 With ``UPPER_CANDIDATES`` = 3 the flow synthesis gave 81,470 cells and
-26,866 um2 with macros, so 10,012 um2 of standard cells. Placement on R1
+26,866 um2 with macros, so 10,012 um2 of standard cells. Placement on F1
 grew the cell area by 10.7%, so about 11,100 um2 was expected after
 placement. At 52% utilization that asks for 21,300 um2 of free core and
 38,200 um2 of core with the 16,854 um2 of macros, or 155.25 x 248.4 um at
 1.6:1.
 
-2 Floorplan (R3)
+2 Floorplan (F3)
 ================
 
 The floorplan stopped in the macro script::

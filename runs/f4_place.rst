@@ -1,19 +1,20 @@
 .. ==========================================================================
-.. r04_place.rst  Placement at three candidates
+.. f4_place.rst  Placement at three candidates
 .. ==========================================================================
 
 =======================================
-R4: placement at three candidates
+F4: placement at three candidates
 =======================================
 
 1 Run
 =====
 
-The RTL of commit 55abb4e was taken through synthesis, floorplan, scan flop
+The RTL of commit 55abb4e, with the flow of commit f62a623, was taken
+through synthesis, floorplan, scan flop
 swap, chain stitching and placement at 1.122 ns on 6 threads, in
 ``build/flow_u3``, on a core of 155.25 x 248.4 um.
 
-.. image:: r04_place.png
+.. image:: f4_place.png
 
 2 Results
 =========

@@ -6,25 +6,26 @@ YCbCr image, in four lanes of 960-pixel strips at one pixel per cycle, with
 twelve SRAM macros as line buffers. The block is implemented flat in ASAP7
 at 891 MHz.
 
-![Placed design, R4](runs/r04_place.png)
+![Placed design, F4](runs/f4_place.png)
 
-The figures below come from commit 55abb4e and the runs named beside them
-(records in `runs/`). The design is **not signed off**: it has been placed,
-but no clock tree, routing or full sign-off run has been made yet.
+The figures below come from the RTL of commit 55abb4e and the flow of commit
+f62a623, in the runs named beside them (records in `runs/`). The design is **not signed off**: it has been placed, a
+first clock tree was tried and missed its targets, and no routing or full
+sign-off run has been made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | WNS -46.8 ps, TNS -141.3 ps after placement, ideal clocks | R4 |
-| Hold | SS and FF | -9.7 ps at FF after placement, before repair | R4 |
+| Core clock | 891 MHz (1.122 ns) at SS | WNS -46.8 ps, TNS -141.3 ps after placement, ideal clocks | F4 |
+| Hold | SS and FF | -9.7 ps at FF after placement, before repair | F4 |
 | Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | bench workload |
-| Size | about 50,000 cells, estimated | 81,182 placed cells before the tree (UPPER_CANDIDATES = 3) | R4 |
-| Outline | near 1.6:1, 52% utilization | 155.25 x 248.4 um core (1.6:1), 52.4% | R4 |
-| Pins | streams in west, out east, control north | as specified | R4, floorplan check |
-| Scan | full scan, 16 chains | 13,164 flops in 16 chains | R4 |
-| SLVT share | at most 35% | 0% before the tree | R4 |
-| Insertion delay, skew | 350 ps, 80 ps | not run | |
+| Size | about 50,000 cells, estimated | 81,182 placed cells before the tree (UPPER_CANDIDATES = 3) | F4 |
+| Outline | near 1.6:1, 52% utilization | 155.25 x 248.4 um core (1.6:1), 52.4% | F4 |
+| Pins | streams in west, out east, control north | as specified | F4, floorplan check |
+| Scan | full scan, 16 chains | 13,164 flops in 16 chains | F4 |
+| SLVT share | at most 35% | 0% before the tree | F4 |
+| Insertion delay, skew | 350 ps, 80 ps | 220 to 640 ps, skew 420 ps on a first trial tree (missed, not routed) | F5 |
 | Static IR drop | 3% per rail | not run | |
-| Layers | M1 to M7 signal, M8 and M9 power | set in the flow | R4 |
+| Layers | M1 to M7 signal, M8 and M9 power | set in the flow | F4 |
 
 Closed: specification, reference model, RTL, testbench (twelve runs, coverage
 and mutants pass), constraints by mode, and the flow through placement.
