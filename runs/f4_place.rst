@@ -10,9 +10,9 @@ F4: placement at three candidates
 =====
 
 The RTL of commit 55abb4e, with the flow of commit f62a623, was taken
-through synthesis, floorplan, scan flop
-swap, chain stitching and placement at 1.122 ns on 6 threads, in
-``build/flow_u3``, on a core of 155.25 x 248.4 um.
+through synthesis, floorplan, scan flop swap, chain stitching and placement
+at 1.122 ns on 6 threads, in ``build/flow_u3``, on a core of
+155.25 x 248.4 um.
 
 .. image:: f4_place.png
 

@@ -8,10 +8,11 @@ at 891 MHz.
 
 ![Placed design, F4](runs/f4_place.png)
 
-The figures below come from the RTL of commit 55abb4e and the flow of commit
-f62a623, in the runs named beside them (records in `runs/`). The design is **not signed off**: it has been placed, a
-first clock tree was tried and missed its targets, and no routing or full
-sign-off run has been made yet.
+The figures below come from the RTL of commit 55abb4e and the flow of
+commit f62a623, in the runs named beside them (records in `runs/`). The
+design is **not signed off**: it has been placed, a first clock tree was
+tried and missed its targets, and no routing or full sign-off run has been
+made yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
