@@ -110,8 +110,9 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - 9,000 cells budgeted, macro clock pins tapped early, the outline fixed
        from the first routed design.
-     - runs F1, F2 and F4 (synthesis counts and placement); the trial
-       through the tree and hold repair is not run yet
+     - runs F1, F2 and F4 (synthesis counts and placement) and F5 (trial
+       through the tree and hold repair, 98,959 cells with a tree that
+       still misses its skew)
    * - R12
      - An RVT tree over the 199 um from the north pin to a quadrant takes
        about 440 ps at SS, over the 350 ps cap.

@@ -21,3 +21,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 utl::info FLW 951 "[llength $::macro_clocks] macro clock pins set aside"
+
+# --------------------------------------------------------------------------
+# Clock gate threshold
+# --------------------------------------------------------------------------
+
+# The gates move to SLVT before the tree is built, so that the builder
+# balances the gated branches with the delays that they will have.
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} continue
+    $inst swapMaster [$db findMaster ${stem}SL]
+}
