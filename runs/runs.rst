@@ -22,6 +22,7 @@ F2    synthesis          3          --        --        --          --       -- 
 F3    floorplan (fail)   3          --        --        --          --       --       --          -- (core 155 x 248)
 F4    detailed place     3          -46.8     -141.3    -9.7        --       --       81,182      11,176 (core 155 x 248)
 F5    clock tree (trial) 3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
+F6    clock tree (4x)    3          --        --        --          --       --       --          -- (median 454 ps)
 ====  =================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 2 Records
@@ -33,3 +34,4 @@ Each run that decided something has a record of its own in this folder:
 * F2 and F3: *F2 and F3: three candidates, new outline*
 * F4: *F4: placement at three candidates*
 * F5: *F5: first clock tree, trial*
+* F6: *F6: clock tree builder settings, trial*
