@@ -9,7 +9,7 @@ F6: clock tree builder settings, trial
 1 Runs
 ======
 
-Four clock tree runs started from the F4 placement, each on 4 threads, with
+Five clock tree runs started from the F4 placement, each on 4 threads, with
 the clock gates moved to SLVT before the tree, the tree built from SLVT
 buffers only (BUFx4 to BUFx24) with a BUFx24 root, and no timing repair, so
 that the tree alone is measured. They differ as given below. Latencies were
@@ -24,6 +24,8 @@ F6b    clusters 20 / 30 um               126        419       456       505     
 F6c    clusters 30 / 50 um, no delay     123        310       454       553       586
        buffers
 F6d    clusters 30 / 50 um               123        421       454       500       561
+F6e    as F6d, with a BUFx24 inserted    123        469       785       931       1128
+       at the pin before the tree
 =====  ================================  =========  ========  ========  ========  ========
 
 2 Diagnosis
@@ -49,6 +51,12 @@ The pin's BUFx2 driver alone costs about 95 ps, because the two tree roots
 lie far from the pin on one 28 fF wire. The gated branches reach the gates
 at about 260 ps, pin included, and spend 27 ps in the gate and about
 130 ps below it.
+
+F6e tried to take the pin's load off its driver by a buffer inserted at the
+pin before the tree. The builder then took the buffer's output as a clock
+net of its own and balanced it with 540 delay buffers, so the arrivals
+grew by 330 ps at the median. A root buffer at the pin must come from the
+builder's own root placement or a trunk built by hand.
 
 3 Next
 ======
