@@ -29,10 +29,13 @@ made yet.
 | Layers | M1 to M7 signal, M8 and M9 power | set in the flow | F4 |
 
 Closed: specification, reference model, RTL, testbench (twelve runs, coverage
-and mutants pass), constraints by mode, and the flow through placement.
-Open: clock tree, routing, GDS, hand-off views, the full sign-off run and
-RTL freeze. The cell count is 60% above the estimate with the smallest
-accepted number of upper candidates.
+and mutants pass), constraints by mode, the flow through placement, and
+`signoff --early` on the placed database. Open: the clock tree (F5 and F6
+miss the 350 ps insertion cap by about 100 ps at the median, with up to
+420 ps of skew), routing, GDS, hand-off views, the full sign-off run, the
+scan shift and four-state reset simulations, and RTL freeze. The cell count
+is 60% above the estimate with the smallest accepted number of upper
+candidates, and the outline follows the measured area.
 
 ## Layout of the repository
 
@@ -66,7 +69,8 @@ runs `signoff run signoff/depth_completion.toml --only
 lock,design,bench,mutants,coverage`, takes the flow through global placement
 with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and runs the floorplan and scan check. It ends with a
-line `N passed, M failed`.
+line `N passed, M failed`. On a clean clone of commit ca896fe it passed
+6 of 6 steps in 15.5 minutes on 8 threads.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, with `make check-floorplan`,
