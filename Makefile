@@ -132,6 +132,18 @@ power-sources: $(RESULTS)/2_floorplan.odb flow/power_sources.tcl
 	ODB_FILE=$< SOURCES_FILE=$(WORK)/power_sources.toml $(OPENROAD) flow/power_sources.tcl
 
 # --------------------------------------------------------------------------
+# Own simulations
+# --------------------------------------------------------------------------
+
+.PHONY: reset-xsim reset-xsim-netlist
+
+reset-xsim:
+	python3 scripts/reset_xsim/run_reset_xsim.py --jobs $(NUM_CORES)
+
+reset-xsim-netlist: $(RESULTS)/1_synth.odb
+	python3 scripts/reset_xsim/run_reset_xsim.py --netlist $(RESULTS)/1_2_yosys.v --netlist-only
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 

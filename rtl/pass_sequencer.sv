@@ -35,7 +35,13 @@ module pass_sequencer (
   assign group_count = 9'(strip_width[9:1] * 9'd171);
 
   always_ff @(posedge clk) begin
-    if (frame_start) begin
+    if (rst) begin
+      col_last         <= '0;
+      col_next_to_last <= '0;
+      row_last         <= '0;
+      group_last       <= '0;
+      guide_word_last  <= '0;
+    end else if (frame_start) begin
       col_last         <= strip_width - 10'd1;
       col_next_to_last <= strip_width - 10'd2;
       row_last         <= row_count - 12'd1;

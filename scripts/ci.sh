@@ -38,6 +38,9 @@ regenerate() {
 }
 step cases regenerate
 
+# Four-state reset simulation of the RTL
+step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 4
+
 # Sign-off checks of the sources
 step function signoff run signoff/depth_completion.toml -j $threads \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
