@@ -13,3 +13,9 @@ source constraints/depth_completion.clocks.sdc
 source constraints/depth_completion.ports.sdc
 source constraints/depth_completion.crossings.sdc
 source constraints/depth_completion.derates.sdc
+
+# scan_en and test_mode change only while the tester shifts at 10 ns, so
+# their paths get the shift period. At the core period the scan_en tree to
+# 13,000 flops read -700 ps after global route and drew repair away from
+# the functional paths.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -272,30 +272,30 @@ Offset    Name             Access  Reset        Contents
 The fields of each register are listed below. Bits that are not listed are
 reserved: they read 0 and ignore writes.
 
-===========  =======  ==================  ======  ===============================================
-Register     Bits     Field               Access  Function
-===========  =======  ==================  ======  ===============================================
-CONTROL      0        START               W       1 starts a frame (section 6.1), reads 0
-CONTROL      1        DONE_IRQ_ENABLE     RW      DONE drives ``irq``
-CONTROL      2        ERROR_IRQ_ENABLE    RW      any error bit drives ``irq``
-CONTROL      3        --                  --      reserved for a later revision
-STATUS       0        BUSY                RO      a frame is pending or running
-STATUS       1        DONE                W1C     a frame started here has ended
-STATUS       2        CORE_READY          RO      the core is out of reset
-STATUS       8        START_IGNORED       W1C     START came while busy or in core reset
-STATUS       9        ABORTED             W1C     a core reset ended a running frame
-STATUS       10       EXCHANGE_ERROR      W1C     a lane exchange FIFO was not empty at a pass end
-STATUS       11       FRAMING_ERROR       W1C     an input ``tuser`` or ``tlast`` was misplaced
-STATUS       12       GEOMETRY_ERROR      W1C     START was refused for an illegal GEOMETRY
-WEIGHTS      [3:0]    LUMA_WEIGHT         RW      ``W_Y``
-WEIGHTS      [11:8]   CHROMA_WEIGHT       RW      ``W_C``
-STEPS        [7:0]    STEP_AXIAL          RW      step to the left and upper neighbours
-STEPS        [15:8]   STEP_DIAGONAL       RW      step to upper neighbours one column off
-STEPS        [23:16]  STEP_KNIGHT         RW      step to upper neighbours two columns off
-GEOMETRY     [9:0]    STRIP_WIDTH         RW      pixels per lane row
-GEOMETRY     [27:16]  ROW_COUNT           RW      rows per pass
-CONFIDENCEk  [8j+7:8j]  POINT(4k+j)       RW      confidence point ``P(4k+j)``
-===========  =======  ==================  ======  ===============================================
+===========  =========  ==================  ======  ===============================================
+Register     Bits       Field               Access  Function
+===========  =========  ==================  ======  ===============================================
+CONTROL      0          START               W       1 starts a frame (section 6.1), reads 0
+CONTROL      1          DONE_IRQ_ENABLE     RW      DONE drives ``irq``
+CONTROL      2          ERROR_IRQ_ENABLE    RW      any error bit drives ``irq``
+CONTROL      3          --                  --      reserved for a later revision
+STATUS       0          BUSY                RO      a frame is pending or running
+STATUS       1          DONE                W1C     a frame started here has ended
+STATUS       2          CORE_READY          RO      the core is out of reset
+STATUS       8          START_IGNORED       W1C     START came while busy or in core reset
+STATUS       9          ABORTED             W1C     a core reset ended a running frame
+STATUS       10         EXCHANGE_ERROR      W1C     a lane exchange FIFO was not empty at a pass end
+STATUS       11         FRAMING_ERROR       W1C     an input ``tuser`` or ``tlast`` was misplaced
+STATUS       12         GEOMETRY_ERROR      W1C     START was refused for an illegal GEOMETRY
+WEIGHTS      [3:0]      LUMA_WEIGHT         RW      ``W_Y``
+WEIGHTS      [11:8]     CHROMA_WEIGHT       RW      ``W_C``
+STEPS        [7:0]      STEP_AXIAL          RW      step to the left and upper neighbours
+STEPS        [15:8]     STEP_DIAGONAL       RW      step to upper neighbours one column off
+STEPS        [23:16]    STEP_KNIGHT         RW      step to upper neighbours two columns off
+GEOMETRY     [9:0]      STRIP_WIDTH         RW      pixels per lane row
+GEOMETRY     [27:16]    ROW_COUNT           RW      rows per pass
+CONFIDENCEk  [8j+7:8j]  POINT(4k+j)         RW      confidence point ``P(4k+j)``
+===========  =========  ==================  ======  ===============================================
 
 The error bits are START_IGNORED, ABORTED, EXCHANGE_ERROR, FRAMING_ERROR
 and GEOMETRY_ERROR. The interrupt is::

@@ -45,23 +45,23 @@ start waits and the DMA's turnaround between passes.
 
 The RTL has one module per file. The units are listed below, hardest first.
 
-=====================  ==================  ================================================
-Unit                   Module              Contents
-=====================  ==================  ================================================
-Lane datapath (x4)     ``depth_lane``      candidate window, edge costs, best-upper tree,
-                                           recursion, confidence map
-Line buffer (x4)       ``line_buffer``     three SRAMs, word packing, read-ahead,
-                                           write-behind
-Boundary exchange      ``boundary_fifo``   4-entry FIFO, one per direction per boundary
-Stream skid buffer     ``stream_skid``     two-entry buffer at every stream port
-Pass sequencer         ``pass_sequencer``  pass count, lane start, pass and frame end
-Register file          ``register_file``   AHB-Lite slave, configuration, status, irq
-Configuration crossing ``config_crossing`` start handshake to core_clk, status back
-Wrappers               ``sram_256x128``,   kit SRAM macro, ICG cell, two-flop synchronizer,
-                       ``clock_gate``,     reset synchronizer
-                       ``sync_cell``,
-                       ``reset_sync``
-=====================  ==================  ================================================
+========================  ===================  ==============================================
+Unit                      Module               Contents
+========================  ===================  ==============================================
+Lane datapath (x4)        ``depth_lane``       candidate window, edge costs, best-upper tree,
+                                               recursion, confidence map
+Line buffer (x4)          ``line_buffer``      three SRAMs, word packing, read-ahead,
+                                               write-behind
+Boundary exchange         ``boundary_fifo``    4-entry FIFO, one per direction per boundary
+Stream skid buffer        ``stream_skid``      two-entry buffer at every stream port
+Pass sequencer            ``pass_sequencer``   pass count, lane start, pass and frame end
+Register file             ``register_file``    AHB-Lite slave, configuration, status, irq
+Configuration crossing    ``config_crossing``  start handshake to core_clk, status back
+Wrappers                  ``sram_256x128``,    kit SRAM macro, ICG cell, two-flop
+                          ``clock_gate``,      synchronizer, reset synchronizer
+                          ``sync_cell``,
+                          ``reset_sync``
+========================  ===================  ==============================================
 
 4 Lane datapath
 ===============

@@ -14,16 +14,17 @@ Slack is at SS with ideal clocks before the tree and propagated clocks
 after it, in ps. Cell counts exclude taps, and area is standard-cell area
 without macros. A dash means that the stage did not reach the figure.
 
-====  =================  =========  ========  ========  ==========  =======  =======  ==========  ========================
-Run   Stage reached      UPPER      WNS       TNS       Hold WNS    GR ovf   DRC      Cells       Area (um2)
-====  =================  =========  ========  ========  ==========  =======  =======  ==========  ========================
-F1    detailed place     5          -327.2    -12,091   -10.2       --       --       98,975      13,452 (core 163 x 259)
-F2    synthesis          3          --        --        --          --       --       81,470      10,012
-F3    floorplan (fail)   3          --        --        --          --       --       --          -- (core 155 x 248)
-F4    detailed place     3          -46.8     -141.3    -9.7        --       --       81,182      11,176 (core 155 x 248)
-F5    clock tree (trial) 3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
-F6    clock tree (4x)    3          --        --        --          --       --       --          -- (median 454 ps)
-====  =================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+Run   Stage reached        UPPER      WNS       TNS       Hold WNS    GR ovf   DRC      Cells       Area (um2)
+====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+F1    detailed place       5          -327.2    -12,091   -10.2       --       --       98,975      13,452 (core 163 x 259)
+F2    synthesis            3          --        --        --          --       --       81,470      10,012
+F3    floorplan (fail)     3          --        --        --          --       --       --          -- (core 155 x 248)
+F4    detailed place       3          -46.8     -141.3    -9.7        --       --       81,182      11,176 (core 155 x 248)
+F5    clock tree (trial)   3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
+F6    clock tree (5x)      3          --        --        --          --       --       --          -- (median 454 ps)
+F7    global route         3          -682.5    -139,882  -164.8      0        --       --          -- (747.5 mm of wire)
+====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 2 Records
 =========
@@ -35,3 +36,4 @@ Each run that decided something has a record of its own in this folder:
 * F4: *F4: placement at three candidates*
 * F5: *F5: first clock tree, trial*
 * F6: *F6: clock tree builder settings, trial*
+* F7: *F7: global route on F5, trial*

@@ -102,9 +102,8 @@ class Parser:
             self.take("}")
             return bits
         if self.tokens[self.index][0] == "number":
-            value = self.take()
-            width = int(value.split("'")[0]) if "'" in value and value.split("'")[0] else 1
-            return [None] * width
+            size = self.take().split("'")
+            return [None] * (int(size[0]) if len(size) == 2 and size[0] else 1)
         name = self.take(kind="name")
         if self.peek() == "[":
             self.take("[")
@@ -267,45 +266,6 @@ class Tracer:
 # Simulation sources
 # --------------------------------------------------------------------------
 
-# The PDK flop and latch models update their outputs through UDPs in the
-# active region, so in a zero-delay run a flop behind a clock gate or clock
-# buffer can take its neighbour's new value. These models update with
-# nonblocking assignments instead.
-SEQUENTIAL = [
-    (r"^SDFH", "output reg QN", "always @(posedge CLK) QN <= ~(SE ? SI : D);"),
-    (r"^SDFL", "output reg QN", "always @(negedge CLK) QN <= ~(SE ? SI : D);"),
-    (r"^DFFASRHQN", "output reg QN",
-     "always @(posedge CLK or negedge RESETN or negedge SETN)\n"
-     "    if (!RESETN) QN <= 1'b1; else if (!SETN) QN <= 1'b0; else QN <= ~D;"),
-    (r"^DFFHQN", "output reg QN", "always @(posedge CLK) QN <= ~D;"),
-    (r"^DFFLQN", "output reg QN", "always @(negedge CLK) QN <= ~D;"),
-    (r"^DFFHQx", "output reg Q", "always @(posedge CLK) Q <= D;"),
-    (r"^DFFLQx", "output reg Q", "always @(negedge CLK) Q <= D;"),
-    (r"^DHL", "output reg Q", "always @(CLK or D) if (CLK) Q <= D;"),
-    (r"^DLL", "output reg Q", "always @(CLK or D) if (!CLK) Q <= D;"),
-    (r"^ICG", "output GCLK",
-     "reg enable;\n"
-     "  always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE;\n"
-     "  assign GCLK = CLK & enable;"),
-]
-
-
-def write_sequential_models(cells_dir, path):
-    library = os.path.join(cells_dir, "asap7sc7p5t_SEQ_RVT_TT_220101.v")
-    with open(library) as handle:
-        headers = re.findall(r"^module\s+(\w+)\s*\(([^)]*)\)", handle.read(), re.M)
-    with open(path, "w") as out:
-        out.write("`timescale 1ns/10ps\n")
-        for name, port_text in headers:
-            for pattern, output, body in SEQUENTIAL:
-                if re.match(pattern, name):
-                    ports = [port.strip() for port in port_text.split(",")]
-                    inputs = [port for port in ports if port != output.split()[-1]]
-                    out.write(f"\nmodule {name} ({', '.join(ports)});\n"
-                              f"  {output};\n  input {', '.join(inputs)};\n  {body}\nendmodule\n")
-                    break
-
-
 def write_netlist_copy(source, path):
     # Only RVT models are shipped, and the Vt flavours are logically equal.
     with open(source) as handle:
@@ -467,7 +427,8 @@ def main():
             raise Stop(f"{tool} not found")
     libraries = [os.path.join(cells_dir, "stdcell", name) for name in (
         "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
-        "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")]
+        "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
+        "asap7sc7p5t_SEQ_RVT_TT_220101.v", "empty.v")]
     macro_file = os.path.join(cells_dir, "fakeram_256x128.v")
     for path in [options.odb, macro_file] + libraries:
         if not os.path.isfile(path):
@@ -505,7 +466,6 @@ def main():
             value = stimulus[bit] if bit < len(stimulus) else [0] * CHAINS
             out.write("".join(str(value[index]) for index in reversed(range(CHAINS))) + "\n")
     write_netlist_copy(netlist_file, os.path.join(options.work, "sim_netlist.v"))
-    write_sequential_models(os.path.join(cells_dir, "stdcell"), os.path.join(options.work, "sequential.v"))
     write_macro_model(macro_file, os.path.join(options.work, "fakeram_256x128.v"))
     write_testbench(netlist, cycles, os.path.join(options.work, "scan_shift_tb.v"))
 
@@ -513,7 +473,7 @@ def main():
     if os.path.exists(trace_file):
         os.remove(trace_file)
     seconds = run(["iverilog", "-g2005", "-o", "scan_shift.vvp", "-s", "scan_shift_tb",
-                   "scan_shift_tb.v", "sim_netlist.v", "sequential.v", "fakeram_256x128.v"] + libraries,
+                   "scan_shift_tb.v", "sim_netlist.v", "fakeram_256x128.v"] + libraries,
                   os.path.join(options.work, "compile.log"), options.timeout, cwd=options.work)
     print(f"compile: {seconds:.0f} s")
     seconds = run(["vvp", "-n", "scan_shift.vvp"], os.path.join(options.work, "simulate.log"),
