@@ -43,6 +43,13 @@ The floorplan script passed every check::
     PASS  signal layers                M2-M7 set, no signal wire above M7
     PASS  scan chains                  16 chains, one clock each, lengths 851 852 ... 387, 13164 of 13164 scan flops
 
+The same script was seen to fail on a copy of the F1 database with the
+guide macro of lane 2 turned to R90::
+
+    FAIL  macro orientation            u_lane2/u_line_buffer/u_guide/u_macro R90
+    FAIL  macro halos                  1.0 x 1.08 um keep-out, rows inside: ROW_108_3 at u_lane2/u_line_buffer/u_guide/u_macro
+    check_floorplan: 2 checks failed
+
 3 Worst paths
 =============
 

@@ -25,16 +25,18 @@ made yet.
 | Scan | full scan, 16 chains | 13,164 flops in 16 chains | F4 |
 | SLVT share | at most 35% | 0% before the tree | F4 |
 | Insertion delay, skew | 350 ps, 80 ps | 220 to 640 ps, skew 420 ps on a first trial tree (missed, not routed) | F5 |
+| Routing congestion | no overflow, M1 to M7 | 0 overflow at global route, M3 at 51% | F7 |
 | Static IR drop | 3% per rail | not run | |
 | Layers | M1 to M7 signal, M8 and M9 power | set in the flow | F4 |
 
 Closed: specification, reference model, RTL, testbench (twelve runs, coverage
-and mutants pass), constraints by mode, the flow through placement, and
-`signoff --early` on the placed database. Open: the clock tree (F5 and F6
-miss the 350 ps insertion cap by about 100 ps at the median, with up to
-420 ps of skew), routing, GDS, hand-off views, the full sign-off run, the
-scan shift and four-state reset simulations, and RTL freeze. The cell count
-is 60% above the estimate with the smallest accepted number of upper
+and mutants pass), constraints by mode, the flow through placement,
+`signoff --early` on the placed database, and the four-state reset
+simulation (226 of 226 checks on the RTL of commit 9cfa886). Open: the
+clock tree (F5 and F6 miss the 350 ps insertion cap by about 100 ps at the
+median, with up to 420 ps of skew), detailed routing, GDS, hand-off views,
+the full sign-off run, the scan shift simulation, and RTL freeze. The cell
+count is 60% above the estimate with the smallest accepted number of upper
 candidates, and the outline follows the measured area.
 
 ## Layout of the repository
@@ -48,7 +50,7 @@ candidates, and the outline follows the measured area.
 | `tb/` | self-checking top-level testbench and SRAM model |
 | `constraints/` | SDC by mode (`func`, `shift`) and by interface |
 | `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
-| `scripts/` | floorplan and scan target check, CI steps |
+| `scripts/` | floorplan and scan target check, four-state reset simulation, CI steps |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table of runs and a record of each deciding run |
 
@@ -74,4 +76,4 @@ line `N passed, M failed`. On a clean clone of commit ca896fe it passed
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, with `make check-floorplan`,
-`make place-report` and `make picture`. Outputs go to `build/flow/`.
+`make place-report`, `make picture` and `make reset-xsim`. Outputs go to `build/flow/`.
