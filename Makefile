@@ -144,6 +144,19 @@ reset-xsim-netlist: $(RESULTS)/1_synth.odb
 	python3 scripts/reset_xsim/run_reset_xsim.py --netlist $(RESULTS)/1_2_yosys.v --netlist-only
 
 # --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+
+# No database prerequisite, so that a stamp change does not rerun the flow.
+# The script fails by itself when the database is missing.
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: scan-shift
+scan-shift:
+	mkdir -p build/scan_shift
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_ODB) build/scan_shift/run 2>&1 | tee build/scan_shift/scan_shift.log
+
+# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 

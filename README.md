@@ -32,10 +32,12 @@ made yet.
 Closed: specification, reference model, RTL, testbench (twelve runs, coverage
 and mutants pass), constraints by mode, the flow through placement,
 `signoff --early` on the placed database, and the four-state reset
-simulation (226 of 226 checks on the RTL of commit 9cfa886). Open: the
+simulation (226 of 226 checks on the RTL of commit 9cfa886), and the scan
+shift simulation (16 of 16 chains flushed on the F4 and F5 databases). Open:
+the
 clock tree (F5 and F6 miss the 350 ps insertion cap by about 100 ps at the
 median, with up to 420 ps of skew), detailed routing, GDS, hand-off views,
-the full sign-off run, the scan shift simulation, and RTL freeze. The cell
+the full sign-off run, and RTL freeze. The cell
 count is 60% above the estimate with the smallest accepted number of upper
 candidates, and the outline follows the measured area.
 
@@ -50,7 +52,7 @@ candidates, and the outline follows the measured area.
 | `tb/` | self-checking top-level testbench and SRAM model |
 | `constraints/` | SDC by mode (`func`, `shift`) and by interface |
 | `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
-| `scripts/` | floorplan and scan target check, four-state reset simulation, CI steps |
+| `scripts/` | floorplan and scan target check, four-state reset simulation, scan shift simulation, CI steps |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table of runs and a record of each deciding run |
 
@@ -76,4 +78,5 @@ line `N passed, M failed`. On a clean clone of commit ca896fe it passed
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, with `make check-floorplan`,
-`make place-report`, `make picture` and `make reset-xsim`. Outputs go to `build/flow/`.
+`make place-report`, `make picture`, `make reset-xsim` and
+`make scan-shift`. Outputs go to `build/flow/`.
