@@ -31,15 +31,14 @@ made yet.
 
 Closed: specification, reference model, RTL, testbench (twelve runs, coverage
 and mutants pass), constraints by mode, the flow through placement,
-`signoff --early` on the placed database, and the four-state reset
-simulation (226 of 226 checks on the RTL of commit 9cfa886), and the scan
-shift simulation (16 of 16 chains flushed on the F4 and F5 databases). Open:
-the
+`signoff --early` on the placed database, the four-state reset simulation
+(226 of 226 checks on the RTL of commit 9cfa886) and the scan shift
+simulation (16 of 16 chains flushed on the F4 and F5 databases). Open: the
 clock tree (F5 and F6 miss the 350 ps insertion cap by about 100 ps at the
 median, with up to 420 ps of skew), detailed routing, GDS, hand-off views,
-the full sign-off run, and RTL freeze. The cell
-count is 60% above the estimate with the smallest accepted number of upper
-candidates, and the outline follows the measured area.
+the full sign-off run, and RTL freeze. The cell count is 60% above the
+estimate with the smallest accepted number of upper candidates, and the
+outline follows the measured area.
 
 ## Layout of the repository
 
