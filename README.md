@@ -68,12 +68,13 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-test, regenerates the cases and compares them,
+runs the four-state reset simulation,
 runs `signoff run signoff/depth_completion.toml --only
 lock,design,bench,mutants,coverage`, takes the flow through global placement
 with its constraint, macro and supply checks, runs `signoff run --early` on
 the placed database, and runs the floorplan and scan check. It ends with a
-line `N passed, M failed`. On a clean clone of commit ca896fe it passed
-6 of 6 steps in 15.5 minutes on 8 threads.
+line `N passed, M failed`. On a clean clone of commit c3493ac it passed
+7 of 7 steps in 18 minutes on 8 threads.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, with `make check-floorplan`,
