@@ -68,11 +68,11 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-test, regenerates the cases and compares them,
-runs the four-state reset simulation,
-runs `signoff run signoff/depth_completion.toml --only
-lock,design,bench,mutants,coverage`, takes the flow through global placement
-with its constraint, macro and supply checks, runs `signoff run --early` on
-the placed database, and runs the floorplan and scan check. It ends with a
+runs the four-state reset simulation, runs `signoff run
+signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
+takes the flow through global placement with its constraint, macro and
+supply checks, runs `signoff run --early` on the placed database, and runs
+the floorplan and scan check. It ends with a
 line `N passed, M failed`. On a clean clone of commit c3493ac it passed
 7 of 7 steps in 18 minutes on 8 threads.
 
