@@ -44,7 +44,7 @@ outline follows the measured area.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `doc/` | the specification, interface, integration notes and design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its self-test |
 | `tests/cases/` | case files written by the model's generator |
