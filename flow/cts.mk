@@ -6,6 +6,16 @@
 # Clock tree
 # --------------------------------------------------------------------------
 
+# SLVT buffers only, since RVT stages put the 199 um trunk over the insertion
+# cap. Clusters of 30 sinks within 50 um gave the lowest spread of F6, and
+# two levels of clustering cut the latest leaves of F9 by 50 ps.
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+              BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list "$(CTS_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+                  -sink_clustering_levels 2
+
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -35,13 +35,361 @@ utl::info FLW 957 "$swapped clock cells moved to SLVT"
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
+# Root buffer at the clock pin
+# --------------------------------------------------------------------------
+
+# The builder puts its roots near the sinks' centre, 135 um from the north
+# pin, so the port's BUFx2 drives 28 fF and a 230 ps edge. A buffer placed
+# at the pin after the tree takes that wire, and is not rebalanced.
+set clock_port [$block findBTerm core_clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$pin_box yMin] / double($dbu) - 3.0}]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location [list $root_x $root_y] -buffer_name clkroot_core_clk -net_name core_clk_root
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Clock gates at the leaves
+# --------------------------------------------------------------------------
+
+# Every leaf net of the built tree gets one stage in front of its
+# registers: a clone of the registers' clock gate for each gated group,
+# and a buffer for the ungated ones, so that every register sees the same
+# number of stages. A stage drives at most eight registers and is sized to
+# them, since a stage of 20 registers took 40 ps against 15 ps for one.
+set leaf_group 8
+
+proc leaf_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc leaf_by_x {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {$ax == $bx ? $ay - $by : $ax - $bx}]
+}
+
+set root_load [lindex [[[$block findBTerm core_clk] getNet] getITerms] 0]
+set pending [list [[leaf_output [$root_load getInst]] getNet]]
+set leaf_nets {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend registers $iterm
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set out [[leaf_output $inst] getNet]
+            if {$out ne "NULL"} { lappend pending $out }
+        }
+    }
+    if {[llength $registers]} { lappend leaf_nets [list $net $registers] }
+}
+
+set db [ord::get_db]
+set gates 0
+set buffers 0
+set moved 0
+foreach entry $leaf_nets {
+    lassign $entry net registers
+    set groups [dict create]
+    foreach iterm $registers {
+        set pin [$iterm getName /]
+        set gate [expr {[dict exists $::gate_of $pin] ? [dict get $::gate_of $pin] : ""}]
+        dict lappend groups $gate $iterm
+    }
+    set chunks {}
+    dict for {gate members} $groups {
+        set members [lsort -command leaf_by_x $members]
+        for {set first 0} {$first < [llength $members]} {incr first $leaf_group} {
+            lappend chunks $gate [lrange $members $first [expr {$first + $leaf_group - 1}]]
+        }
+    }
+    foreach {gate members} $chunks {
+        set size [expr {[llength $members] <= 2 ? 0 : ([llength $members] <= 5 ? 1 : 2)}]
+        if {$gate eq ""} {
+            set cell [lindex {BUFx2 BUFx3 BUFx4} $size]_ASAP7_75t_SL
+            set stage [odb::dbInst_create $block [$db findMaster $cell] "clkleaf_buffer$buffers"]
+            [$stage findITerm A] connect $net
+            set output [$stage findITerm Y]
+            set stage_net [odb::dbNet_create $block "clkleaf_net_buffer$buffers"]
+            incr buffers
+        } else {
+            lassign [dict get $::gate_pins $gate] enable scan_enable
+            set cell [lindex {ICGx1 ICGx2 ICGx3} $size]_ASAP7_75t_SL
+            set stage [odb::dbInst_create $block [$db findMaster $cell] "${gate}_leaf$gates"]
+            [$stage findITerm CLK] connect $net
+            [$stage findITerm ENA] connect $enable
+            [$stage findITerm SE] connect $scan_enable
+            set output [$stage findITerm GCLK]
+            set stage_net [odb::dbNet_create $block "${gate}_leafnet$gates"]
+            incr gates
+        }
+        $stage_net setSigType CLOCK
+        $output connect $stage_net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $iterm disconnect
+            $iterm connect $stage_net
+            incr moved
+        }
+        $stage setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+        $stage setPlacementStatus PLACED
+    }
+}
+if {$moved != [llength [sta::all_registers -clock_pins -clock core_clk]]} {
+    utl::warn FLW 965 "$moved of [llength [sta::all_registers -clock_pins -clock core_clk]] core_clk registers moved behind a leaf stage"
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+utl::info FLW 964 "[llength $leaf_nets] leaf nets, $gates leaf clock gates, $buffers leaf buffers, $moved registers"
+
+# --------------------------------------------------------------------------
+# Leaf balance
+# --------------------------------------------------------------------------
+
+# The builder's leaf nets arrive over about 100 ps, and a region is served
+# by several of them. Each leaf stage (a clone of a clock gate or a leaf
+# buffer, one input pin each) is moved onto the nearby leaf net that brings
+# its registers nearest to one common arrival. A stage adds about 1 fF to
+# the net that it joins, so the moves hardly disturb one another.
+
+set balance_rounds 3
+set balance_reach  35.0
+set balance_wire   0.3
+set balance_adds   4
+
+proc balance_arrival {iterm} {
+    set pin [sta::find_pin [$iterm getName /]]
+    if {$pin eq "NULL"} {
+        utl::error FLW 982 "pin [$iterm getName /] not found in the timer"
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+        utl::error FLW 980 "no clock arrival at [$iterm getName /]"
+    }
+    return $value
+}
+
+proc balance_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc balance_pin {inst name} {
+    return [$inst findITerm $name]
+}
+
+# Leaf stages and their input and output pins
+proc balance_stages {} {
+    set stages {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clkleaf_buffer* $name]} {
+            lappend stages [list $inst [balance_pin $inst A] [balance_pin $inst Y]]
+        } elseif {[regexp {_leaf[0-9]+$} $name] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend stages [list $inst [balance_pin $inst CLK] [balance_pin $inst GCLK]]
+        }
+    }
+    return $stages
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set stages [balance_stages]
+
+    # Leaf nets: their driver's arrival and every pin's place
+    array unset balance_points
+    array unset balance_nets
+    foreach stage $stages {
+        set net [[lindex $stage 1] getNet]
+        set name [$net getName]
+        if {[info exists balance_nets($name)]} continue
+        set balance_nets($name) $net
+        set driver [$net getFirstOutput]
+        set arrival [balance_arrival $driver]
+        set points {}
+        foreach iterm [$net getITerms] {
+            lappend points [balance_xy $iterm]
+        }
+        set balance_points($name) [list $arrival $points]
+    }
+
+    # Own delay of each stage to its registers
+    set entries {}
+    set ranges {}
+    foreach stage $stages {
+        lassign $stage inst input output
+        set total 0.0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set total [expr {$total + [balance_arrival $iterm]}]
+            incr count
+        }
+        if {!$count} continue
+        set start [balance_arrival $input]
+        set own [expr {$total / $count - $start}]
+        lassign [balance_xy $input] x y
+
+        set options {}
+        set lowest 1e9
+        foreach name [array names balance_points] {
+            lassign $balance_points($name) arrival points
+            set nearest 1e9
+            foreach point $points {
+                lassign $point px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest > $balance_reach} continue
+            set reach [expr {$arrival + $balance_wire * $nearest + $own}]
+            lappend options [list $name $reach $nearest]
+            if {$reach < $lowest} { set lowest $reach }
+        }
+        set current [expr {$start + $own}]
+        set highest $current
+        if {$current < $lowest} { set lowest $current }
+        foreach option $options {
+            if {[lindex $option 1] > $highest} { set highest [lindex $option 1] }
+        }
+        lappend ranges [list $lowest $highest]
+        lappend entries [list $input $current $options]
+    }
+
+    # The target that gives the least spread, where a stage that cannot
+    # reach it stays at its nearest end
+    set target 0.0
+    set spread 1e9
+    set lows [lsort -real [lmap range $ranges {lindex $range 0}]]
+    foreach candidate [lrange $lows [expr {[llength $lows] / 4}] end] {
+        set top $candidate
+        set bottom $candidate
+        foreach range $ranges {
+            lassign $range low high
+            if {$low > $top} { set top $low }
+            if {$high < $bottom} { set bottom $high }
+        }
+        if {$top - $bottom < $spread - 0.5} {
+            set spread [expr {$top - $bottom}]
+            set target $candidate
+        }
+    }
+
+    array unset added
+    set moved 0
+    foreach entry $entries {
+        lassign $entry input current options
+        set best ""
+        set best_cost [expr {abs($current - $target)}]
+        foreach option $options {
+            lassign $option name reach distance
+            if {[info exists added($name)] && $added($name) >= $balance_adds} continue
+            set cost [expr {abs($reach - $target) + 0.1 * $distance}]
+            if {$cost < $best_cost - 5.0} {
+                set best $name
+                set best_cost $cost
+            }
+        }
+        if {$best eq "" || $best eq [[$input getNet] getName]} continue
+        $input disconnect
+        $input connect $balance_nets($best)
+        incr added($best)
+        incr moved
+    }
+
+    # Leaf buffers left without a stage
+    set removed 0
+    foreach name [array names balance_nets] {
+        set net $balance_nets($name)
+        set loads 0
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } else {
+                incr loads
+            }
+        }
+        if {$loads} continue
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clkbuf* [$driver getName]]} continue
+        foreach dummy $dummies { odb::dbInst_destroy $dummy }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    estimate_parasitics -placement
+    utl::info FLW 981 [format "balance round %d: target %.1f ps, spread %.1f ps, %d stages moved, %d leaf buffers removed" \
+        $round $target $spread $moved $removed]
+}
+
+# --------------------------------------------------------------------------
+# Leaf trim
+# --------------------------------------------------------------------------
+
+# Stages still off the target after the moves are trimmed by their own
+# cell: an early stage moves one threshold step slower, and a late one one
+# size up.
+set trim_tolerance 10.0
+set ladder {ICGx1 ICGx2 ICGx3 ICGx5 BUFx2 BUFx3 BUFx4 BUFx6f}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set slower 0
+    set faster 0
+    foreach stage [balance_stages] {
+        lassign $stage inst input output
+        set total 0.0
+        set count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set total [expr {$total + [balance_arrival $iterm]}]
+            incr count
+        }
+        if {!$count} continue
+        set arrival [expr {$total / $count}]
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> family vt]} continue
+        if {$arrival < $target - $trim_tolerance && $vt ne "R"} {
+            set next [expr {$vt eq "SL" ? "L" : "R"}]
+            $inst swapMaster [$db findMaster ${family}_ASAP7_75t_$next]
+            incr slower
+        } elseif {$arrival > $target + $trim_tolerance} {
+            set index [lsearch $ladder $family]
+            if {$index < 0 || $index == 3 || $index == 7} continue
+            $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt]
+            incr faster
+        }
+    }
+    estimate_parasitics -placement
+    utl::info FLW 983 "trim pass $pass: $slower stages slowed, $faster stages upsized"
+}
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Macro clock taps
 # --------------------------------------------------------------------------
 
-# Each macro is hung on the leaf net of its own clock branch whose driver
-# arrives nearest to 40 ps before the mean register clock arrival, so the
-# macro read data leaves early and its inputs keep their hold margin.
-set tap_lead 40.0
+# Each macro gets a buffer at its clock pin, fed from the branch net whose
+# driver arrives nearest to 40 ps before the mean register clock arrival,
+# less the buffer's own delay, so the macro read data leaves early and its
+# inputs keep their hold margin. The buffer keeps the long tap wire off
+# the macro pin, whose slew otherwise reached 290 ps.
+set tap_lead   40.0
+set tap_buffer 20.0
 
 proc buffer_output {inst} {
     set inputs 0
@@ -84,7 +432,7 @@ if {![llength $latencies]} {
     utl::error FLW 952 "no register clock arrivals after the tree"
 }
 set mean_latency [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
-set target [expr {$mean_latency - $tap_lead}]
+set target [expr {$mean_latency - $tap_lead - $tap_buffer}]
 utl::info FLW 953 [format "mean register clock arrival %.1f ps, macro tap target %.1f ps" $mean_latency $target]
 
 foreach entry $::macro_clocks {
@@ -110,9 +458,18 @@ foreach entry $::macro_clocks {
     if {$best eq ""} {
         utl::error FLW 954 "no clock net found for [$inst getName]"
     }
-    [$inst findITerm clk] connect $best
+    set name [string map {/ _} [$inst getName]]
+    set tap [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] clktap_$name]
+    set tap_net [odb::dbNet_create $block clktap_net_$name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $best
+    [$tap findITerm Y] connect $tap_net
+    [$inst findITerm clk] connect $tap_net
+    $tap setLocation [expr {int($x)}] [expr {int($y)}]
+    $tap setPlacementStatus PLACED
     utl::info FLW 955 "[$inst getName] clock tapped on [$best getName]"
 }
+detailed_placement
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

@@ -23,14 +23,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 951 "[llength $::macro_clocks] macro clock pins set aside"
 
 # --------------------------------------------------------------------------
-# Clock gate threshold
+# Clock gates taken out for the build
 # --------------------------------------------------------------------------
 
-# The gates move to SLVT before the tree is built, so that the builder
-# balances the gated branches with the delays that they will have.
-set db [ord::get_db]
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICG.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} continue
-    $inst swapMaster [$db findMaster ${stem}SL]
+# The builder puts the clock gates on a tree of their own and builds a
+# second tree below each gate, so the two add up in series. The gated
+# registers are hung on the ungated clock here, the builder balances one
+# tree over every register, and cts_post.tcl puts a clone of each gate in
+# front of its registers on every leaf.
+set block [ord::get_db_block]
+set ::gate_of [dict create]
+set ::gate_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$clock eq "NULL" || $gated eq "NULL"} {
+        utl::error FLW 960 "clock gate [$inst getName] is not connected"
+    }
+    dict set ::gate_pins [$inst getName] [list [[$inst findITerm ENA] getNet] [[$inst findITerm SE] getNet] [$inst getMaster]]
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            utl::error FLW 961 "clock gate [$inst getName] drives [$iterm getName /], not a register"
+        }
+        dict set ::gate_of [$iterm getName /] [$inst getName]
+        $iterm disconnect
+        $iterm connect $clock
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm GCLK] disconnect
+    odb::dbNet_destroy $gated
+    odb::dbInst_destroy $inst
 }
+utl::info FLW 962 "[dict size $::gate_pins] clock gates taken out, [dict size $::gate_of] registers moved to the ungated clock"
