@@ -13,10 +13,16 @@ set config_capture_inputs [get_pins {u_config_crossing/config_core*/D}]
 # Core reset
 # --------------------------------------------------------------------------
 
+set reset_flops [get_cells {u_core_reset/first_stage* u_core_reset/second_stage*}]
+
+# In test mode the pin drives every synchronous reset through the bypass of
+# u_core_reset. The tester moves it only between shifts, so those paths get
+# the 10 ns shift period. In func the bypass is held off by test_mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asserted asynchronously at u_core_reset and released through
 # its two flops, so only its wire and buffer delay is bounded, to one core
-# clock period. In test mode it drives the core reset directly.
-set_max_delay 1122 -ignore_clock_latency -from [get_ports core_rst_n]
+# clock period.
+set_max_delay 1122 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_flops
 # Asynchronous input: no hold relation to either clock exists.
 set_false_path -hold -from [get_ports core_rst_n]
 
