@@ -129,7 +129,7 @@ $(WORK)/place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	test -s $@
 
 power-sources: $(RESULTS)/2_floorplan.odb flow/power_sources.tcl
-	ODB_FILE=$< SOURCES_FILE=$(WORK)/power_sources.toml $(OPENROAD) flow/power_sources.tcl
+	ODB_FILE=$< SOURCES_FILE=signoff/depth_completion.power.toml $(OPENROAD) flow/power_sources.tcl
 
 # --------------------------------------------------------------------------
 # Own simulations
@@ -155,6 +155,46 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 scan-shift:
 	mkdir -p build/scan_shift
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_ODB) build/scan_shift/run 2>&1 | tee build/scan_shift/scan_shift.log
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+VIEWS   = $(WORK)/views
+VIEW_CORNERS = slow fast typical
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/depth_completion_$(corner).lib)
+
+# One session a corner, so that no corner's delays leak into another view
+$(VIEWS)/depth_completion_%.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
+	mkdir -p $(VIEWS)
+	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
+	test -s $@
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
+
+# --------------------------------------------------------------------------
+# Own layout and clock checks
+# --------------------------------------------------------------------------
+
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+
+.PHONY: check-layout clock-report
+check-layout:
+	ODB_FILE=$(FINAL_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_layout.log
+
+clock-report:
+	python3 scripts/clock_report/run_clock_report.py $(FINAL_ODB) $(WORK)/clock_report
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# Every check runs even after a failure, and the summary line decides.
+.PHONY: signoff
+signoff: final views
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -21,9 +21,16 @@ proc corner_libraries {platform corner} {
     return $files
 }
 
-define_corners slow fast
-foreach file [corner_libraries $platform SS] { read_liberty -corner slow $file }
-foreach file [corner_libraries $platform FF] { read_liberty -corner fast $file }
+# A view is written with one corner loaded, since a second corner's delays
+# leak into the first one's model.
+set corner_files {slow SS fast FF typical TT}
+set corners {slow fast}
+if {[info exists ::env(ONE_CORNER)]} { set corners [list $::env(ONE_CORNER)] }
+define_corners {*}$corners
+foreach corner $corners {
+    set kit_corner [dict get $corner_files $corner]
+    foreach file [corner_libraries $platform $kit_corner] { read_liberty -corner $corner $file }
+}
 
 if {![file exists $::env(ODB_FILE)]} {
     error "database $::env(ODB_FILE) not found"

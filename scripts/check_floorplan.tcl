@@ -198,6 +198,24 @@ report "signal layers" [expr {$setting(MAX_ROUTING_LAYER) eq "M7" && $setting(MI
         [expr {[llength $high] ? ", above M7: [lrange $high 0 4]" : ", no signal wire above M7"}]]
 
 # --------------------------------------------------------------------------
+# Threshold mix
+# --------------------------------------------------------------------------
+
+set slvt_limit 35.0
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+if {!$counted} { stop "no standard cells counted" }
+set slvt_share [expr {100.0 * $slvt / $counted}]
+report "SLVT share" [expr {$slvt_share <= $slvt_limit}] \
+    [format "%.1f%% (%d of %d cells, limit %.0f%%)" $slvt_share $slvt $counted $slvt_limit]
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 

@@ -9,22 +9,8 @@ threads=${NUM_CORES:-8}
 work=build/ci
 results=$work/flow/results/asap7/depth_completion/base
 mkdir -p $work
-passed=0
-failed=0
-
-step() {
-    local name=$1
-    shift
-    echo "---- $name"
-    if "$@" > "$work/$name.log" 2>&1; then
-        echo "PASS  $name"
-        passed=$((passed + 1))
-    else
-        tail -40 "$work/$name.log"
-        echo "FAIL  $name (log: $work/$name.log)"
-        failed=$((failed + 1))
-    fi
-}
+step_logs=$work
+source scripts/step.sh
 
 # Reference model and its cases
 step model python3 model/check_model.py

@@ -2,17 +2,21 @@
 # depth_completion.toml  Sign-off configuration, base revision
 # ============================================================
 
-include = "signoff/depth_completion.limits.toml"
+include = ["signoff/depth_completion.limits.toml", "signoff/depth_completion.power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------
 
+# make signoff passes its WORK folder as -D work=...
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/depth_completion/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/depth_completion/base/6_final.odb"
-gds   = "build/flow/results/asap7/depth_completion/base/6_final.gds"
+synth = "$work/results/asap7/depth_completion/base/1_2_yosys.v"
+odb   = "$work/results/asap7/depth_completion/base/6_final.odb"
+gds   = "$work/results/asap7/depth_completion/base/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -75,3 +79,39 @@ name      = ["HSEL", "HADDR*", "HTRANS*", "HWRITE", "HSIZE*", "HWDATA*", "HREADY
 modes     = ["shift"]
 input_ns  = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+
+# Shift mode drives the core reset straight from the pin through the
+# reset_sync bypass, so the reset is not synchronised there.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode selects the raw pin as the core reset for scan shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assert, released through the two-flop reset_sync on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.request_hclk", "u_config_crossing.done_ack_hclk",
+          "u_config_crossing.exchange_ack_hclk", "u_config_crossing.framing_ack_hclk"]
+reason = "HCLK handshake levels into sync_cell pairs on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_crossing.ready_core", "u_config_crossing.taken_core",
+          "u_config_crossing.frame_core", "u_config_crossing.done_core",
+          "u_config_crossing.exchange_core", "u_config_crossing.framing_core"]
+reason = "core_clk status levels into sync_cell pairs on HCLK"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_crossing.holding"]
+reason = "the holding register is stable while request_hclk is high, and core_clk loads it only on take, which follows the request synchroniser"
