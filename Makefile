@@ -172,7 +172,8 @@ $(VIEWS)/depth_completion_%.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/setu
 	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 	test -s $@
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(SDC_FILES) $(VIEWS)/
 
 # --------------------------------------------------------------------------
 # Own layout and clock checks

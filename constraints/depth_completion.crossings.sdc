@@ -6,8 +6,11 @@
 # Crossing registers
 # --------------------------------------------------------------------------
 
-set sync_first_stages     [get_pins {u_config_crossing/u_sync_*/first_stage$_DFF_P_/D}]
-set config_capture_inputs [get_pins {u_config_crossing/config_core*/D}]
+# The bounds name registers, not their D pins, because the scan swap after
+# floorplan replaces the flops' pins, and write_sdc then dropped the -to of
+# a bound on the old pins, which left one period on every HCLK path.
+set sync_first_stages     [get_cells {u_config_crossing/u_sync_*/first_stage*}]
+set config_capture_inputs [get_cells {u_config_crossing/config_core*}]
 
 # --------------------------------------------------------------------------
 # Core reset

@@ -166,10 +166,11 @@ utl::info FLW 964 "[llength $leaf_nets] leaf nets, $gates leaf clock gates, $buf
 # its registers nearest to one common arrival. A stage adds about 1 fF to
 # the net that it joins, so the moves hardly disturb one another.
 
-set balance_rounds 3
+set balance_rounds 5
 set balance_reach  35.0
 set balance_wire   0.3
-set balance_adds   4
+set balance_adds   2
+set balance_settled 8.0
 
 proc balance_arrival {iterm} {
     set pin [sta::find_pin [$iterm getName /]]
@@ -191,6 +192,18 @@ proc balance_xy {iterm} {
 
 proc balance_pin {inst name} {
     return [$inst findITerm $name]
+}
+
+# Mean arrival at the registers behind a stage, or "" for none
+proc balance_mean {output} {
+    set total 0.0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set total [expr {$total + [balance_arrival $iterm]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : ""}]
 }
 
 # Leaf stages and their input and output pins
@@ -233,16 +246,10 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set ranges {}
     foreach stage $stages {
         lassign $stage inst input output
-        set total 0.0
-        set count 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set total [expr {$total + [balance_arrival $iterm]}]
-            incr count
-        }
-        if {!$count} continue
+        set mean [balance_mean $output]
+        if {$mean eq ""} continue
         set start [balance_arrival $input]
-        set own [expr {$total / $count - $start}]
+        set own [expr {$mean - $start}]
         lassign [balance_xy $input] x y
 
         set options {}
@@ -304,7 +311,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
                 set best_cost $cost
             }
         }
-        if {$best eq "" || $best eq [[$input getNet] getName]} continue
+        if {$best eq "" || $best eq [[$input getNet] getName] || abs($current - $target) < $balance_settled} continue
         $input disconnect
         $input connect $balance_nets($best)
         incr added($best)
@@ -343,31 +350,29 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
 # Leaf trim
 # --------------------------------------------------------------------------
 
-# Stages still off the target after the moves are trimmed by their own
+# Stages still off the median after the moves are trimmed by their own
 # cell: an early stage moves one threshold step slower, and a late one one
-# size up.
+# size up. The median is taken afresh, since the moves slow the nets that
+# the stages join.
 set trim_tolerance 10.0
 set ladder {ICGx1 ICGx2 ICGx3 ICGx5 BUFx2 BUFx3 BUFx4 BUFx6f}
 for {set pass 1} {$pass <= 2} {incr pass} {
+    set arrivals {}
+    foreach stage [balance_stages] {
+        set mean [balance_mean [lindex $stage 2]]
+        if {$mean ne ""} { lappend arrivals [list [lindex $stage 0] $mean] }
+    }
+    set middle [lindex [lsort -real [lmap entry $arrivals {lindex $entry 1}]] [expr {[llength $arrivals] / 2}]]
     set slower 0
     set faster 0
-    foreach stage [balance_stages] {
-        lassign $stage inst input output
-        set total 0.0
-        set count 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set total [expr {$total + [balance_arrival $iterm]}]
-            incr count
-        }
-        if {!$count} continue
-        set arrival [expr {$total / $count}]
+    foreach entry $arrivals {
+        lassign $entry inst arrival
         if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> family vt]} continue
-        if {$arrival < $target - $trim_tolerance && $vt ne "R"} {
+        if {$arrival < $middle - $trim_tolerance && $vt ne "R"} {
             set next [expr {$vt eq "SL" ? "L" : "R"}]
             $inst swapMaster [$db findMaster ${family}_ASAP7_75t_$next]
             incr slower
-        } elseif {$arrival > $target + $trim_tolerance} {
+        } elseif {$arrival > $middle + $trim_tolerance} {
             set index [lsearch $ladder $family]
             if {$index < 0 || $index == 3 || $index == 7} continue
             $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt]
@@ -375,7 +380,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
     }
     estimate_parasitics -placement
-    utl::info FLW 983 "trim pass $pass: $slower stages slowed, $faster stages upsized"
+    utl::info FLW 983 [format "trim pass %d: median %.1f ps, %d stages slowed, %d stages upsized" \
+        $pass $middle $slower $faster]
 }
 detailed_placement
 
@@ -483,6 +489,9 @@ source $::env(BLOCK_SDC_FILE)
 # Repair
 # --------------------------------------------------------------------------
 
+# The gate clones put up to 100 enable pins on one net, so slew and fanout
+# are repaired before timing.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose
