@@ -100,10 +100,14 @@ the fix now in the specification and the test or run that covers it.
        unbalanced, and the ICG's own delay puts port registers outside the
        80 ps window.
      - serious
-     - The tree builder builds the whole core_clk tree, gates included, and
-       skew is measured at SS and FF on every sink before routing.
-     - clock tree runs; the first (F5) misses with 420 ps of skew, so the
-       finding stays open
+     - The tree builder builds one core_clk tree over every register, and
+       each gate is cloned at the leaves after the tree, one stage per
+       leaf group, so gated and ungated registers see the same number of
+       stages. Skew is measured at SS and FF on every sink before routing.
+     - clock tree runs F5 and F6 (420 and 161 ps of skew with the gates
+       left to the builder), F9 (100 ps with leaf gates, without repair)
+       and the project's clock report on the routed F11; the finding stays
+       open until the skew is within 80 ps
    * - R11
      - The allowance for tree, hold and repair cells was half of what this
        kit needs, so an outline fixed from synthesis is too small.

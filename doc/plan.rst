@@ -352,16 +352,29 @@ top of its Liberty power.
 10.5 Clock tree
 ---------------
 
-The core clock enters at the middle of the north edge. The tree builder
-builds the whole core_clk tree, gates included, with its wire estimate set
-to the trunk's layer, and the centre line is kept free for the trunk. The
-middle band's centre is 112 um below the pin and each quadrant centre a
-further 87 um, 199 um in all. Insertion delay must stay at or under 350 ps
-and skew within 80 ps on every register and macro clock pin at every corner.
-In RVT the tree would take about 440 ps at SS, so clock buffers and gates are
-moved to LVT or SLVT after the tree. The macros' inputs need 50 ps of hold,
-so their clock pins are tapped about 40 ps ahead of the register leaves,
-inside the skew window. SLVT cells may be at most 35% of all cells.
+The core clock enters at the middle of the north edge, where a buffer is
+placed at the pin after the tree, so that the port's driver sees a short
+wire. The tree builder builds one core_clk tree over every register, with
+its wire estimate set to the trunk's layer (M5), and the centre line is
+kept free for the trunk. The middle band's centre is 112 um below the pin
+and each quadrant centre a further 87 um, 199 um in all. Insertion delay
+must stay at or under 350 ps and skew within 80 ps on every register and
+macro clock pin at every corner.
+
+Clock gates are not left to the builder, which builds a tree of its own
+below each gate in series with the tree above it. The gates are taken out
+for the build, with their registers hung on the ungated clock. After the
+tree, every leaf net gets one stage in front of its registers, at most
+eight registers a stage: a clone of the gate for each gated group and a
+buffer for the ungated ones, so every register sees the same number of
+stages. Each stage is then moved to the nearby leaf net that brings its
+registers nearest one common arrival, and trimmed by threshold and size.
+
+In RVT the tree would take about 440 ps at SS, so the builder uses SLVT
+buffers, and the stages start in SLVT. The macros' inputs need 50 ps of
+hold, so each macro clock pin gets a buffer of its own fed about 40 ps ahead
+of the register leaves, inside the skew window. SLVT cells may be at most
+35% of all cells.
 
 11 Size
 =======
