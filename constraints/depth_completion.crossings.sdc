@@ -3,16 +3,6 @@
 # ==========================================================================
 
 # --------------------------------------------------------------------------
-# Crossing registers
-# --------------------------------------------------------------------------
-
-# The bounds name registers, not their D pins, because the scan swap after
-# floorplan replaces the flops' pins, and write_sdc then dropped the -to of
-# a bound on the old pins, which left one period on every HCLK path.
-set sync_first_stages     [get_cells {u_config_crossing/u_sync_*/first_stage*}]
-set config_capture_inputs [get_cells {u_config_crossing/config_core*}]
-
-# --------------------------------------------------------------------------
 # Core reset
 # --------------------------------------------------------------------------
 
@@ -30,32 +20,28 @@ set_max_delay 1122 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset
 set_false_path -hold -from [get_ports core_rst_n]
 
 # --------------------------------------------------------------------------
-# Synchronizer first stages
+# HCLK to core_clk
 # --------------------------------------------------------------------------
 
-# Each first stage samples a level from the other domain and may go
-# metastable by design. The bound of one core clock period keeps its input
-# wire short, so the resolution time of the cell is not eaten by routing.
-set_max_delay 1122 -ignore_clock_latency \
-    -from [get_clocks HCLK] -to $sync_first_stages
-# Levels from HCLK are captured at an arbitrary phase: hold has no meaning.
-set_false_path -hold -from [get_clocks HCLK] -to $sync_first_stages
+# Every path between the clocks ends at a synchronizer's first stage or at
+# the config_core capture registers, so the bounds are set from clock to
+# clock. Named registers lost their -to in the SDC that the flow writes,
+# because the scan swap recreates the flops.
+
+# A first stage samples a level from the other domain and may go
+# metastable by design, and config_core loads on the second stage of
+# u_sync_request, two core periods after the holding registers settle. One
+# core period keeps the wires short, so the cell's resolution time is not
+# eaten by routing.
+set_max_delay 1122 -ignore_clock_latency -from [get_clocks HCLK] -to [get_clocks core_clk]
+# Levels and the held bus are captured at an arbitrary phase: hold has no meaning.
+set_false_path -hold -from [get_clocks HCLK] -to [get_clocks core_clk]
+
+# --------------------------------------------------------------------------
+# core_clk to HCLK
+# --------------------------------------------------------------------------
 
 # Status levels back to HCLK are bounded like the start request above.
-set_max_delay 1122 -ignore_clock_latency \
-    -from [get_clocks core_clk] -to $sync_first_stages
+set_max_delay 1122 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks HCLK]
 # Levels from core_clk are captured at an arbitrary phase: hold has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
-
-# --------------------------------------------------------------------------
-# Configuration bus
-# --------------------------------------------------------------------------
-
-# The 182 holding registers are stable from START until the core has taken
-# them. config_core loads on the output of the second stage of
-# u_sync_request, at least two core clock periods after the holding
-# registers change, so a bound of one period leaves a full period of margin.
-set_max_delay 1122 -ignore_clock_latency \
-    -from [get_clocks HCLK] -to $config_capture_inputs
-# The bus is quiet around the capture edge by the handshake, not by hold.
-set_false_path -hold -from [get_clocks HCLK] -to $config_capture_inputs
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks HCLK]
