@@ -60,7 +60,7 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(DONT_USE_LATE))
+	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl,$(DONT_USE_LATE))
 
 $(STAMPS)/final.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl,)

@@ -106,7 +106,7 @@ the fix now in the specification and the test or run that covers it.
        stages. Skew is measured at SS and FF on every sink before routing.
      - clock tree runs F5 and F6 (420 and 161 ps of skew with the gates
        left to the builder), F9 (100 ps with leaf gates, without repair)
-       and the project's clock report on the routed F11; the finding stays
+       and the project's clock report on the routed F12; the finding stays
        open until the skew is within 80 ps
    * - R11
      - The allowance for tree, hold and repair cells was half of what this

@@ -25,6 +25,7 @@ export HOLD_SLACK_MARGIN      = 20
 # Routing and final views
 # --------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL  = flow/grt_pre.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export POST_GLOBAL_ROUTE_TCL = flow/supplies.tcl
