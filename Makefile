@@ -60,9 +60,12 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl,$(DONT_USE_LATE))
+	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(DONT_USE_LATE))
 
-$(STAMPS)/final.sha: $(STAMPS)/cts.sha FORCE
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$< flow/grt_pre.tcl flow/supplies.tcl,)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl,)
 
 # --------------------------------------------------------------------------
@@ -93,7 +96,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-route
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
@@ -110,7 +113,7 @@ $(WORK)/ci_place.ok: $(RESULTS)/3_3_place_gp.odb $(SDC_FILES) flow/ci_checks.tcl
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(WORK)/ci_place.log
 	touch $@
 
-.PHONY: check-floorplan place-report picture power-sources
+.PHONY: check-floorplan place-report picture final-picture power-sources
 
 check-floorplan: $(RESULTS)/3_place.odb
 	ODB_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_floorplan.log
@@ -126,6 +129,13 @@ picture: $(WORK)/place.png
 $(WORK)/place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/picture.log
+	test -s $@
+
+final-picture: $(WORK)/final.png
+
+$(WORK)/final.png: $(RESULTS)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture.log
 	test -s $@
 
 power-sources: $(RESULTS)/2_floorplan.odb flow/power_sources.tcl

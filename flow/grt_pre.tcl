@@ -1,13 +1,19 @@
 # ==========================================================================
-# grt_pre.tcl  Iteration cap on repair after global routing
+# grt_pre.tcl  Bounded hold repair after global routing
 # ==========================================================================
 
-# The hold repair after global routing stalled at one endpoint for 3,250
-# iterations in F10 and 1,000 in F11, with the total slack unchanged. It is
-# capped here, and what is left is mended after detailed routing.
+# The hold repair after global routing stalled at one endpoint in F10 to
+# F12 (3,250 iterations and 3,000 buffers with the worst slack unchanged),
+# and its iteration limit does not apply to hold. Setup is repaired first,
+# then hold with at most 2% of the instances added as buffers, and what is
+# left is mended after detailed routing.
 if {[info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
 }
 proc repair_timing_helper {args} {
-    orfs_repair_timing_helper {*}$args -max_iterations 1500
+    if {[llength $args]} {
+        return [orfs_repair_timing_helper {*}$args]
+    }
+    orfs_repair_timing_helper -setup
+    orfs_repair_timing_helper -hold -max_buffer_percent 2
 }

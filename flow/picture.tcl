@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl  Placement picture with macros, pins and blockages
+# picture.tcl  Layout picture with macros, pins and blockages
 # ==========================================================================
 
 read_db $::env(ODB_FILE)

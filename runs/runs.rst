@@ -24,6 +24,10 @@ F4    detailed place       3          -46.8     -141.3    -9.7        --       -
 F5    clock tree (trial)   3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
 F6    clock tree (5x)      3          --        --        --          --       --       --          -- (median 454 ps)
 F7    global route         3          -682.5    -139,882  -164.8      0        --       --          -- (747.5 mm of wire)
+F8    clock tree (trial)   3          --        --        --          --       --       --          -- (median 390 ps, root buffer)
+F9    clock tree (7x)      3          --        --        --          --       --       --          -- (median 331 ps, spread 100 ps)
+F10   global route         3          -593.8    -130,292  -44.1       0        --       --          -- (hold repair stalled)
+F11   global route         3          -592.5    -129,721  -10.1       0        --       --          -- (hold repair stalled)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 2 Records
@@ -37,3 +41,7 @@ Each run that decided something has a record of its own in this folder:
 * F5: *F5: first clock tree, trial*
 * F6: *F6: clock tree builder settings, trial*
 * F7: *F7: global route on F5, trial*
+* F8: *F8: root buffer and leaf retapping, trials*
+* F9: *F9: clock gates at the leaves, trials*
+* F10: *F10: first pass with the builder's tree*
+* F11: *F11: second pass with the leaf-gated tree*
