@@ -15,5 +15,9 @@ proc repair_timing_helper {args} {
         return [orfs_repair_timing_helper {*}$args]
     }
     orfs_repair_timing_helper -setup
-    orfs_repair_timing_helper -hold -max_buffer_percent 2
+    # Reaching the buffer limit is reported as an error (RSZ-0060) after
+    # the buffers are in, so it ends the repair and not the stage.
+    if {[catch {orfs_repair_timing_helper -hold -max_buffer_percent 2} message]} {
+        utl::warn FLW 990 "hold repair stopped: $message"
+    }
 }
