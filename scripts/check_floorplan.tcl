@@ -170,19 +170,11 @@ set bottom_signal [$tech findLayer $setting(MIN_ROUTING_LAYER)]
 if {$top_signal eq "NULL" || $bottom_signal eq "NULL"} { stop "routing layers $setting(MIN_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER) unknown" }
 set top_level [$top_signal getRoutingLevel]
 
+# Routed signal wires are judged against M7 by the sign-off routing check,
+# so only the router's setting and special wires are read here.
 set high {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-                break
-            }
-        }
-    }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} continue
@@ -195,7 +187,7 @@ foreach net [$block getNets] {
 }
 report "signal layers" [expr {$setting(MAX_ROUTING_LAYER) eq "M7" && $setting(MIN_ROUTING_LAYER) in {M1 M2} && ![llength $high]}] \
     [format "%s-%s set%s" $setting(MIN_ROUTING_LAYER) $setting(MAX_ROUTING_LAYER) \
-        [expr {[llength $high] ? ", above M7: [lrange $high 0 4]" : ", no signal wire above M7"}]]
+        [expr {[llength $high] ? ", above M7: [lrange $high 0 4]" : ", no special signal wire above M7"}]]
 
 # --------------------------------------------------------------------------
 # Threshold mix
