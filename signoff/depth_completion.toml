@@ -115,3 +115,30 @@ reason = "core_clk status levels into sync_cell pairs on HCLK"
 scheme = "qualified"
 from   = ["u_config_crossing.holding"]
 reason = "the holding register is stable while request_hclk is high, and core_clk loads it only on take, which follows the request synchroniser"
+
+# ------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["HREADYOUT", "HRESP"]
+reason = "the AHB-Lite slave has zero wait states and always answers OKAY"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis*_tdata[42]", "m_axis*_tdata[43]", "m_axis*_tdata[44]",
+          "m_axis*_tdata[45]", "m_axis*_tdata[46]", "m_axis*_tdata[47]"]
+reason = "output word bits 47 to 42 are zero in every pass"
+
+[[allow]]
+what   = "unread_input"
+names  = ["HTRANS[0]"]
+reason = "only HTRANS[1] tells a transfer from IDLE or BUSY, since the slave has no burst state"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis*_tdata[73]", "s_axis*_tdata[74]", "s_axis*_tdata[75]",
+          "s_axis*_tdata[76]", "s_axis*_tdata[77]", "s_axis*_tdata[78]",
+          "s_axis*_tdata[79]"]
+reason = "the clip flag (bit 73) is ignored by the base revision and bits 79 to 74 are reserved"
