@@ -28,7 +28,16 @@ F8    clock tree (trial)   3          --        --        --          --       -
 F9    clock tree (7x)      3          --        --        --          --       --       --          -- (median 331 ps, spread 100 ps)
 F10   global route         3          -593.8    -130,292  -44.1       0        --       --          -- (hold repair stalled)
 F11   global route         3          -592.5    -129,721  -10.1       0        --       --          -- (hold repair stalled)
+F12   sign-off             3          -0.7      -1.1      -9.0        0        0        98,455      13,203 (core 155 x 248)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+
+The setup figures of F10 and F11 are the flow's own. They rest on a bound
+that the SDC written by the flow had widened to every HCLK path, and the
+source SDC shows no such miss. The F12 figures are the sign-off run's.
+
+RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
+every later run use that RTL, and a functional change goes through the ECO
+revision.
 
 2 Records
 =========
@@ -45,3 +54,4 @@ Each run that decided something has a record of its own in this folder:
 * F9: *F9: clock gates at the leaves, trials*
 * F10: *F10: first pass with the builder's tree*
 * F11: *F11: second pass with the leaf-gated tree*
+* F12: *F12: first routed pass and sign-off run*

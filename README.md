@@ -6,39 +6,73 @@ YCbCr image, in four lanes of 960-pixel strips at one pixel per cycle, with
 twelve SRAM macros as line buffers. The block is implemented flat in ASAP7
 at 891 MHz.
 
-![Placed design, F4](runs/f4_place.png)
+![Routed design, F12](runs/f12_final.png)
 
-The figures below come from the RTL of commit 55abb4e and the flow of
-commit f62a623, in the runs named beside them (records in `runs/`). The
-design is **not signed off**: it has been placed, a first clock tree was
-tried and missed its targets, and no routing or full sign-off run has been
-made yet.
+The figures below come from run F12, built by `make final` into an empty
+build folder with the flow of commit 6be2ea3 up to the clock tree and of
+commit 879ffb2 for routing, on the RTL of commit 9cfa886, and from `make
+signoff` on it with the sign-off configuration of commit 17c9da9 (figures
+in `runs/signoff.csv`, record in `runs/`). The design is **not signed
+off**: the sign-off run ends SIGNOFF FAIL, with 25 groups passed and slack,
+clocks and electrical failed by small margins. The failed items were
+entered in `signoff/pending` after the run, with their figures.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | WNS -46.8 ps, TNS -141.3 ps after placement, ideal clocks | F4 |
-| Hold | SS and FF | -9.7 ps at FF after placement, before repair | F4 |
-| Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | bench workload |
-| Size | about 50,000 cells, estimated | 81,182 placed cells before the tree (UPPER_CANDIDATES = 3) | F4 |
-| Outline | near 1.6:1, 52% utilization | 155.25 x 248.4 um core (1.6:1), 52.4% | F4 |
-| Pins | streams in west, out east, control north | as specified | F4, floorplan check |
-| Scan | full scan, 16 chains | 13,164 flops in 16 chains | F4 |
-| SLVT share | at most 35% | 0% before the tree | F4 |
-| Insertion delay, skew | 350 ps, 80 ps | 220 to 640 ps, skew 420 ps on a first trial tree (missed, not routed) | F5 |
-| Routing congestion | no overflow, M1 to M7 | 0 overflow at global route, M3 at 51% | F7 |
-| Static IR drop | 3% per rail | not run | |
-| Layers | M1 to M7 signal, M8 and M9 power | set in the flow | F4 |
+| Core clock | 891 MHz (1.122 ns) at SS | setup -0.7 ps at 2 of 30,466 endpoints (func, SS) | sign-off, F12 |
+| Hold | SS and FF | -9.0 ps at 21 endpoints at FF (func and shift), met at SS and TT | sign-off, F12 |
+| Shift mode | 100 MHz | setup +784 ps, hold as in func | sign-off, F12 |
+| Insertion delay | at most 350 ps, every corner | 361.3 ps SS, 279.6 ps FF, 305.9 ps TT | clock report, F12 |
+| Skew | within 80 ps, every corner | 84.9 ps SS, 88.5 ps FF, 85.6 ps TT | clock report, F12 |
+| Clock-pin slew | 60 ps at TT (sign-off's bar) | 69.4 ps at 2 of 13,186 pins | sign-off, F12 |
+| Pin slew | Liberty limits | 169 clock gate SE pins over 320 ps, worst 396 ps | sign-off, F12 |
+| Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | sign-off bench |
+| Size | about 50,000 cells, estimated | 81,483 synthesized, 98,455 placed and routed (UPPER_CANDIDATES = 3) | sign-off, F12 |
+| Outline | near 1.6:1, 52% utilization | core 155.25 x 248.4 um (1.6:1), 61.7% | layout check, F12 |
+| Pins | streams in west, out east, control north | as specified | layout check, F12 |
+| SLVT share | at most 35% | 2.7% (2,664 of 98,455 cells) | layout check, F12 |
+| Static IR drop | 3% per rail, SRAMs at 2 mW | 2.73% (17.2 mV) | sign-off, F12 |
+| Layers | M1 to M7 signal, M8 and M9 power | as specified, 0 router violations | sign-off, F12 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | sign-off, F12 |
+| Scan | full scan, 16 chains, flushed | 13,164 flops, 16 of 16 chains flushed on the final netlist | scan shift, F12 |
+| Reset | no control output unknown after reset | 226 of 226 checks | reset simulation |
+| Coverage, mutants | 90% lines and branches | 99.6% lines, 98.8% branches, 96.7% of mutants caught | sign-off |
 
-Closed: specification, reference model, RTL, testbench (twelve runs, coverage
-and mutants pass), constraints by mode, the flow through placement,
-`signoff --early` on the placed database, the four-state reset simulation
-(226 of 226 checks on the RTL of commit 9cfa886) and the scan shift
-simulation (16 of 16 chains flushed on the F4 and F5 databases). Open: the
-clock tree (F5 and F6 miss the 350 ps insertion cap by about 100 ps at the
-median, with up to 420 ps of skew), detailed routing, GDS, hand-off views,
-the full sign-off run, and RTL freeze. The cell count is 60% above the
-estimate with the smallest accepted number of upper candidates, and the
-outline follows the measured area.
+## RTL freeze
+
+The RTL is frozen at commit 9cfa886 (`rtl/` unchanged since), with
+UPPER_CANDIDATES = 3. Line and branch coverage pass the 90% bar in CI.
+The final cell area is 13,203 um2 (sign-off) or 13,394 um2 with taps. At
+52% that area needs a core of 163.2 x 261.1 um (42,612 um2) and a die of
+167.5 x 265.4 um (44,463 um2), against the present core of 155.25 x 248.4
+um and die of 159.57 x 252.72 um (40,326 um2). The outline was sized from
+the placed area before the clock tree and hold buffers, and is not yet
+changed.
+
+## Closed and open
+
+Closed: specification, reference model, RTL (frozen), testbench (twelve
+runs, coverage and mutants pass), constraints by mode, the flow from RTL to
+GDS with views, `make signoff`, and in the F12 sign-off run: lock, bench,
+gate simulation, coverage, mutants, equivalence, RTL comparison, structure,
+crossings, placement, macros, grid, parasitics, corners, power, IR drop,
+routing, DRC, LVS, SDC, constraints, exceptions and the throughput goal.
+The scan shift simulation (16 of 16 chains) and the four-state reset
+simulation pass on the final design.
+
+Open (each in `signoff/pending` or listed here):
+
+- Setup by 0.7 ps and hold by 9.0 ps at FF, for a scripted ECO on the
+  routed database, which is not written yet.
+- Pin slew on the SE pins of the clock gate clones (396 ps against 320 ps)
+  and clock-pin slew at TT (69.4 ps against 60 ps at 2 pins).
+- Insertion delay at SS (361.3 ps against 350 ps) and skew at every corner
+  (85 to 89 ps against 80 ps). The tree is the builder's over every
+  register, with the clock gates cloned at its leaves and balanced there
+  (records F8, F9 and F12).
+- Utilization of 61.7% against 52%, and the outline that follows from it.
+- The cell count is about twice the estimate with the smallest accepted
+  number of upper candidates. Function was not trimmed.
 
 ## Layout of the repository
 
@@ -51,15 +85,15 @@ outline follows the measured area.
 | `tb/` | self-checking top-level testbench and SRAM model |
 | `constraints/` | SDC by mode (`func`, `shift`) and by interface |
 | `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
-| `scripts/` | floorplan and scan target check, four-state reset simulation, scan shift simulation, CI steps |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `runs/` | table of runs and a record of each deciding run |
+| `scripts/` | own checks (layout and floorplan, clock report, four-state reset simulation, scan shift simulation) and the CI and sign-off steps |
+| `signoff/` | sign-off configuration, the specification's limits, generated bump feed points, and the list of open items |
+| `runs/` | table of runs, a record of each deciding run, and the sign-off figures |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-and Yosys, Verilator, OpenROAD with OpenROAD-flow-scripts and the ASAP7
-platform in `$FLOW_HOME`, and Python 3.
+and Yosys, Verilator, Icarus Verilog, OpenROAD with OpenROAD-flow-scripts and
+the ASAP7 platform in `$FLOW_HOME`, KLayout and Python 3.
 
 ## Use
 
@@ -72,11 +106,33 @@ runs the four-state reset simulation, runs `signoff run
 signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
-the floorplan and scan check. It ends with a
-line `N passed, M failed`. On a clean clone of commit c3493ac it passed
-7 of 7 steps in 18 minutes on 8 threads.
+the floorplan and scan check. It ends with a line `N passed, M failed`.
+On a clean clone of commit 8e22d35 with an empty HOME it passed @CIRESULT@.
+
+Sign-off:
+
+    make signoff WORK=build/flow NUM_CORES=12
+
+builds to GDS (`make final`), writes the hand-off views (`make views`: the
+Liberty model at slow, fast and typical, one session each, the abstract
+LEF, and copies of the GDS, netlist, SPEF and source SDC files into
+`WORK/views`), then runs `scripts/signoff.sh`: `signoff run
+signoff/depth_completion.toml --record` with every check in both modes, and
+beside it the project's own checks, which cover what the command does not
+measure:
+
+| Own check | Measures | Seen to fail on |
+|---|---|---|
+| `scripts/scan_shift` | a pattern flushed through each of the 16 scan chains of the final netlist in Icarus | a swapped SI pair (chain 3) |
+| `scripts/reset_xsim` | no control output unknown after each reset, four-state, in Icarus | an RTL copy with one output reset removed |
+| `scripts/clock_report` | insertion delay (350 ps), skew (80 ps) and clock-pin slew on every register and macro clock pin, at SS, FF and TT, in func and shift | a register detoured through 16 buffers and an untapped macro |
+| `scripts/check_floorplan.tcl` | utilization (52%), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R90 |
+
+Routing layers against the specification's M7 and M9 are also judged by
+the sign-off command's routing check.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, with `make check-floorplan`,
-`make place-report`, `make picture`, `make reset-xsim` and
-`make scan-shift`. Outputs go to `build/flow/`.
+`make route`, `make final`, with `make check-floorplan`, `make
+place-report`, `make picture`, `make final-picture`, `make power-sources`,
+`make clock-report`, `make check-layout`, `make reset-xsim` and `make
+scan-shift`. Outputs go to `build/flow/` unless `WORK` is given.
