@@ -114,17 +114,19 @@ the fix now in the specification and the test or run that covers it.
      - serious
      - 9,000 cells budgeted, macro clock pins tapped early, the outline fixed
        from the first routed design.
-     - runs F1, F2 and F4 (synthesis counts and placement) and F5 (trial
-       through the tree and hold repair, 98,959 cells with a tree that
-       still misses its skew)
+     - runs F1, F2 and F4 (synthesis counts and placement), F5 (trial
+       through the tree and hold repair) and F12 (routed: 98,455 cells at
+       61.7%, so 52% needs a core of 163.2 x 261.1 um); the outline is
+       not yet changed
    * - R12
      - An RVT tree over the 199 um from the north pin to a quadrant takes
        about 440 ps at SS, over the 350 ps cap.
      - moderate
      - Clock buffers and gates move to LVT or SLVT after the tree, with 170 ps
        of trunk and 150 ps of leaves.
-     - clock tree runs and the project's clock script; F5 read 640 ps at
-       SS, so the finding stays open
+     - clock tree runs and the project's clock report; F5 read 640 ps at
+       SS and the routed F12 361 ps with SLVT buffers and stages, so the
+       finding stays open
    * - S1
      - An ``HRESETn`` or an AHB-Lite write just after START changes the
        configuration while the core captures it, so a frame can start with

@@ -60,7 +60,8 @@ routing, DRC, LVS, SDC, constraints, exceptions and the throughput goal.
 The scan shift simulation (16 of 16 chains) and the four-state reset
 simulation pass on the final design.
 
-Open (each in `signoff/pending` or listed here):
+Open, each in `signoff/pending` with its figure (the project's own checks
+under `own:`):
 
 - Setup by 0.7 ps and hold by 9.0 ps at FF, for a scripted ECO on the
   routed database, which is not written yet.
@@ -73,6 +74,8 @@ Open (each in `signoff/pending` or listed here):
 - Utilization of 61.7% against 52%, and the outline that follows from it.
 - The cell count is about twice the estimate with the smallest accepted
   number of upper candidates. Function was not trimmed.
+- `make signoff` ran end to end into an empty build folder on the working
+  tree, not yet on a fresh clone.
 
 ## Layout of the repository
 
