@@ -164,7 +164,9 @@ utl::info FLW 964 "[llength $leaf_nets] leaf nets, $gates leaf clock gates, $buf
 # by several of them. Each leaf stage (a clone of a clock gate or a leaf
 # buffer, one input pin each) is moved onto the nearby leaf net that brings
 # its registers nearest to one common arrival. A stage adds about 1 fF to
-# the net that it joins, so the moves hardly disturb one another.
+# the net that it joins, but hundreds of moves a round still shift the nets'
+# arrivals, so each round measures afresh, and F12's estimate of 50 ps of
+# spread read 85 ps in the routed layout.
 
 set balance_rounds 5
 set balance_reach  35.0
@@ -190,10 +192,6 @@ proc balance_xy {iterm} {
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc balance_pin {inst name} {
-    return [$inst findITerm $name]
-}
-
 # Mean arrival at the registers behind a stage, or "" for none
 proc balance_mean {output} {
     set total 0.0
@@ -212,9 +210,9 @@ proc balance_stages {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[string match clkleaf_buffer* $name]} {
-            lappend stages [list $inst [balance_pin $inst A] [balance_pin $inst Y]]
+            lappend stages [list $inst [$inst findITerm A] [$inst findITerm Y]]
         } elseif {[regexp {_leaf[0-9]+$} $name] && [string match ICG* [[$inst getMaster] getName]]} {
-            lappend stages [list $inst [balance_pin $inst CLK] [balance_pin $inst GCLK]]
+            lappend stages [list $inst [$inst findITerm CLK] [$inst findITerm GCLK]]
         }
     }
     return $stages
