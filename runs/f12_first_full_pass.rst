@@ -15,7 +15,7 @@ of commit 6be2ea3, and routing and the final stage on commit 879ffb2, which
 changes only the hook after global routing and the route stage's stamp.
 ``make -j4 signoff WORK=build/flow3 NUM_CORES=12`` then wrote the views and
 ran ``signoff run`` with ``--record`` beside the project's own checks. The
-RTL is that of commit 9cfa886. Synthesis to GDS took 2 h 10 min of wall time
+RTL is that of commit 9cfa886. Synthesis to GDS took 2 h 16 min of wall time
 including two restarts of the route stage (section 4), and the sign-off run
 took 20 minutes with the own checks beside it.
 
@@ -32,8 +32,10 @@ The table gives the figures of the sign-off run unless a source is named.
 ======================================  =============================================
 Figure                                  Value
 ======================================  =============================================
-Cells (taps and fill excluded)          98,455, of which 2,664 SLVT (2.7%)
-Standard-cell area                      13,394 um2 with taps, 61.7% of the free core
+Cells (taps and fill excluded)          98,455, of which 2,664 SLVT (2.7%, layout
+                                        check)
+Standard-cell area                      13,203 um2, or 13,394 um2 with taps, which
+                                        is 61.7% of the free core (layout check)
 Leaf clock stages                       2,508 gate clones, 612 buffers (tree hook)
 Hold buffers                            8,886 after the tree, 2,059 after global
                                         routing (flow logs)
@@ -112,6 +114,11 @@ at SS only, so FF keeps a spread of its own.
   The hook now bounds hold repair by buffer count, 2% of the instances.
 * That bound is reported as an error (RSZ-0060), which stopped the stage
   once. The hook catches it.
+* Within ``make signoff`` the layout check stopped at its layer section,
+  which read routed wires through a method that ``dbWire`` lacks, and so
+  failed. It now reads the router's setting and special wires only
+  (commit 8e22d35), and it was run again by hand on the same database for
+  the figures above.
 
 5 Open
 ======
