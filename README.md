@@ -131,7 +131,7 @@ measure:
 | `scripts/scan_shift` | a pattern flushed through each of the 16 scan chains of the final netlist in Icarus | a swapped SI pair (chain 3) |
 | `scripts/reset_xsim` | no control output unknown after each reset, four-state, in Icarus | an RTL copy with one output reset removed |
 | `scripts/clock_report` | insertion delay (350 ps), skew (80 ps) and clock-pin slew on every register and macro clock pin, at SS, FF and TT, in func and shift | a register detoured through 16 buffers and an untapped macro |
-| `scripts/check_floorplan.tcl` | utilization (52%), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R90 |
+| `scripts/check_floorplan.tcl` | utilization (52%), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R90, and a copy of the F12 placement with every cell moved to SLVT (100.0%) |
 
 Routing layers against the specification's M7 and M9 are also judged by
 the sign-off command's routing check.
