@@ -127,6 +127,13 @@ at SS only, so FF keeps a spread of its own.
   clock-pin slew at TT, insertion and skew are listed in
   ``signoff/pending``. They are small enough for a scripted ECO on the
   routed database, which has not been written yet.
+* The SE pins over their slew limit hang on repair buffers of the scan_en
+  tree, for example a BUFx16f_ASAP7_75t_R that drives 52 clone SE pins
+  over about 70 um with 55 to 59 fF (395 ps at the far pins, SS). The
+  repairs after the tree and after global routing judged that net with
+  estimated wires and no slew margin, and left it. A slew margin for
+  repair_design (SLEW_MARGIN) or smaller scan_en groups are the fixes to
+  try.
 * Utilization is 61.7% against 52%: the outline was sized from the placed
   area before the tree and hold buffers. At 52% the final cell area needs a
   core of 163.2 x 261.1 um (42,612 um2) and a die of 167.5 x 265.4 um
