@@ -292,17 +292,20 @@ wide.
 
 Utilization is the standard-cell area (placed cells and taps, no fill or
 decap) over the core area minus the macro footprints. The plan's 7,500 um2
-of cells would have asked for 31,300 um2 of core. Placement at three
-candidates measured 11,367 um2 of cells and taps, so 52% asks for 21,860
-um2 of free area and 38,700 um2 of core. At 1.6:1 that is a core of
-155.25 x 248.4 um, on the site and row grid, with the macros on 44% of it.
-The outline is fixed at RTL freeze from the cell area of the first routed
-design.
+of cells would have asked for 31,300 um2 of core. The first routed design
+(run F12) measured 13,394 um2 of cells and taps, clock tree and hold
+buffers included, so 52% asks for 25,758 um2 of free area and 42,612 um2
+of core. At 1.6:1 that is a core of 163.188 x 261.09 um, on the site and
+row grid (3,022 sites, 967 rows), with the macros on 40% of it, and a die
+of 167.508 x 265.41 um (44,458 um2). The outline was fixed at RTL freeze
+from that cell area. Trial runs before it (F1 to F12) used a core of
+155.25 x 248.4 um, sized from the placed area before the tree and hold
+buffers.
 
 Each half of the core holds one lane's three macros (50.16 um), its guide
 channel at the core edge and its state channel, whose far side is the
-centre line. The two channels share 27.5 um. The state channel holds the
-window, the cost stages and the recursion, so it takes 16.4 um and the guide
+centre line. The two channels share 31.4 um. The state channel holds the
+window, the cost stages and the recursion, so it takes 20.4 um and the guide
 channel 11.0 um. Every row segment gets a tap at each end, because the
 platform uses the tap cell as its end cap, so the narrow guide rows stay
 within the tap distance.
@@ -375,6 +378,26 @@ buffers, and the stages start in SLVT. The macros' inputs need 50 ps of
 hold, so each macro clock pin gets a buffer of its own fed about 40 ps ahead
 of the register leaves, inside the skew window. SLVT cells may be at most
 35% of all cells.
+
+The builder's own repair of long clock wires is left out: it runs after
+the balance, and in F12 one of its four buffers made the registers behind
+it the latest of the tree.
+
+10.6 Timing ECO
+---------------
+
+The routed base is closed by a scripted ECO on its own extraction, in two
+rounds, each a flow variant of its own beside the base. A round upsizes the
+driver of any clock pin whose slew at TT reaches 55 ps (the limit is 60 ps),
+moves the leaf stages at the tails of the register clock arrivals one
+threshold step (late ones faster, early ones slower, and early ones in RVT
+behind a delay buffer) until the spread is within 72 ps and the latest
+arrival within 345 ps or no tail stage can move, repairs pin slew (and
+splits the loads of nets that still miss into groups of twelve behind
+their own buffers), then setup and hold at every corner with 5 ps of
+margin. Only new and resized cells are legalized, and only their nets are
+routed again. The first round judges the nets that it adds without wires,
+so the second round starts from the first round's extraction.
 
 11 Size
 =======

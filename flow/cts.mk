@@ -9,9 +9,13 @@
 # SLVT buffers only, since RVT stages put the 199 um trunk over the insertion
 # cap. Clusters of 30 sinks within 50 um gave the lowest spread of F6, and
 # two levels of clustering cut the latest leaves of F9 by 50 ps.
+# The builder's repair of long clock wires runs after its balancing: in F12
+# it put four buffers into balanced branches, and the registers behind one
+# of them (lane 0) were the latest of the tree, 25 to 35 ps behind their
+# neighbours, with 361 ps against the 350 ps cap. It is left out.
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS = -sink_clustering_enable \
                   -buf_list "$(CTS_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL \
                   -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
                   -sink_clustering_levels 2
@@ -20,6 +24,12 @@ export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
+
+# F12 ended 0.7 ps short of setup at two endpoints after global routing
+# judged them met, and sign-off's extraction reads a few ps off the
+# global-route estimate. The repairs after the tree and after global
+# routing aim 10 ps past zero.
+export SETUP_SLACK_MARGIN     = 10
 
 # --------------------------------------------------------------------------
 # Routing and final views
