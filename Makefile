@@ -8,6 +8,7 @@ RTL_DIR   ?= rtl
 NUM_CORES ?= 4
 
 RESULTS = $(WORK)/results/asap7/depth_completion/base
+ECO_RESULTS = $(WORK)/results/asap7/depth_completion/eco
 STAMPS  = $(WORK)/stamps
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -68,11 +69,14 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl,)
 
+$(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
+	$(call stamp,$< flow/eco.tcl flow/setup.tcl,)
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-place cts route final
+.PHONY: synth floorplan place ci-place cts route final eco
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -80,6 +84,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.odb
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
@@ -101,6 +106,36 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
+
+# The timing ECO on the routed database runs in two rounds, each a flow
+# variant of its own, so that the base layout stays beside them. The first
+# round judges the nets that it adds without wires; the second one reads the
+# first one's extraction and mends what that shows. Each round's routed
+# database takes the place of the fill stage's, and the flow's final report
+# (extraction) and, for the last round, GDS steps follow.
+ECO1_RESULTS = $(WORK)/results/asap7/depth_completion/eco1
+
+# One round: variant $(1), from the routed database in folder $(2)
+define eco_round
+	mkdir -p $(dir $@)
+	cp $(RESULTS)/6_final.sdc $(dir $@)6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(dir $@)6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" ECO_BASE_DIR=$(abspath $(2)) \
+	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $@
+endef
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
+	$(call eco_round,eco1,$(RESULTS))
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb
+	$(call eco_round,eco,$(ECO1_RESULTS))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
 
 # --------------------------------------------------------------------------
 # Checks and reports
@@ -133,7 +168,7 @@ $(WORK)/place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 
 final-picture: $(WORK)/final.png
 
-$(WORK)/final.png: $(RESULTS)/6_final.odb flow/picture.tcl
+$(WORK)/final.png: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture.log
 	test -s $@
@@ -177,19 +212,19 @@ VIEW_CORNERS = slow fast typical
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/depth_completion_$(corner).lib)
 
 # One session a corner, so that no corner's delays leak into another view
-$(VIEWS)/depth_completion_%.lib: $(RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
+$(VIEWS)/depth_completion_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
 	mkdir -p $(VIEWS)
-	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS) \
+	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 	test -s $@
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
 	cp $(SDC_FILES) $(VIEWS)/
 
 # --------------------------------------------------------------------------
 # Own layout and clock checks
 # --------------------------------------------------------------------------
 
-FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 
 .PHONY: check-layout clock-report
 check-layout:
@@ -204,7 +239,7 @@ clock-report:
 
 # Every check runs even after a failure, and the summary line decides.
 .PHONY: signoff
-signoff: final views
+signoff: eco views
 	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # --------------------------------------------------------------------------

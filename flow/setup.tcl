@@ -26,6 +26,7 @@ proc corner_libraries {platform corner} {
 set corner_files {slow SS fast FF typical TT}
 set corners {slow fast}
 if {[info exists ::env(ONE_CORNER)]} { set corners [list $::env(ONE_CORNER)] }
+if {[info exists ::env(CORNER_LIST)]} { set corners $::env(CORNER_LIST) }
 define_corners {*}$corners
 foreach corner $corners {
     set kit_corner [dict get $corner_files $corner]

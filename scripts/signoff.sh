@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
 work=${WORK:-build/flow}
-results=$work/results/asap7/depth_completion/base
+results=$work/results/asap7/depth_completion/eco
 logs=build/signoff/own
 rm -rf $logs
 mkdir -p $logs

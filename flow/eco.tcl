@@ -1,0 +1,411 @@
+# ==========================================================================
+# eco.tcl  Timing ECO on the routed database
+# ==========================================================================
+
+# Run by `make eco` through the flow's run target with FLOW_VARIANT=eco. It
+# reads the base variant's routed and filled database with the flow's own
+# extraction of it, mends what that extraction shows (clock-pin slew, the
+# tails of the register clock arrivals, pin slew, setup and hold), places
+# and routes only what changed, and writes 6_1_fill.odb of the eco
+# variant. The flow's final report and GDS steps then run on it.
+
+set base_dir $::env(ECO_BASE_DIR)
+set ::env(ODB_FILE) $base_dir/6_final.odb
+set ::env(CORNER_LIST) {slow fast typical}
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source constraints/depth_completion.flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The extraction's rules have one corner, so one file serves all three.
+read_spef $base_dir/6_final.spef
+
+# --------------------------------------------------------------------------
+# Figures
+# --------------------------------------------------------------------------
+
+# Register clock pins of core_clk with their latest arrival over the corners
+proc eco_arrivals {} {
+    set entries {}
+    foreach pin $::eco_sinks {
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value]} continue
+        lappend entries [list $pin $value]
+    }
+    return $entries
+}
+
+proc eco_figures {tag} {
+    foreach corner {slow fast typical} {
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold  [sta::worst_slack -min -corner $corner]
+        utl::info FLW 1001 [format "%s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+            $tag $corner $setup $hold]
+    }
+    set arrivals [lsort -real -index 1 [eco_arrivals]]
+    set early [lindex $arrivals 0 1]
+    set late  [lindex $arrivals end 1]
+    utl::info FLW 1002 [format "%s: %d pin slew misses, core_clk arrival %.1f to %.1f ps (%.1f ps)" \
+        $tag [sta::max_slew_violation_count] $early $late [expr {$late - $early}]]
+}
+
+# Register clock pins of core_clk
+set eco_sinks {}
+foreach pin [sta::all_registers -clock_pins -clock core_clk] {
+    lappend eco_sinks $pin
+}
+if {[llength $eco_sinks] < 10000} {
+    utl::error FLW 1003 "only [llength $eco_sinks] core_clk register clock pins found"
+}
+
+eco_figures "before the ECO"
+
+# Masters before the ECO, to find the cells that it adds or resizes
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Clock-pin slew
+# --------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at the typical corner. The driver of
+# each clock net that reaches 55 ps there moves one size up.
+set clock_slew_target 55.0
+set typical [sta::find_scenes typical]
+set size_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6 ICGx8 BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+
+proc eco_typical_slew {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set value [$vertex slew_scenes_string $edge $::typical max 0 3]
+            if {[string is double -strict $value] && $value > $worst} { set worst $value }
+        }
+    }
+    return $worst
+}
+
+# One size up in the same threshold, or "" at the top of the ladder
+proc eco_upsize {master} {
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt]} { return "" }
+    set index [lsearch $::size_ladder $family]
+    if {$index < 0} { return "" }
+    set next [lindex $::size_ladder [expr {$index + 1}]]
+    if {$next eq "" || [string range $next 0 2] ne [string range $family 0 2]} { return "" }
+    set twin [$::db findMaster ${next}_ASAP7_75t_$vt]
+    return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+set resized 0
+foreach pin $eco_sinks {
+    if {[get_property $pin slew_max] < $clock_slew_target * 1.2} continue
+    if {[eco_typical_slew $pin] < $clock_slew_target} continue
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set twin [eco_upsize [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+        utl::warn FLW 1004 "clock driver [$inst getName] has no larger size"
+        continue
+    }
+    utl::info FLW 1005 [format "clock pin %s at %.1f ps: %s to %s" [get_full_name $pin] \
+        [eco_typical_slew $pin] [$inst getName] [$twin getName]]
+    $inst swapMaster $twin
+    incr resized
+}
+utl::info FLW 1006 "$resized clock drivers upsized for clock-pin slew"
+
+# --------------------------------------------------------------------------
+# Clock arrival tails
+# --------------------------------------------------------------------------
+
+# The leaf stages were balanced on estimated wires. With the extraction,
+# the stages behind the latest register clock pins move one threshold
+# step faster, or one size up once in SLVT. Those behind the earliest move
+# one step slower, or get a delay buffer at their clock input once in RVT.
+# A few pins move at a time, until the spread and the latest arrival are
+# inside the targets or no stage at a tail can move.
+set tail_band        2.0
+set skew_target      72.0
+set insertion_target 345.0
+set tail_rounds      40
+set delay_cell       BUFx2_ASAP7_75t_R
+
+proc eco_stage_of {pin} {
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} { return "" }
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set name [$inst getName]
+    if {[string match clkleaf_buffer* $name] || [regexp {_leaf[0-9]+$} $name]} { return $inst }
+    return ""
+}
+
+proc eco_stage_input {inst} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    return $input
+}
+
+proc eco_faster {inst} {
+    set master [[$inst getMaster] getName]
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt
+    if {$vt eq "R"} { return [$::db findMaster ${family}_ASAP7_75t_L] }
+    if {$vt eq "L"} { return [$::db findMaster ${family}_ASAP7_75t_SL] }
+    set twin [eco_upsize $master]
+    return [expr {$twin eq "" ? "NULL" : $twin}]
+}
+
+proc eco_slower {inst} {
+    set master [[$inst getMaster] getName]
+    regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt
+    if {$vt eq "SL"} { return [$::db findMaster ${family}_ASAP7_75t_L] }
+    if {$vt eq "L"} { return [$::db findMaster ${family}_ASAP7_75t_R] }
+    return "NULL"
+}
+
+set stuck [dict create]
+set delayed 0
+for {set round 1} {$round <= $tail_rounds} {incr round} {
+    set arrivals [lsort -real -index 1 [eco_arrivals]]
+    set early [lindex $arrivals 0 1]
+    set late  [lindex $arrivals end 1]
+    set spread [expr {$late - $early}]
+    if {$spread <= $skew_target && $late <= $insertion_target} break
+
+    set moves 0
+    # Late tail
+    if {$spread > $skew_target || $late > $insertion_target} {
+        set done {}
+        foreach entry [lreverse $arrivals] {
+            lassign $entry pin arrival
+            if {$arrival < $late - $tail_band} break
+            set inst [eco_stage_of $pin]
+            if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
+            lappend done [$inst getName]
+            set twin [eco_faster $inst]
+            if {$twin eq "NULL"} { dict set stuck [$inst getName] 1; continue }
+            $inst swapMaster $twin
+            incr moves
+        }
+    }
+    # Early tail, only while the late tail stays under the insertion target
+    if {$spread > $skew_target} {
+        set done {}
+        foreach entry $arrivals {
+            lassign $entry pin arrival
+            if {$arrival > $early + $tail_band} break
+            set inst [eco_stage_of $pin]
+            if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
+            lappend done [$inst getName]
+            set twin [eco_slower $inst]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+            } else {
+                # Already in RVT: one delay buffer ahead of the stage
+                set input [eco_stage_input $inst]
+                set name [string map {/ _} [$inst getName]]
+                lassign [$input getAvgXY] found x y
+                insert_buffer -load_pins [list [$input getName /]] -buffer_cell $delay_cell \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clkdelay_$name -net_name clkdelay_net_$name
+                dict set stuck [$inst getName] 1
+                incr delayed
+            }
+            incr moves
+        }
+    }
+    utl::info FLW 1007 [format "tail round %d: arrival %.1f to %.1f ps (%.1f ps), %d stages moved" \
+        $round $early $late $spread $moves]
+    if {$moves == 0} break
+}
+utl::info FLW 1011 "$delayed delay buffers ahead of early leaf stages"
+
+eco_figures "after the clock moves"
+
+# --------------------------------------------------------------------------
+# Slew, setup and hold
+# --------------------------------------------------------------------------
+
+# The clone enable nets read about twice the estimated slew once routed
+# (F12: 394 ps extracted against 191 ps estimated on one net), so they are
+# repaired here, on the extraction.
+repair_design -verbose
+
+# repair_design leaves nets whose extracted slew misses (F12: 51 clone SE
+# pins after it). The loads of each such net are split along the net's
+# longer side into groups of at most twelve, each behind its own buffer at
+# the group's centre.
+set split_group 12
+set split_cell  BUFx4_ASAP7_75t_R
+
+proc eco_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set split_nets {}
+foreach name [eco_slew_pins] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        if {[$bterm getNet] ne "NULL"} { lappend split_nets [[$bterm getNet] getName] }
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lappend split_nets [get_full_name $net]
+}
+set split_buffers 0
+foreach net_name [lsort -unique $split_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    # An input port's long wire: a buffer at the pin takes it off the
+    # port's driver.
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set port $bterm }
+    }
+    if {$port ne ""} {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set core [$block getCoreArea]
+        set px [expr {max([$core xMin] / double($dbu) + 1.0, min($px, [$core xMax] / double($dbu) - 1.0))}]
+        set py [expr {max([$core yMin] / double($dbu) + 1.0, min($py, [$core yMax] / double($dbu) - 1.0))}]
+        insert_buffer -net $net_name -buffer_cell $split_cell -location [list $px $py] \
+            -buffer_name slew_port -net_name slew_port_net
+        incr split_buffers
+        continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [$iterm getName /] $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 4} continue
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $index $loads]
+    set groups [expr {int(ceil([llength $loads] / double($split_group)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set start 0} {$start < [llength $loads]} {incr start $size} {
+        set group [lrange $loads $start [expr {$start + $size - 1}]]
+        set cx 0.0
+        set cy 0.0
+        foreach load $group {
+            set cx [expr {$cx + [lindex $load 1]}]
+            set cy [expr {$cy + [lindex $load 2]}]
+        }
+        set cx [expr {$cx / [llength $group] / double($dbu)}]
+        set cy [expr {$cy / [llength $group] / double($dbu)}]
+        insert_buffer -load_pins [lmap load $group {lindex $load 0}] -buffer_cell $split_cell \
+            -location [list $cx $cy] -buffer_name slew_split -net_name slew_split_net
+        incr split_buffers
+    }
+}
+utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over the slew limit split with $split_buffers buffers"
+repair_timing -setup -setup_margin 5 -verbose
+# The buffer bound is reported as an error (RSZ-0060) once the buffers
+# are in, so it ends the repair and not the run.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+    utl::warn FLW 1010 "hold repair stopped: $message"
+}
+
+eco_figures "after repair"
+
+# --------------------------------------------------------------------------
+# Placement and routing of what changed
+# --------------------------------------------------------------------------
+
+# A threshold swap keeps the footprint and the pins, so only cells that
+# are new or change family or size move, and the rest stay locked through
+# the legalization.
+proc eco_footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master "" family
+    return $family
+}
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [eco_footprint [dict get $before $name]] eq [eco_footprint [[$inst getMaster] getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+utl::info FLW 1008 "[llength $changed] cells added or resized"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# A trial stops here, with the repaired placement for a look at its figures.
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+    eco_figures "trial, extraction with wire-load new nets"
+    write_db $::env(RESULTS_DIR)/6_0_eco_trial.odb
+    exit
+}
+
+# Every net on a changed cell is routed afresh.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+utl::info FLW 1009 "$rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {[llength $changed] || $rerouted} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+    utl::info FLW 1012 "nothing changed, so nothing is routed"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# --------------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------------
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
