@@ -379,9 +379,10 @@ hold, so each macro clock pin gets a buffer of its own fed about 40 ps ahead
 of the register leaves, inside the skew window. SLVT cells may be at most
 35% of all cells.
 
-The builder's own repair of long clock wires is left out: it runs after
-the balance, and in F12 one of its four buffers made the registers behind
-it the latest of the tree.
+The builder's own repair of long clock wires runs after its balance, and
+in F12 one of its four buffers made the registers behind it the latest of
+the tree. Left out (F13a), it left a cluster net of 362 ps at FF, so it
+stays, and the ECO trims the tails (section 10.6).
 
 10.6 Timing ECO
 ---------------

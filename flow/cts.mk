@@ -9,13 +9,13 @@
 # SLVT buffers only, since RVT stages put the 199 um trunk over the insertion
 # cap. Clusters of 30 sinks within 50 um gave the lowest spread of F6, and
 # two levels of clustering cut the latest leaves of F9 by 50 ps.
-# The builder's repair of long clock wires runs after its balancing: in F12
-# it put four buffers into balanced branches, and the registers behind one
-# of them (lane 0) were the latest of the tree, 25 to 35 ps behind their
-# neighbours, with 361 ps against the 350 ps cap. It is left out.
+# The builder's repair of long clock wires runs after its balance, and in
+# F12 the registers behind one of its four buffers were the latest of the
+# tree (361 ps at SS). Without it (F13a) one cluster net took 362 ps at FF,
+# and hold repair after the tree doubled to 16,085 buffers, so it stays.
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export CTS_ARGS = -sink_clustering_enable \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list "$(CTS_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL \
                   -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
                   -sink_clustering_levels 2
