@@ -29,6 +29,7 @@ F9    clock tree (7x)      3          --        --        --          --       -
 F10   global route         3          -593.8    -130,292  -44.1       0        --       --          -- (hold repair stalled)
 F11   global route         3          -592.5    -129,721  -10.1       0        --       --          -- (hold repair stalled)
 F12   sign-off             3          -0.7      -1.1      -9.0        0        0        98,455      13,203 (core 155 x 248)
+F13a  clock tree, stopped  3          -94.7     -25,142   -93.9       --       --       --          28,389 with macros (core 163 x 261)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -55,3 +56,4 @@ Each run that decided something has a record of its own in this folder:
 * F10: *F10: first pass with the builder's tree*
 * F11: *F11: second pass with the leaf-gated tree*
 * F12: *F12: first routed pass and sign-off run*
+* F13a: *F13a: tree without the builder's wire repair*
