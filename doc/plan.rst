@@ -382,7 +382,9 @@ of the register leaves, inside the skew window. SLVT cells may be at most
 The builder's own repair of long clock wires runs after its balance, and
 in F12 one of its four buffers made the registers behind it the latest of
 the tree. Left out (F13a), it left a cluster net of 362 ps at FF, so it
-stays, and the ECO trims the tails (section 10.6).
+stays, and the ECO trims the tails (section 10.6). The builder buffers its
+own long wires every 60 um, which took the tree stage's mean register
+clock arrival on the F13 placement from 321.6 to 310.5 ps.
 
 10.6 Timing ECO
 ---------------

@@ -15,10 +15,14 @@
 # and hold repair after the tree doubled to 16,085 buffers, so it stays.
 CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+#
+# The builder buffers its own long wires every 60 um: on the F13 placement
+# that took the mean register clock arrival from 321.6 to 310.5 ps and the
+# hold buffers after the tree from 13,367 to 12,399 (tree stage estimates).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list "$(CTS_BUFFERS)" -root_buf BUFx24_ASAP7_75t_SL \
                   -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-                  -sink_clustering_levels 2
+                  -sink_clustering_levels 2 -distance_between_buffers 60
 
 export PRE_CTS_TCL            = flow/cts_pre.tcl
 export POST_CTS_TCL           = flow/cts_post.tcl
