@@ -380,22 +380,23 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
     exit
 }
 
-# Every net on a changed cell is routed afresh.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+# Global routing updates the guides of the changed nets. The detailed
+# router then routes every signal net again from its guides: kept wires
+# blocked the access points of pins next to the changed cells (DRT-1231 on
+# a scan flop's SE pin, ten minutes into a trial on F12), and the router
+# sweeps the whole die either way.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {[llength $changed]} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ![llength [$net getGuides]]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rerouted
         }
     }
-}
-utl::info FLW 1009 "$rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-if {[llength $changed] || $rerouted} {
+    utl::info FLW 1009 "$rerouted nets to route again"
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
