@@ -33,15 +33,29 @@ read_spef $base_dir/6_final.spef
 # Figures
 # --------------------------------------------------------------------------
 
-# Register clock pins of core_clk with their latest arrival over the corners
+# Register clock pins of core_clk with their late rising arrival at SS
+# (the latest over the corners) and at FF, as the clock report reads them
+# in one corner each: {pin SS FF}
 proc eco_arrivals {} {
     set entries {}
     foreach pin $::eco_sinks {
-        set value [get_property $pin arrival_max_rise]
-        if {![string is double -strict $value]} continue
-        lappend entries [list $pin $value]
+        set slow [get_property $pin arrival_max_rise]
+        sta::redirect_string_begin
+        report_arrival -scene fast $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> fast]} {
+            utl::error FLW 1014 "no FF arrival read at [get_full_name $pin]: $text"
+        }
+        if {![string is double -strict $slow]} continue
+        lappend entries [list $pin $slow $fast]
     }
     return $entries
+}
+
+# Range of one column of the arrivals: {first last}
+proc eco_range {arrivals column} {
+    set values [lsort -real [lmap entry $arrivals {lindex $entry $column}]]
+    return [list [lindex $values 0] [lindex $values end]]
 }
 
 proc eco_figures {tag} {
@@ -51,11 +65,12 @@ proc eco_figures {tag} {
         utl::info FLW 1001 [format "%s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
             $tag $corner $setup $hold]
     }
-    set arrivals [lsort -real -index 1 [eco_arrivals]]
-    set early [lindex $arrivals 0 1]
-    set late  [lindex $arrivals end 1]
-    utl::info FLW 1002 [format "%s: %d pin slew misses, core_clk arrival %.1f to %.1f ps (%.1f ps)" \
-        $tag [sta::max_slew_violation_count] $early $late [expr {$late - $early}]]
+    set arrivals [eco_arrivals]
+    lassign [eco_range $arrivals 1] slow_first slow_last
+    lassign [eco_range $arrivals 2] fast_first fast_last
+    utl::info FLW 1002 [format "%s: %d pin slew misses; core_clk arrival %.1f to %.1f ps (%.1f ps) at SS, %.1f to %.1f ps (%.1f ps) at FF" \
+        $tag [sta::max_slew_violation_count] $slow_first $slow_last [expr {$slow_last - $slow_first}] \
+        $fast_first $fast_last [expr {$fast_last - $fast_first}]]
 }
 
 # Register clock pins of core_clk
@@ -181,56 +196,61 @@ proc eco_slower {inst} {
 set stuck [dict create]
 set delayed 0
 for {set round 1} {$round <= $tail_rounds} {incr round} {
-    set arrivals [lsort -real -index 1 [eco_arrivals]]
-    set early [lindex $arrivals 0 1]
-    set late  [lindex $arrivals end 1]
-    set spread [expr {$late - $early}]
-    if {$spread <= $skew_target && $late <= $insertion_target} break
+    set arrivals [eco_arrivals]
+    lassign [eco_range $arrivals 1] slow_first slow_last
+    lassign [eco_range $arrivals 2] fast_first fast_last
+    set slow_spread [expr {$slow_last - $slow_first}]
+    set fast_spread [expr {$fast_last - $fast_first}]
+    set slow_late [expr {$slow_spread > $skew_target || $slow_last > $insertion_target}]
+    set fast_late [expr {$fast_spread > $skew_target}]
+    if {!$slow_late && !$fast_late} break
+
+    # Pins at the tails, at SS and at FF
+    set late_pins {}
+    set early_pins {}
+    foreach entry $arrivals {
+        lassign $entry pin slow fast
+        if {($slow_late && $slow >= $slow_last - $tail_band) || ($fast_late && $fast >= $fast_last - $tail_band)} {
+            lappend late_pins $pin
+        } elseif {($slow_spread > $skew_target && $slow <= $slow_first + $tail_band)
+                  || ($fast_spread > $skew_target && $fast <= $fast_first + $tail_band)} {
+            lappend early_pins $pin
+        }
+    }
 
     set moves 0
-    # Late tail
-    if {$spread > $skew_target || $late > $insertion_target} {
-        set done {}
-        foreach entry [lreverse $arrivals] {
-            lassign $entry pin arrival
-            if {$arrival < $late - $tail_band} break
-            set inst [eco_stage_of $pin]
-            if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
-            lappend done [$inst getName]
-            set twin [eco_faster $inst]
-            if {$twin eq "NULL"} { dict set stuck [$inst getName] 1; continue }
+    set done {}
+    foreach pin $late_pins {
+        set inst [eco_stage_of $pin]
+        if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
+        lappend done [$inst getName]
+        set twin [eco_faster $inst]
+        if {$twin eq "NULL"} { dict set stuck [$inst getName] 1; continue }
+        $inst swapMaster $twin
+        incr moves
+    }
+    foreach pin $early_pins {
+        set inst [eco_stage_of $pin]
+        if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
+        lappend done [$inst getName]
+        set twin [eco_slower $inst]
+        if {$twin ne "NULL"} {
             $inst swapMaster $twin
-            incr moves
+        } else {
+            # Already in RVT: one delay buffer ahead of the stage
+            set input [eco_stage_input $inst]
+            set name [string map {/ _} [$inst getName]]
+            lassign [$input getAvgXY] found x y
+            insert_buffer -load_pins [list [$input getName /]] -buffer_cell $delay_cell \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkdelay_$name -net_name clkdelay_net_$name
+            dict set stuck [$inst getName] 1
+            incr delayed
         }
+        incr moves
     }
-    # Early tail, only while the late tail stays under the insertion target
-    if {$spread > $skew_target} {
-        set done {}
-        foreach entry $arrivals {
-            lassign $entry pin arrival
-            if {$arrival > $early + $tail_band} break
-            set inst [eco_stage_of $pin]
-            if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
-            lappend done [$inst getName]
-            set twin [eco_slower $inst]
-            if {$twin ne "NULL"} {
-                $inst swapMaster $twin
-            } else {
-                # Already in RVT: one delay buffer ahead of the stage
-                set input [eco_stage_input $inst]
-                set name [string map {/ _} [$inst getName]]
-                lassign [$input getAvgXY] found x y
-                insert_buffer -load_pins [list [$input getName /]] -buffer_cell $delay_cell \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name clkdelay_$name -net_name clkdelay_net_$name
-                dict set stuck [$inst getName] 1
-                incr delayed
-            }
-            incr moves
-        }
-    }
-    utl::info FLW 1007 [format "tail round %d: arrival %.1f to %.1f ps (%.1f ps), %d stages moved" \
-        $round $early $late $spread $moves]
+    utl::info FLW 1007 [format "tail round %d: %.1f to %.1f ps (%.1f ps) at SS, %.1f to %.1f ps (%.1f ps) at FF, %d stages moved" \
+        $round $slow_first $slow_last $slow_spread $fast_first $fast_last $fast_spread $moves]
     if {$moves == 0} break
 }
 utl::info FLW 1011 "$delayed delay buffers ahead of early leaf stages"
