@@ -193,8 +193,78 @@ proc eco_slower {inst} {
     return "NULL"
 }
 
+# A late stage that is already the largest SLVT size moves its clock input,
+# once, to the nearby leaf net whose driver arrival at SS brings its
+# registers nearest the median arrival, if that is at least retap_gain
+# earlier than its own net's driver. A net takes at most two such stages,
+# since the extraction does not see the load that they add.
+set retap_reach 30.0
+set retap_gain  8.0
+set retap_adds  2
+
+proc eco_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc eco_driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set value [get_property [get_pins [$driver getName /]] arrival_max_rise]
+    return [expr {[string is double -strict $value] ? $value : ""}]
+}
+
+# Nets that feed leaf stages, and where their pins are
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([string match clkleaf_buffer* $name] || [regexp {_leaf[0-9]+$} $name])} continue
+    set net [[eco_stage_input $inst] getNet]
+    if {$net ne "NULL"} { dict set leaf_nets [$net getName] $net }
+}
+
+proc eco_retap {inst pin_arrival median} {
+    global retapped_stages retap_count
+    if {[info exists retapped_stages([$inst getName])]} { return 0 }
+    set input [eco_stage_input $inst]
+    set own [$input getNet]
+    set own_arrival [eco_driver_arrival $own]
+    if {$own_arrival eq ""} { return 0 }
+    set desired [expr {$own_arrival - ($pin_arrival - $median)}]
+    lassign [eco_xy $input] x y
+    set best ""
+    set best_cost 1e9
+    set best_arrival 0
+    dict for {name net} $::leaf_nets {
+        if {$net eq $own} continue
+        if {[info exists retap_count($name)] && $retap_count($name) >= $::retap_adds} continue
+        set arrival [eco_driver_arrival $net]
+        if {$arrival eq "" || $arrival > $own_arrival - $::retap_gain} continue
+        set cost [expr {abs($arrival - $desired)}]
+        if {$cost >= $best_cost} continue
+        set near 0
+        foreach iterm [$net getITerms] {
+            lassign [eco_xy $iterm] px py
+            if {abs($px - $x) + abs($py - $y) <= $::retap_reach} { set near 1; break }
+        }
+        if {!$near} continue
+        set best $net
+        set best_cost $cost
+        set best_arrival $arrival
+    }
+    if {$best eq ""} { return 0 }
+    $input disconnect
+    $input connect $best
+    set retapped_stages([$inst getName]) 1
+    incr retap_count([$best getName])
+    utl::info FLW 1015 [format "%s moved from %s (%.1f ps) to %s (%.1f ps)" [$inst getName] \
+        [$own getName] $own_arrival [$best getName] $best_arrival]
+    return 1
+}
+
 set stuck [dict create]
 set delayed 0
+set retapped 0
 for {set round 1} {$round <= $tail_rounds} {incr round} {
     set arrivals [eco_arrivals]
     lassign [eco_range $arrivals 1] slow_first slow_last
@@ -204,6 +274,10 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
     set slow_late [expr {$slow_spread > $skew_target || $slow_last > $insertion_target}]
     set fast_late [expr {$fast_spread > $skew_target}]
     if {!$slow_late && !$fast_late} break
+
+    set slow_of [dict create]
+    foreach entry $arrivals { dict set slow_of [lindex $entry 0] [lindex $entry 1] }
+    set median [lindex [lsort -real [dict values $slow_of]] [expr {[dict size $slow_of] / 2}]]
 
     # Pins at the tails, at SS and at FF
     set late_pins {}
@@ -225,9 +299,15 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
         if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
         lappend done [$inst getName]
         set twin [eco_faster $inst]
-        if {$twin eq "NULL"} { dict set stuck [$inst getName] 1; continue }
-        $inst swapMaster $twin
-        incr moves
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr moves
+        } elseif {[eco_retap $inst [dict get $slow_of $pin] $median]} {
+            incr moves
+            incr retapped
+        } else {
+            dict set stuck [$inst getName] 1
+        }
     }
     foreach pin $early_pins {
         set inst [eco_stage_of $pin]
@@ -253,7 +333,7 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
         $round $slow_first $slow_last $slow_spread $fast_first $fast_last $fast_spread $moves]
     if {$moves == 0} break
 }
-utl::info FLW 1011 "$delayed delay buffers ahead of early leaf stages"
+utl::info FLW 1011 "$delayed delay buffers ahead of early leaf stages, $retapped late stages moved to earlier leaf nets"
 
 eco_figures "after the clock moves"
 
