@@ -20,6 +20,14 @@ proc stop {message} {
 set target_utilization 52.0
 set utilization_margin 2.0
 
+# The 52% holds for the final layout. A placed database has no clock tree,
+# hold buffers or late repair yet (11,312 um2 of cells and taps after
+# global placement in F13, 13,394 um2 routed in F12), so at placement only
+# the upper bound applies.
+set utilization_stage final
+if {[info exists ::env(UTILIZATION_STAGE)]} { set utilization_stage $::env(UTILIZATION_STAGE) }
+if {$utilization_stage ni {final placed}} { stop "UTILIZATION_STAGE '$utilization_stage' is neither final nor placed" }
+
 set configs {flow/config.mk flow/floorplan.mk flow/place.mk flow/cts.mk}
 if {![info exists ::env(ODB_FILE)]} { stop "ODB_FILE is not set" }
 foreach file [list $::env(ODB_FILE) {*}$configs] {
@@ -73,9 +81,15 @@ foreach inst [$block getInsts] {
 }
 if {![llength $macros] || $core_area <= $macro_area} { stop "no macros or no free core area" }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
-report "utilization" [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, target %.0f +/- %.0f)" \
-        $utilization $cell_area [expr {$core_area - $macro_area}] $target_utilization $utilization_margin]
+if {$utilization_stage eq "final"} {
+    report "utilization" [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+        [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, target %.0f +/- %.0f)" \
+            $utilization $cell_area [expr {$core_area - $macro_area}] $target_utilization $utilization_margin]
+} else {
+    report "utilization, placed" [expr {$utilization <= $target_utilization + $utilization_margin}] \
+        [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, at most %.0f before the tree)" \
+            $utilization $cell_area [expr {$core_area - $macro_area}] [expr {$target_utilization + $utilization_margin}]]
+}
 
 # --------------------------------------------------------------------------
 # Macros

@@ -39,7 +39,7 @@ step early signoff run signoff/depth_completion.toml -j $threads \
 
 floorplan() {
     test -f $results/3_3_place_gp.odb || return 1
-    ODB_FILE=$results/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+    UTILIZATION_STAGE=placed ODB_FILE=$results/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 }
 step floorplan floorplan
 
