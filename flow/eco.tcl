@@ -73,13 +73,23 @@ proc eco_figures {tag} {
         $fast_first $fast_last [expr {$fast_last - $fast_first}]]
 }
 
-# Register clock pins of core_clk
+# Register clock pins of core_clk and the macro clock pins, which the
+# clock report holds to the same window
 set eco_sinks {}
 foreach pin [sta::all_registers -clock_pins -clock core_clk] {
     lappend eco_sinks $pin
 }
 if {[llength $eco_sinks] < 10000} {
     utl::error FLW 1003 "only [llength $eco_sinks] core_clk register clock pins found"
+}
+set macro_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend eco_sinks [get_pins [$inst getName]/clk]
+    incr macro_pins
+}
+if {$macro_pins != 12} {
+    utl::error FLW 1016 "$macro_pins macro clock pins found, not 12"
 }
 
 eco_figures "before the ECO"
@@ -166,7 +176,8 @@ proc eco_stage_of {pin} {
     if {$driver eq ""} { return "" }
     set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
     set name [$inst getName]
-    if {[string match clkleaf_buffer* $name] || [regexp {_leaf[0-9]+$} $name]} { return $inst }
+    if {[string match clkleaf_buffer* $name] || [string match clktap_* $name]
+        || [regexp {_leaf[0-9]+$} $name]} { return $inst }
     return ""
 }
 
