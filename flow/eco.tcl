@@ -205,24 +205,18 @@ proc eco_slower {inst} {
 }
 
 # A late stage that is already the largest SLVT size moves its clock input,
-# once, to the nearby leaf net whose driver arrival at SS brings its
-# registers nearest the median arrival, if that is at least retap_gain
-# earlier than its own net's driver. A net takes at most two such stages,
+# once a run, to a leaf net within retap_reach whose estimated arrival at
+# SS brings its registers nearest the median arrival, if that is at least
+# retap_gain earlier than its own input's. A net takes at most two such stages,
 # since the extraction does not see the load that they add.
-set retap_reach 30.0
+set retap_reach 20.0
 set retap_gain  8.0
 set retap_adds  2
+set retap_wire  0.5
 
 proc eco_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-
-proc eco_driver_arrival {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set value [get_property [get_pins [$driver getName /]] arrival_max_rise]
-    return [expr {[string is double -strict $value] ? $value : ""}]
 }
 
 # Nets that feed leaf stages, and where their pins are
@@ -234,12 +228,21 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { dict set leaf_nets [$net getName] $net }
 }
 
+proc eco_pin_arrival {iterm} {
+    set value [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+    return [expr {[string is double -strict $value] ? $value : ""}]
+}
+
+# The arrival that a stage input would see on a net: the arrival at the
+# net's pin nearest to it, from the extraction, plus retap_wire per um of
+# new branch. F13's first round took the driver's arrival instead, and
+# stages moved 107 to 150 um from the driver came out 50 ps late.
 proc eco_retap {inst pin_arrival median} {
     global retapped_stages retap_count
     if {[info exists retapped_stages([$inst getName])]} { return 0 }
     set input [eco_stage_input $inst]
     set own [$input getNet]
-    set own_arrival [eco_driver_arrival $own]
+    set own_arrival [eco_pin_arrival $input]
     if {$own_arrival eq ""} { return 0 }
     set desired [expr {$own_arrival - ($pin_arrival - $median)}]
     lassign [eco_xy $input] x y
@@ -249,16 +252,23 @@ proc eco_retap {inst pin_arrival median} {
     dict for {name net} $::leaf_nets {
         if {$net eq $own} continue
         if {[info exists retap_count($name)] && $retap_count($name) >= $::retap_adds} continue
-        set arrival [eco_driver_arrival $net]
-        if {$arrival eq "" || $arrival > $own_arrival - $::retap_gain} continue
-        set cost [expr {abs($arrival - $desired)}]
-        if {$cost >= $best_cost} continue
-        set near 0
+        set nearest ""
+        set distance 1e9
         foreach iterm [$net getITerms] {
             lassign [eco_xy $iterm] px py
-            if {abs($px - $x) + abs($py - $y) <= $::retap_reach} { set near 1; break }
+            set d [expr {abs($px - $x) + abs($py - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set nearest $iterm
+            }
         }
-        if {!$near} continue
+        if {$distance > $::retap_reach} continue
+        set arrival [eco_pin_arrival $nearest]
+        if {$arrival eq ""} continue
+        set arrival [expr {$arrival + $::retap_wire * $distance}]
+        if {$arrival > $own_arrival - $::retap_gain} continue
+        set cost [expr {abs($arrival - $desired)}]
+        if {$cost >= $best_cost} continue
         set best $net
         set best_cost $cost
         set best_arrival $arrival
@@ -268,8 +278,8 @@ proc eco_retap {inst pin_arrival median} {
     $input connect $best
     set retapped_stages([$inst getName]) 1
     incr retap_count([$best getName])
-    utl::info FLW 1015 [format "%s moved from %s (%.1f ps) to %s (%.1f ps)" [$inst getName] \
-        [$own getName] $own_arrival [$best getName] $best_arrival]
+    utl::info FLW 1015 [format "%s moved from %s (%.1f ps at its input) to %s (%.1f ps estimated)" \
+        [$inst getName] [$own getName] $own_arrival [$best getName] $best_arrival]
     return 1
 }
 
