@@ -107,21 +107,28 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
 
-# The timing ECO on the routed database runs in two rounds, each a flow
-# variant of its own, so that the base layout stays beside them. The first
-# round judges the nets that it adds without wires; the second one reads the
-# first one's extraction and mends what that shows. Each round's routed
-# database takes the place of the fill stage's, and the flow's final report
-# (extraction) and, for the last round, GDS steps follow.
+# The timing ECO on the routed database runs in three rounds, each a flow
+# variant of its own, so that the base layout stays beside them. A round
+# judges the nets that it adds or moves without their wires, so each later
+# round reads the one before's extraction and mends what that shows; the
+# last one moves clock cells only by threshold, which the extraction
+# judges exactly, and repairs hold with 10 ps of margin. Each
+# round's routed database takes the place of the fill stage's, and the
+# flow's final report (extraction) and, for the last round, GDS steps
+# follow.
 ECO1_RESULTS = $(WORK)/results/asap7/depth_completion/eco1
+ECO2_RESULTS = $(WORK)/results/asap7/depth_completion/eco2
 
-# One round: variant $(1), from the routed database in folder $(2)
+# One round: variant $(1), from the routed database in folder $(2), with
+# the settings $(3). OpenROAD reads its script as it runs, so a round runs a
+# copy of it.
 define eco_round
 	mkdir -p $(dir $@)
 	cp $(RESULTS)/6_final.sdc $(dir $@)6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(dir $@)6_final.sdc
-	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" ECO_BASE_DIR=$(abspath $(2)) \
-	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp flow/eco.tcl $(dir $@)eco.tcl
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" ECO_BASE_DIR=$(abspath $(2)) $(3) \
+	    RUN_SCRIPT=$(dir $@)eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $@
 endef
 
@@ -131,8 +138,14 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb
-	$(call eco_round,eco,$(ECO1_RESULTS))
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb
+	$(call eco_round,eco2,$(ECO1_RESULTS))
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb
+	$(call eco_round,eco,$(ECO2_RESULTS),ECO_CLOCK_MOVES=threshold ECO_HOLD_MARGIN=10)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds

@@ -164,6 +164,17 @@ utl::info FLW 1006 "$resized clock drivers upsized for clock-pin slew"
 # one step slower, or get a delay buffer at their clock input once in RVT.
 # A few pins move at a time, until the spread and the latest arrival are
 # inside the targets or no stage at a tail can move.
+# ECO_CLOCK_MOVES = threshold limits the clock moves to threshold swaps,
+# which keep every pin and wire, so that the extraction stays exact for
+# them; the last round runs so. ECO_HOLD_MARGIN sets the hold repair's
+# margin in ps.
+set clock_moves all
+if {[info exists ::env(ECO_CLOCK_MOVES)]} { set clock_moves $::env(ECO_CLOCK_MOVES) }
+if {$clock_moves ni {all threshold}} { utl::error FLW 1017 "ECO_CLOCK_MOVES '$clock_moves' is neither all nor threshold" }
+set hold_margin 5
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
+utl::info FLW 1018 "clock moves: $clock_moves, hold margin $hold_margin ps"
+
 set tail_band        2.0
 set skew_target      72.0
 set insertion_target 345.0
@@ -192,6 +203,7 @@ proc eco_faster {inst} {
     regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt
     if {$vt eq "R"} { return [$::db findMaster ${family}_ASAP7_75t_L] }
     if {$vt eq "L"} { return [$::db findMaster ${family}_ASAP7_75t_SL] }
+    if {$::clock_moves ne "all"} { return "NULL" }
     set twin [eco_upsize $master]
     return [expr {$twin eq "" ? "NULL" : $twin}]
 }
@@ -323,7 +335,7 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
         if {$twin ne "NULL"} {
             $inst swapMaster $twin
             incr moves
-        } elseif {[eco_retap $inst [dict get $slow_of $pin] $median]} {
+        } elseif {$clock_moves eq "all" && [eco_retap $inst [dict get $slow_of $pin] $median]} {
             incr moves
             incr retapped
         } else {
@@ -337,6 +349,9 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
         set twin [eco_slower $inst]
         if {$twin ne "NULL"} {
             $inst swapMaster $twin
+        } elseif {$clock_moves ne "all"} {
+            dict set stuck [$inst getName] 1
+            continue
         } else {
             # Already in RVT: one delay buffer ahead of the stage
             set input [eco_stage_input $inst]
@@ -458,7 +473,7 @@ utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over the slew lim
 repair_timing -setup -setup_margin 5 -verbose
 # The buffer bound is reported as an error (RSZ-0060) once the buffers
 # are in, so it ends the repair and not the run.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
     utl::warn FLW 1010 "hold repair stopped: $message"
 }
 

@@ -118,7 +118,9 @@ Sign-off:
 
     make signoff WORK=build/flow NUM_CORES=12
 
-builds to GDS (`make final`), writes the hand-off views (`make views`: the
+builds to GDS (`make final`), closes timing with the scripted ECO on the
+routed database (`make eco`, section 10.6 of the specification), writes the
+hand-off views (`make views`: the
 Liberty model at slow, fast and typical, one session each, the abstract
 LEF, and copies of the GDS, netlist, SPEF and source SDC files into
 `WORK/views`), then runs `scripts/signoff.sh`: `signoff run
@@ -131,13 +133,14 @@ measure:
 | `scripts/scan_shift` | a pattern flushed through each of the 16 scan chains of the final netlist in Icarus | a swapped SI pair (chain 3) |
 | `scripts/reset_xsim` | no control output unknown after each reset, four-state, in Icarus | an RTL copy with one output reset removed |
 | `scripts/clock_report` | insertion delay (350 ps), skew (80 ps) and clock-pin slew on every register and macro clock pin, at SS, FF and TT, in func and shift | a register detoured through 16 buffers and an untapped macro |
-| `scripts/check_floorplan.tcl` | utilization (52%), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R90, and a copy of the F12 placement with every cell moved to SLVT (100.0%) |
+| `scripts/check_floorplan.tcl` | utilization (52% on the final layout; at most 54% on a placed database, as CI runs it), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R90, a copy of the F12 placement with every cell moved to SLVT (100.0%), and F12's routed database judged as placed (61.7%) |
 
 Routing layers against the specification's M7 and M9 are also judged by
 the sign-off command's routing check.
 
 Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, with `make check-floorplan`, `make
+`make route`, `make final`, `make eco` (the ECO rounds, as flow variants
+beside the base), with `make check-floorplan`, `make
 place-report`, `make picture`, `make final-picture`, `make power-sources`,
 `make clock-report`, `make check-layout`, `make reset-xsim` and `make
 scan-shift`. Outputs go to `build/flow/` unless `WORK` is given.
