@@ -389,18 +389,21 @@ clock arrival on the F13 placement from 321.6 to 310.5 ps.
 10.6 Timing ECO
 ---------------
 
-The routed base is closed by a scripted ECO on its own extraction, in two
+The routed base is closed by a scripted ECO on its own extraction, in three
 rounds, each a flow variant of its own beside the base. A round upsizes the
 driver of any clock pin whose slew at TT reaches 55 ps (the limit is 60 ps),
-moves the leaf stages at the tails of the register clock arrivals one
-threshold step (late ones faster, early ones slower, and early ones in RVT
+moves the leaf stages at the tails of the register and macro clock arrivals
+at SS and FF (late ones one threshold step faster, then one size up, then
+onto an earlier leaf net within 20 um; early ones one step slower, then
 behind a delay buffer) until the spread is within 72 ps and the latest
 arrival within 345 ps or no tail stage can move, repairs pin slew (and
 splits the loads of nets that still miss into groups of twelve behind
 their own buffers), then setup and hold at every corner with 5 ps of
-margin. Only new and resized cells are legalized, and only their nets are
-routed again. The first round judges the nets that it adds without wires,
-so the second round starts from the first round's extraction.
+margin. Only new and resized cells are legalized, and every signal net is
+then routed again from its guides. A round judges what it adds or moves
+without the new wires, so each round starts from the one before's
+extraction, and the last round moves clock cells only by threshold, which
+the extraction judges exactly, and repairs hold with 10 ps of margin.
 
 11 Size
 =======

@@ -6,76 +6,82 @@ YCbCr image, in four lanes of 960-pixel strips at one pixel per cycle, with
 twelve SRAM macros as line buffers. The block is implemented flat in ASAP7
 at 891 MHz.
 
-![Routed design, F12](runs/f12_final.png)
+![Routed design, F13](runs/f13_final.png)
 
-The figures below come from run F12, built by `make final` into an empty
-build folder with the flow of commit 6be2ea3 up to the clock tree and of
-commit 879ffb2 for routing, on the RTL of commit 9cfa886, and from `make
-signoff` on it with the sign-off configuration of commit 17c9da9 (figures
-in `runs/signoff.csv`, record in `runs/`). The design is **not signed
-off**: the sign-off run ends SIGNOFF FAIL, with 25 groups passed and slack,
-clocks and electrical failed by small margins. The failed items were
-entered in `signoff/pending` after the run, with their figures.
+The figures below come from run F13 (record in `runs/`), on the RTL of
+commit 9cfa886: built by `make final` into an empty build folder on the
+flow of commit 3b7e311 up to placement, with the tree stage of commit
+17edd2f run in a trial folder and taken in, routing on the same flow, and
+three rounds of the timing ECO (`make eco`; rounds 1 and 2 on the script
+of commit 6855f33, round 3 on that of commit 84b9491). `make signoff` then
+ran the sign-off command with `--record` (figures in `runs/signoff.csv`)
+beside the project's own checks. The design is **not signed off**: the
+first sign-off run on F13 ended SIGNOFF FAIL with 24 groups passed; its
+misses (pin slew at FF, VSS drop) and the own clock report's FF skew were
+then entered in `signoff/pending`, and a second run on the same layout
+ended SIGNOFF OPEN (26 groups passed, ir and electrical open). Setup, hold
+and clock-pin slew pass.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup -0.7 ps at 2 of 30,466 endpoints (func, SS) | sign-off, F12 |
-| Hold | SS and FF | -9.0 ps at 21 endpoints at FF (func and shift), met at SS and TT | sign-off, F12 |
-| Shift mode | 100 MHz | setup +784 ps, hold as in func | sign-off, F12 |
-| Insertion delay | at most 350 ps, every corner | 361.3 ps SS, 279.6 ps FF, 305.9 ps TT | clock report, F12 |
-| Skew | within 80 ps, every corner | 84.9 ps SS, 88.5 ps FF, 85.6 ps TT | clock report, F12 |
-| Clock-pin slew | 60 ps at TT (sign-off's bar) | 69.4 ps at 2 of 13,186 pins | sign-off, F12 |
-| Pin slew | Liberty limits | 169 clock gate SE pins over 320 ps, worst 396 ps | sign-off, F12 |
+| Core clock | 891 MHz (1.122 ns) at SS | setup +7.9 ps, met (func) | sign-off, F13 |
+| Hold | SS and FF | +6.8 ps, met (func and shift) | sign-off, F13 |
+| Shift mode | 100 MHz | met, hold as in func | sign-off, F13 |
+| Insertion delay | at most 350 ps, every corner | 348.8 ps SS, 272.6 ps FF, 297.1 ps TT | clock report, F13 |
+| Skew | within 80 ps, every corner | 76.0 ps SS, **82.2 ps FF**, 78.1 ps TT | clock report, F13 |
+| Clock-pin slew | 60 ps at TT (sign-off's bar) | met (50.8 ps in the clock report) | sign-off, F13 |
+| Pin slew | Liberty limits | **19 pins over 320 ps at FF**, worst 332 ps, on the scan_en tree; SS and TT met | sign-off, F13 |
 | Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | sign-off bench |
-| Size | about 50,000 cells, estimated | 81,483 synthesized, 98,455 placed and routed (UPPER_CANDIDATES = 3) | sign-off, F12 |
-| Outline | near 1.6:1, 52% utilization | core 155.25 x 248.4 um (1.6:1), 61.7% | layout check, F12 |
-| Pins | streams in west, out east, control north | as specified | layout check, F12 |
-| SLVT share | at most 35% | 2.7% (2,664 of 98,455 cells) | layout check, F12 |
-| Static IR drop | 3% per rail, SRAMs at 2 mW | 2.73% (17.2 mV) | sign-off, F12 |
-| Layers | M1 to M7 signal, M8 and M9 power | as specified, 0 router violations | sign-off, F12 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | sign-off, F12 |
-| Scan | full scan, 16 chains, flushed | 13,164 flops, 16 of 16 chains flushed on the final netlist | scan shift, F12 |
+| Size | about 50,000 cells, estimated | 81,483 synthesized, 100,073 placed and routed (UPPER_CANDIDATES = 3) | sign-off and layout check, F13 |
+| Outline | near 1.6:1, 52% utilization | core 163.188 x 261.09 um (1.6:1), die 44,458 um2, 52.5% | layout check, F13 |
+| Pins | streams in west, out east, control north | as specified | layout check, F13 |
+| SLVT share | at most 35% | 3.0% (3,026 of 100,073 cells) | layout check, F13 |
+| Static IR drop | 3% per rail, SRAMs at 2 mW | VDD 2.33%, **VSS 3.44%** | sign-off, F13 |
+| Layers | M1 to M7 signal, M8 and M9 power | as specified, 0 router violations | sign-off, F13 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | sign-off, F13 |
+| Scan | full scan, 16 chains, flushed | 13,164 flops, 16 of 16 chains flushed on the final netlist | scan shift, F13 |
 | Reset | no control output unknown after reset | 226 of 226 checks | reset simulation |
-| Coverage, mutants | 90% lines and branches | 99.6% lines, 98.8% branches, 96.7% of mutants caught | sign-off |
+| Coverage, mutants | 90% lines and branches | 99.6% lines, 98.8% branches, 96.7% of mutants caught | sign-off, F13 |
+| Power | -- | 86.0 mW at SS on the workload, SRAMs at 2 mW (estimate: typical-only SRAM view) | sign-off, F13 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 9cfa886 (`rtl/` unchanged since), with
 UPPER_CANDIDATES = 3. Line and branch coverage pass the 90% bar in CI.
-The final cell area is 13,203 um2 (sign-off) or 13,394 um2 with taps. At
-52% that area needs a core of 163.2 x 261.1 um (42,612 um2) and a die of
-167.5 x 265.4 um (44,463 um2), against the present core of 155.25 x 248.4
-um and die of 159.57 x 252.72 um (40,326 um2). The outline was sized from
-the placed area before the clock tree and hold buffers, and is not yet
-changed.
+The outline follows from F12's routed cell area (13,394 um2 with taps) at
+52%: a core of 163.188 x 261.09 um and a die of 167.508 x 265.41 um
+(44,458 um2), in place since F13, where the final layout measures 13,524
+um2 of cells and taps (52.5%).
 
 ## Closed and open
 
 Closed: specification, reference model, RTL (frozen), testbench (twelve
 runs, coverage and mutants pass), constraints by mode, the flow from RTL to
-GDS with views, `make signoff`, and in the F12 sign-off run: lock, bench,
-gate simulation, coverage, mutants, equivalence, RTL comparison, structure,
-crossings, placement, macros, grid, parasitics, corners, power, IR drop,
-routing, DRC, LVS, SDC, constraints, exceptions and the throughput goal.
-The scan shift simulation (16 of 16 chains) and the four-state reset
-simulation pass on the final design.
+GDS with the timing ECO and views, `make signoff`, and in the F13 sign-off
+run: lock, bench, gate simulation, coverage, mutants, equivalence, RTL
+comparison, structure, crossings, placement, macros, grid, parasitics,
+corners, power, routing, DRC, LVS, SDC, constraints, exceptions, the
+throughput goal, setup and hold in both modes, and clock-pin slew. Own
+checks on F13: scan shift (16 of 16 chains), four-state reset simulation
+(226 of 226), layout check (utilization 52.5%, SLVT 3.0%, pins, layers,
+macros, chains), clock report insertion at every corner and skew at SS and
+TT.
 
 Open, each in `signoff/pending` with its figure (the project's own checks
 under `own:`):
 
-- Setup by 0.7 ps and hold by 9.0 ps at FF, for a scripted ECO on the
-  routed database, which is not written yet.
-- Pin slew on the SE pins of the clock gate clones (396 ps against 320 ps)
-  and clock-pin slew at TT (69.4 ps against 60 ps at 2 pins).
-- Insertion delay at SS (361.3 ps against 350 ps) and skew at every corner
-  (85 to 89 ps against 80 ps). The tree is the builder's over every
-  register, with the clock gates cloned at its leaves and balanced there
-  (records F8, F9 and F12).
-- Utilization of 61.7% against 52%, and the outline that follows from it.
+- Pin slew at FF on 19 pins of the scan_en tree (worst 332 ps against 320
+  ps), left after three ECO rounds.
+- VSS drop of 3.44% against 3%, new with the larger outline; the grid and
+  the bump points were not changed.
+- Skew at FF, 82.2 ps against 80 ps. The ECO's tail stages are at their
+  limits (late ones SLVT, early ones RVT), and moved stages come out off
+  their estimate once routed (record F13).
 - The cell count is about twice the estimate with the smallest accepted
   number of upper candidates. Function was not trimmed.
-- `make signoff` ran end to end into an empty build folder on the working
-  tree, not yet on a fresh clone.
+- `make signoff` has not run end to end from a clean checkout: F13 took its
+  tree stage from a trial folder and ran its ECO rounds on three versions
+  of the script.
 
 ## Layout of the repository
 
@@ -110,9 +116,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 2cc47f7 with an empty HOME it passed 7 of 7
-steps in 16 minutes on 8 threads. The commits after it change a comment and
-a helper in `flow/cts_post.tcl`, which CI does not reach, and run records.
+On a clean clone of commit 14c79a5 with an empty HOME it passed 7 of 7
+steps in 21 minutes on 8 threads, beside a sign-off run. The commits after
+it change run records, the README and the design documents.
 
 Sign-off:
 
