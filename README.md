@@ -116,9 +116,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 14c79a5 with an empty HOME it passed 7 of 7
-steps in 21 minutes on 8 threads, beside a sign-off run. The commits after
-it change run records, the README and the design documents.
+On a clean clone of commit a82464a with an empty HOME it passed 7 of 7
+steps in 15 minutes on 8 threads. The commit after it changes this
+sentence only.
 
 Sign-off:
 
