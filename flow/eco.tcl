@@ -380,6 +380,15 @@ eco_figures "after the clock moves"
 # The clone enable nets read about twice the estimated slew once routed
 # (F12: 394 ps extracted against 191 ps estimated on one net), so they are
 # repaired here, on the extraction.
+#
+# With three corners loaded, the fast corner's pin slew reads lower than in
+# a session of the fast corner alone, as sign-off times it: on F13's last
+# round, wire11298/A read 300.7 ps at FF and 315.3 ps at SS here, and 332.0
+# ps at FF alone (19 scan enable pins over the 320 ps limit). Slew is
+# therefore repaired and split to 90% of the limit, which covers that
+# ratio (1.054 to the SS figure), and the limit is set back afterwards.
+set slew_limit 320.0
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
 repair_design -verbose
 
 # repair_design leaves nets whose extracted slew misses (F12: 51 clone SE
@@ -469,7 +478,8 @@ foreach net_name [lsort -unique $split_nets] {
         incr split_buffers
     }
 }
-utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over the slew limit split with $split_buffers buffers"
+utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over 90% of the slew limit split with $split_buffers buffers"
+set_max_transition $slew_limit [current_design]
 repair_timing -setup -setup_margin 5 -verbose
 # The buffer bound is reported as an error (RSZ-0060) once the buffers
 # are in, so it ends the repair and not the run.

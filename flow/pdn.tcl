@@ -42,6 +42,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macro supply pins are M4 stripes across the whole width. The core
 # M5 straps pass over the macro and take them down with M4-M5 vias.
+#
+# The core grid's vias stop at this halo. The rows stop 1.08 um from a
+# macro (MACRO_ROWS_HALO_Y), so a halo of 1.08 um put the rail of the row
+# next to the macro on the halo's edge, and it got no via down from M5 over
+# the macro's width: F13's worst VSS drop (3.44%) lay on that rail at
+# y = 152.28 under lane 0's macros. Half a row pitch reaches it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 \
-    -orient {R0 MY} -halo {1.0 1.08 1.0 1.08}
+    -orient {R0 MY} -halo {1.0 0.54 1.0 0.54}
 add_pdn_connect -grid macros -layers {M4 M5}
