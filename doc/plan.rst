@@ -352,6 +352,12 @@ on the M9 straps under each bump's 16 um pad. Static IR drop must stay within
 3% of the 0.63 V supply (18.9 mV) per rail at SS, with each macro at 2 mW on
 top of its Liberty power.
 
+The core grid's vias stop at a halo of 1.0 um beside each macro and 0.54
+um above and below it, half the rows' own halo of 1.08 um. With the rows'
+halo in the grid too, the top rail of the row under lanes 0 and 1's macros
+lay on the halo's edge and got no via from M5 over the macros' width, and
+F13's worst VSS drop (3.44%) lay on it.
+
 10.5 Clock tree
 ---------------
 
@@ -396,10 +402,14 @@ moves the leaf stages at the tails of the register and macro clock arrivals
 at SS and FF (late ones one threshold step faster, then one size up, then
 onto an earlier leaf net within 20 um; early ones one step slower, then
 behind a delay buffer) until the spread is within 72 ps and the latest
-arrival within 345 ps or no tail stage can move, repairs pin slew (and
-splits the loads of nets that still miss into groups of twelve behind
-their own buffers), then setup and hold at every corner with 5 ps of
-margin. Only new and resized cells are legalized, and every signal net is
+arrival within 345 ps or no tail stage can move, repairs pin slew to 90%
+of the 320 ps limit (and splits the loads of nets that still miss into
+groups of twelve behind their own buffers), then setup and hold at every
+corner with 5 ps of margin. The slew margin stands for the session's
+three corners: with all three loaded, the fast corner's slew reads lower
+than sign-off's one-corner figure (F13: 300.7 against 332.0 ps on the
+scan enable tree, 315.3 ps at SS), which is at most 1.054 times the SS
+figure there. Only new and resized cells are legalized, and every signal net is
 then routed again from its guides. A round judges what it adds or moves
 without the new wires, so each round starts from the one before's
 extraction, and the last round moves clock cells only by threshold, which
