@@ -107,8 +107,9 @@ the fix now in the specification and the test or run that covers it.
      - clock tree runs F5 and F6 (420 and 161 ps of skew with the gates
        left to the builder), F9 (100 ps with leaf gates, without repair)
        and the project's clock report on the routed F12 (85 to 89 ps) and
-       F13 after the timing ECO (76.0 ps SS, 82.2 ps FF, 78.1 ps TT); the
-       finding stays open until the skew is within 80 ps at FF too
+       F13 after the timing ECO (76.0 ps SS, 82.2 ps FF, 78.1 ps TT), and
+       F14, built by make signoff from a clean checkout (74.3 ps SS, 79.3
+       ps FF, 75.2 ps TT); closed
    * - R11
      - The allowance for tree, hold and repair cells was half of what this
        kit needs, so an outline fixed from synthesis is too small.
@@ -118,7 +119,7 @@ the fix now in the specification and the test or run that covers it.
      - runs F1, F2 and F4 (synthesis counts and placement), F5 (trial
        through the tree and hold repair), F12 (routed: 98,455 cells at
        61.7%, so 52% needs a core of 163.2 x 261.1 um) and F13 on that
-       outline (100,073 cells, 52.5%); closed
+       outline (100,073 cells, 52.5%), F14 (100,284 cells, 52.6%); closed
    * - R12
      - An RVT tree over the 199 um from the north pin to a quadrant takes
        about 440 ps at SS, over the 350 ps cap.
@@ -126,9 +127,11 @@ the fix now in the specification and the test or run that covers it.
      - Clock buffers and gates move to LVT or SLVT after the tree, with 170 ps
        of trunk and 150 ps of leaves.
      - clock tree runs and the project's clock report; F5 read 640 ps at
-       SS, the routed F12 361 ps with SLVT buffers and stages, and F13
-       348.8 ps after the builder buffered its own long wires and the
-       timing ECO trimmed the tails; closed
+       SS, the routed F12 361 ps with SLVT buffers and stages, F13 348.8
+       ps after the builder buffered its own long wires and the timing
+       ECO trimmed the tails, and F14 352.2 ps (u_lane3/cost_upper[55],
+       whose leaf stages are SLVT already); open until the SS tail is
+       within 350 ps again
    * - S1
      - An ``HRESETn`` or an AHB-Lite write just after START changes the
        configuration while the core captures it, so a frame can start with

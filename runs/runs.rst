@@ -31,12 +31,15 @@ F11   global route         3          -592.5    -129,721  -10.1       0        -
 F12   sign-off             3          -0.7      -1.1      -9.0        0        0        98,455      13,203 (core 155 x 248)
 F13a  clock tree, stopped  3          -94.7     -25,142   -93.9       --       --       --          28,389 with macros (core 163 x 261)
 F13   sign-off, ECO x3     3          +7.9      0         +6.8        0        0        100,073     13,326 (core 163 x 261)
+F14   sign-off, clean      3          +8.2      0         +4.4        0        0        100,284     13,343 (core 163 x 261)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
 that the SDC written by the flow had widened to every HCLK path, and the
-source SDC shows no such miss. The F12 and F13 figures are the sign-off
-runs'; F13's are after the three rounds of the timing ECO.
+source SDC shows no such miss. The F12, F13 and F14 figures are the
+sign-off runs'; F13's and F14's are after the three rounds of the timing
+ECO. F14 is ``make signoff`` on a clean checkout, from synthesis to the
+sign-off run.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -60,3 +63,4 @@ Each run that decided something has a record of its own in this folder:
 * F12: *F12: first routed pass and sign-off run*
 * F13a: *F13a: tree without the builder's wire repair*
 * F13: *F13: pass on the 52% outline with the timing ECO*
+* F14: *F14: make signoff from a clean checkout*

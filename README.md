@@ -6,43 +6,41 @@ YCbCr image, in four lanes of 960-pixel strips at one pixel per cycle, with
 twelve SRAM macros as line buffers. The block is implemented flat in ASAP7
 at 891 MHz.
 
-![Routed design, F13](runs/f13_final.png)
+![Routed design, F14](runs/f14_final.png)
 
-The figures below come from run F13 (record in `runs/`), on the RTL of
-commit 9cfa886: built by `make final` into an empty build folder on the
-flow of commit 3b7e311 up to placement, with the tree stage of commit
-17edd2f run in a trial folder and taken in, routing on the same flow, and
-three rounds of the timing ECO (`make eco`; rounds 1 and 2 on the script
-of commit 6855f33, round 3 on that of commit 84b9491). `make signoff` then
-ran the sign-off command with `--record` (figures in `runs/signoff.csv`)
-beside the project's own checks. The design is **not signed off**: the
-first sign-off run on F13 ended SIGNOFF FAIL with 24 groups passed; its
-misses (pin slew at FF, VSS drop) and the own clock report's FF skew were
-then entered in `signoff/pending`, and a second run on the same layout
-ended SIGNOFF OPEN (26 groups passed, ir and electrical open). Setup, hold
-and clock-pin slew pass.
+The figures below come from run F14 (record in `runs/`): `make signoff
+WORK=build/flow NUM_CORES=14` on a clean clone of commit a0c2e85, from
+synthesis through routing, the three rounds of the timing ECO and the
+views to the sign-off run, in 3 h 05 min, on the RTL of commit 9cfa886.
+Its sign-off run failed only on two stale rows of `signoff/pending`;
+with the list brought up to date (commit 98736e1, no flow input changed)
+the sign-off command ran again on the same layout from this checkout, with
+the locked limits compared, and ended **SIGNOFF PASS** (28 groups passed,
+lock included; figures in `runs/signoff.csv`). One target stays open: the
+project's own clock report reads 352.2 ps of insertion delay at SS against
+350 ps, listed in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup +7.9 ps, met (func) | sign-off, F13 |
-| Hold | SS and FF | +6.8 ps, met (func and shift) | sign-off, F13 |
-| Shift mode | 100 MHz | met, hold as in func | sign-off, F13 |
-| Insertion delay | at most 350 ps, every corner | 348.8 ps SS, 272.6 ps FF, 297.1 ps TT | clock report, F13 |
-| Skew | within 80 ps, every corner | 76.0 ps SS, **82.2 ps FF**, 78.1 ps TT | clock report, F13 |
-| Clock-pin slew | 60 ps at TT (sign-off's bar) | met (50.8 ps in the clock report) | sign-off, F13 |
-| Pin slew | Liberty limits | **19 pins over 320 ps at FF**, worst 332 ps, on the scan_en tree; SS and TT met | sign-off, F13 |
+| Core clock | 891 MHz (1.122 ns) at SS | setup +8.2 ps, met (func) | sign-off, F14 |
+| Hold | SS and FF | +4.4 ps, met (func and shift) | sign-off, F14 |
+| Shift mode | 100 MHz | met (setup +810 ps), hold as in func | sign-off, F14 |
+| Insertion delay | at most 350 ps, every corner | **352.2 ps SS**, 272.8 ps FF, 298.8 ps TT | clock report, F14 |
+| Skew | within 80 ps, every corner | 74.3 ps SS, 79.3 ps FF, 75.2 ps TT | clock report, F14 |
+| Clock-pin slew | 60 ps at TT (sign-off's bar) | met (50.2 ps in the clock report) | sign-off, F14 |
+| Pin slew | Liberty limits | met, worst 295.5 ps at FF against 320 ps | sign-off, F14 |
 | Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | sign-off bench |
-| Size | about 50,000 cells, estimated | 81,483 synthesized, 100,073 placed and routed (UPPER_CANDIDATES = 3) | sign-off and layout check, F13 |
-| Outline | near 1.6:1, 52% utilization | core 163.188 x 261.09 um (1.6:1), die 44,458 um2, 52.5% | layout check, F13 |
-| Pins | streams in west, out east, control north | as specified | layout check, F13 |
-| SLVT share | at most 35% | 3.0% (3,026 of 100,073 cells) | layout check, F13 |
-| Static IR drop | 3% per rail, SRAMs at 2 mW | VDD 2.33%, **VSS 3.44%** | sign-off, F13 |
-| Layers | M1 to M7 signal, M8 and M9 power | as specified, 0 router violations | sign-off, F13 |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | sign-off, F13 |
-| Scan | full scan, 16 chains, flushed | 13,164 flops, 16 of 16 chains flushed on the final netlist | scan shift, F13 |
-| Reset | no control output unknown after reset | 226 of 226 checks | reset simulation |
-| Coverage, mutants | 90% lines and branches | 99.6% lines, 98.8% branches, 96.7% of mutants caught | sign-off, F13 |
-| Power | -- | 86.0 mW at SS on the workload, SRAMs at 2 mW (estimate: typical-only SRAM view) | sign-off, F13 |
+| Size | about 50,000 cells, estimated | 81,483 synthesized, 100,284 placed and routed (UPPER_CANDIDATES = 3) | sign-off and layout check, F14 |
+| Outline | near 1.6:1, 52% utilization | core 163.188 x 261.09 um (1.6:1), die 44,458 um2, 52.6% | layout check, F14 |
+| Pins | streams in west, out east, control north | as specified | layout check, F14 |
+| SLVT share | at most 35% | 2.5% (2,555 of 100,284 cells) | layout check, F14 |
+| Static IR drop | 3% per rail, SRAMs at 2 mW | VDD 2.32%, VSS 2.08% | sign-off, F14 |
+| Layers | M1 to M7 signal, M8 and M9 power | as specified, 0 router violations | sign-off, F14 |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS pass | sign-off, F14 |
+| Scan | full scan, 16 chains, flushed | 13,164 flops, 16 of 16 chains flushed on the final netlist | scan shift, F14 |
+| Reset | no control output unknown after reset | 226 of 226 checks | reset simulation, F14 |
+| Coverage, mutants | 90% lines and branches | 99.6% lines, 98.8% branches, 96.7% of mutants caught | sign-off, F14 |
+| Power | -- | 85.7 mW at SS on the workload, SRAMs at 2 mW (estimate: typical-only SRAM view) | sign-off, F14 |
 
 ## RTL freeze
 
@@ -50,38 +48,39 @@ The RTL is frozen at commit 9cfa886 (`rtl/` unchanged since), with
 UPPER_CANDIDATES = 3. Line and branch coverage pass the 90% bar in CI.
 The outline follows from F12's routed cell area (13,394 um2 with taps) at
 52%: a core of 163.188 x 261.09 um and a die of 167.508 x 265.41 um
-(44,458 um2), in place since F13, where the final layout measures 13,524
-um2 of cells and taps (52.5%).
+(44,458 um2), in place since F13. F14's final layout measures 13,540 um2
+of cells and taps (52.6%), and 13,343 um2 of standard cells by the
+sign-off command.
 
 ## Closed and open
 
 Closed: specification, reference model, RTL (frozen), testbench (twelve
 runs, coverage and mutants pass), constraints by mode, the flow from RTL to
-GDS with the timing ECO and views, `make signoff`, and in the F13 sign-off
-run: lock, bench, gate simulation, coverage, mutants, equivalence, RTL
-comparison, structure, crossings, placement, macros, grid, parasitics,
-corners, power, routing, DRC, LVS, SDC, constraints, exceptions, the
-throughput goal, setup and hold in both modes, and clock-pin slew. Own
-checks on F13: scan shift (16 of 16 chains), four-state reset simulation
-(226 of 226), layout check (utilization 52.5%, SLVT 3.0%, pins, layers,
-macros, chains), clock report insertion at every corner and skew at SS and
-TT.
+GDS with the timing ECO and views, `make signoff` end to end from a clean
+checkout (F14), and every group of the sign-off command on F14: lock,
+bench, gate simulation, coverage, mutants, equivalence, RTL comparison,
+structure, size, crossings, placement, macros, grid, parasitics, corners,
+electrical (pin slew and capacitance), slack (setup and hold in both
+modes), clocks, power, IR drop, routing, DRC, LVS, SDC, constraints,
+exceptions and the throughput goal. Own checks on F14: scan shift (16 of
+16 chains), four-state reset simulation (226 of 226), layout check
+(utilization 52.6%, SLVT 2.5%, pins, layers, macros, chains), clock report
+skew at every corner and insertion at FF and TT.
 
-Open, each in `signoff/pending` with its figure (the project's own checks
-under `own:`):
+Open (the first in `signoff/pending`, under `own:`):
 
-- Pin slew at FF on 19 pins of the scan_en tree (worst 332 ps against 320
-  ps), left after three ECO rounds.
-- VSS drop of 3.44% against 3%, new with the larger outline; the grid and
-  the bump points were not changed.
-- Skew at FF, 82.2 ps against 80 ps. The ECO's tail stages are at their
-  limits (late ones SLVT, early ones RVT), and moved stages come out off
-  their estimate once routed (record F13).
+- Insertion delay at SS, 352.2 ps against 350 ps, at
+  u_lane3/cost_upper[55]. The ECO's last round moves clock cells by
+  threshold only and the tail's stages are SLVT already; closing it needs
+  another round with size or leaf-net moves and a round after it to mend
+  the hold they cost (record F14).
 - The cell count is about twice the estimate with the smallest accepted
   number of upper candidates. Function was not trimmed.
-- `make signoff` has not run end to end from a clean checkout: F13 took its
-  tree stage from a trial folder and ran its ECO rounds on three versions
-  of the script.
+- The ECO's session of three corners reads the fast corner's slew and
+  clock arrivals lower than a session of that corner alone; the ECO allows
+  for the slew with a 10% margin, not for the arrivals (record F14).
+- The hold repair after global routing spends most of its 1,698 buffers
+  past the real misses; its margin is unchanged.
 
 ## Layout of the repository
 
@@ -116,9 +115,8 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit a82464a with an empty HOME it passed 7 of 7
-steps in 15 minutes on 8 threads. The commit after it changes this
-sentence only.
+On a clean clone of commit a0c2e85 with an empty HOME it passed 7 of 7
+steps in 27 minutes on 2 threads, beside the F14 flow run.
 
 Sign-off:
 
@@ -132,7 +130,10 @@ LEF, and copies of the GDS, netlist, SPEF and source SDC files into
 `WORK/views`), then runs `scripts/signoff.sh`: `signoff run
 signoff/depth_completion.toml --record` with every check in both modes, and
 beside it the project's own checks, which cover what the command does not
-measure:
+measure. From an empty build folder it takes about 3 h 05 min on 14
+threads (F14), and each detailed route peaks at about 35 GB of memory.
+It ends with an error while any own check fails, as the clock report's
+SS insertion does on F14. The own checks:
 
 | Own check | Measures | Seen to fail on |
 |---|---|---|
