@@ -79,3 +79,9 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_lane_pixels_per_kcycle"
 min    = 990
+
+# Outline at RTL freeze: 52% utilization of the core outside the macros,
+# 1.6:1, from the routed cell area of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 44460
