@@ -8,7 +8,7 @@ RTL_DIR   ?= rtl
 NUM_CORES ?= 4
 
 RESULTS = $(WORK)/results/asap7/depth_completion/base
-ECO_RESULTS = $(WORK)/results/asap7/depth_completion/eco
+CLOSURE_RESULTS = $(WORK)/results/asap7/depth_completion/closure
 STAMPS  = $(WORK)/stamps
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -69,14 +69,14 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl,)
 
-$(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	$(call stamp,$< flow/eco.tcl flow/setup.tcl,)
+$(STAMPS)/closure.sha: $(STAMPS)/final.sha FORCE
+	$(call stamp,$< flow/closure.tcl flow/setup.tcl,)
 
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-place cts route final eco
+.PHONY: synth floorplan place ci-place cts route final closure
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -84,7 +84,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb
-eco: $(ECO_RESULTS)/6_final.odb
+closure: $(CLOSURE_RESULTS)/6_final.odb
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
@@ -107,7 +107,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
 
-# The timing ECO on the routed database runs in three rounds, each a flow
+# Timing closure on the routed database runs in three ECO rounds, each a flow
 # variant of its own, so that the base layout stays beside them. A round
 # judges the nets that it adds or moves without their wires, so each later
 # round reads the one before's extraction and mends what that shows; the
@@ -116,39 +116,39 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 # round's routed database takes the place of the fill stage's, and the
 # flow's final report (extraction) and, for the last round, GDS steps
 # follow.
-ECO1_RESULTS = $(WORK)/results/asap7/depth_completion/eco1
-ECO2_RESULTS = $(WORK)/results/asap7/depth_completion/eco2
+CLOSURE1_RESULTS = $(WORK)/results/asap7/depth_completion/closure1
+CLOSURE2_RESULTS = $(WORK)/results/asap7/depth_completion/closure2
 
 # One round: variant $(1), from the routed database in folder $(2), with
 # the settings $(3). OpenROAD reads its script as it runs, so a round runs a
 # copy of it.
-define eco_round
+define closure_round
 	mkdir -p $(dir $@)
 	cp $(RESULTS)/6_final.sdc $(dir $@)6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(dir $@)6_final.sdc
-	cp flow/eco.tcl $(dir $@)eco.tcl
-	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" ECO_BASE_DIR=$(abspath $(2)) $(3) \
-	    RUN_SCRIPT=$(dir $@)eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp flow/closure.tcl $(dir $@)closure.tcl
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" CLOSURE_BASE_DIR=$(abspath $(2)) $(3) \
+	    RUN_SCRIPT=$(dir $@)closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	test -s $@
 endef
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
-	$(call eco_round,eco1,$(RESULTS))
+$(CLOSURE1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/closure.sha
+	$(call closure_round,closure1,$(RESULTS))
 
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+$(CLOSURE1_RESULTS)/6_final.odb: $(CLOSURE1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closure1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_final.odb
-	$(call eco_round,eco2,$(ECO1_RESULTS))
+$(CLOSURE2_RESULTS)/6_1_fill.odb: $(CLOSURE1_RESULTS)/6_final.odb
+	$(call closure_round,closure2,$(CLOSURE1_RESULTS))
 
-$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco2 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+$(CLOSURE2_RESULTS)/6_final.odb: $(CLOSURE2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closure2 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb
-	$(call eco_round,eco,$(ECO2_RESULTS),ECO_CLOCK_MOVES=threshold ECO_HOLD_MARGIN=10)
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE2_RESULTS)/6_final.odb
+	$(call closure_round,closure,$(CLOSURE2_RESULTS),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10)
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
+$(CLOSURE_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closure DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
 
 # --------------------------------------------------------------------------
 # Checks and reports
@@ -181,7 +181,7 @@ $(WORK)/place.png: $(RESULTS)/3_place.odb flow/picture.tcl
 
 final-picture: $(WORK)/final.png
 
-$(WORK)/final.png: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
+$(WORK)/final.png: $(CLOSURE_RESULTS)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture.log
 	test -s $@
@@ -225,19 +225,19 @@ VIEW_CORNERS = slow fast typical
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/depth_completion_$(corner).lib)
 
 # One session a corner, so that no corner's delays leak into another view
-$(VIEWS)/depth_completion_%.lib: $(ECO_RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
+$(VIEWS)/depth_completion_%.lib: $(CLOSURE_RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
 	mkdir -p $(VIEWS)
-	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(ECO_RESULTS) VIEWS_DIR=$(VIEWS) \
+	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(CLOSURE_RESULTS) VIEWS_DIR=$(VIEWS) \
 	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 	test -s $@
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
+	cp $(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef $(VIEWS)/
 	cp $(SDC_FILES) $(VIEWS)/
 
 # --------------------------------------------------------------------------
 # Own layout and clock checks
 # --------------------------------------------------------------------------
 
-FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_ODB ?= $(CLOSURE_RESULTS)/6_final.odb
 
 .PHONY: check-layout clock-report
 check-layout:
@@ -252,7 +252,7 @@ clock-report:
 
 # Every check runs even after a failure, and the summary line decides.
 .PHONY: signoff
-signoff: eco views
+signoff: closure views
 	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # --------------------------------------------------------------------------

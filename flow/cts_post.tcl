@@ -167,6 +167,10 @@ utl::info FLW 964 "[llength $leaf_nets] leaf nets, $gates leaf clock gates, $buf
 # the net that it joins, but hundreds of moves a round still shift the nets'
 # arrivals, so each round measures afresh, and F12's estimate of 50 ps of
 # spread read 85 ps in the routed layout.
+#
+# A leaf net takes at most balance_adds stages over all rounds, not in
+# each round. F14's latest register sat behind a builder leaf net that
+# drove twelve stages over 118 um, with a 118 ps edge at SS.
 
 set balance_rounds 5
 set balance_reach  35.0
@@ -219,6 +223,7 @@ proc balance_stages {} {
 }
 
 set block [ord::get_db_block]
+array unset added
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set stages [balance_stages]
 
@@ -294,7 +299,6 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
 
-    array unset added
     set moved 0
     foreach entry $entries {
         lassign $entry input current options
@@ -475,6 +479,230 @@ foreach entry $::macro_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Scan chain order by leaf stage
+# --------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree, so most hops ran
+# between registers of different leaf stages, whose clock arrivals differ
+# by up to the skew. On F14 9,874 of the 12,803 hold buffers after the
+# tree sat on scan-in paths. Each chain keeps its flops and its ends, and
+# its flops are taken one leaf stage at a time: from the current stage the
+# chain moves to the stage that is nearest, counting each ps by which that
+# stage's clock comes later than the current one as scan_order_weight um
+# of distance, since a later capture clock is what costs hold.
+set scan_order_weight 1.0
+
+proc scan_buffer_output {inst} {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+    return [$inst findITerm Y]
+}
+
+# Next scan-in pin or scan-out port behind a flop's QN, through buffers
+proc scan_next {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $current] }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list flop $iterm $current]
+            }
+            set output [scan_buffer_output $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    return ""
+}
+
+# Load pin on the path to a scan-out port, where the last QN net ends
+proc scan_tail_pin {bterm} {
+    set net [$bterm getNet]
+    set pin ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $pin }
+        set inst [$driver getInst]
+        if {[scan_buffer_output $inst] eq ""} { return $pin }
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+    }
+    return ""
+}
+
+proc scan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc scan_location {inst} {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+set reordered_hops 0
+set stage_hops_before 0
+set stage_hops_after 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set first_net [$scan_in getNet]
+    set found [scan_next $first_net]
+    if {$found eq "" || [lindex $found 0] ne "flop"} {
+        utl::error FLW 970 "scan chain $chain: no flop behind scan_in"
+    }
+    set head_net [lindex $found 2]
+
+    # Flops in their present order
+    set flops {}
+    while {[lindex $found 0] eq "flop"} {
+        set inst [[lindex $found 1] getInst]
+        lappend flops $inst
+        if {[llength $flops] > 20000} { utl::error FLW 971 "scan chain $chain does not end" }
+        set found [scan_next [[$inst findITerm QN] getNet]]
+        if {$found eq ""} { utl::error FLW 972 "scan chain $chain breaks after [$inst getName]" }
+    }
+    if {[lindex $found 1] ne $scan_out} {
+        utl::error FLW 973 "scan chain $chain ends on [[lindex $found 1] getName], not on its own port"
+    }
+    set tail [scan_tail_pin $scan_out]
+    if {$tail eq ""} { set tail $scan_out }
+
+    # Leaf stages: members, centre, clock arrival
+    array unset members
+    set stage_order {}
+    set previous ""
+    foreach inst $flops {
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        if {![info exists members($clock)]} { lappend stage_order $clock }
+        lappend members($clock) $inst
+        if {$previous ne "" && $previous ne $clock} { incr stage_hops_before }
+        set previous $clock
+    }
+    array unset centre
+    array unset arrival
+    foreach clock $stage_order {
+        set sx 0.0
+        set sy 0.0
+        foreach inst $members($clock) {
+            lassign [scan_location $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength $members($clock)]
+        set centre($clock) [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        set arrival($clock) [balance_arrival [[lindex $members($clock) 0] findITerm CLK]]
+    }
+
+    # Stage order from the chain's first stage
+    set current [lindex $stage_order 0]
+    set left [lrange $stage_order 1 end]
+    set order [list $current]
+    set position $centre($current)
+    while {[llength $left]} {
+        set best ""
+        set best_cost 1e30
+        foreach clock $left {
+            set late [expr {max(0.0, $arrival($clock) - $arrival($current))}]
+            set cost [expr {[scan_distance $position $centre($clock)] + $scan_order_weight * $late}]
+            if {$cost < $best_cost} {
+                set best $clock
+                set best_cost $cost
+            }
+        }
+        lappend order $best
+        set left [lsearch -all -inline -exact -not $left $best]
+        set current $best
+        set position $centre($best)
+    }
+
+    # Flops of each stage, nearest first
+    set ordered {}
+    set position [scan_location [lindex $flops 0]]
+    foreach clock $order {
+        set rest $members($clock)
+        while {[llength $rest]} {
+            set best [lindex $rest 0]
+            set best_distance 1e30
+            foreach inst $rest {
+                set distance [scan_distance $position [scan_location $inst]]
+                if {$distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            lappend ordered $best
+            set rest [lsearch -all -inline -exact -not $rest $best]
+            set position [scan_location $best]
+        }
+    }
+
+    # A chain must not end on a synchronizer's first stage
+    set last [expr {[llength $ordered] - 1}]
+    if {[string match *first_stage* [[lindex $ordered $last] getName]]} {
+        set swap [lindex $ordered $last]
+        lset ordered $last [lindex $ordered [expr {$last - 1}]]
+        lset ordered [expr {$last - 1}] $swap
+    }
+    if {[string match *first_stage* [[lindex $ordered end] getName]]} {
+        utl::error FLW 974 "scan chain $chain ends on [[lindex $ordered end] getName]"
+    }
+
+    # Stitch again
+    foreach inst $flops { [$inst findITerm SI] disconnect }
+    if {$tail eq $scan_out} {
+        $scan_out disconnect
+    } else {
+        $tail disconnect
+    }
+    set net $head_net
+    set previous ""
+    foreach inst $ordered {
+        [$inst findITerm SI] connect $net
+        set qn [$inst findITerm QN]
+        set net [$qn getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+            $qn connect $net
+        }
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $previous ne $clock} { incr stage_hops_after }
+        set previous $clock
+        incr reordered_hops
+    }
+    $tail connect $net
+}
+
+# Buffers left without a load by the new order
+set removed 1
+set dead_buffers 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set output [scan_buffer_output $inst]
+        if {$output eq ""} continue
+        set net [$output getNet]
+        if {$net ne "NULL"} {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads || [llength [$net getBTerms]]} continue
+        }
+        if {[string match clk* [$inst getName]]} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+        incr dead_buffers
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 975 "scan chains reordered: $reordered_hops flops, hops between leaf stages $stage_hops_before before and $stage_hops_after after, $dead_buffers unloaded buffers removed"
 
 # --------------------------------------------------------------------------
 # Port budgets against the built tree

@@ -2,9 +2,10 @@
 # cts_pre.tcl  Clock tree set-up: wire estimate and macro clocks
 # ==========================================================================
 
-# The trunk is routed on M5 (19 ohm/um), far below the platform's clock
-# estimate of 51 ohm/um, which oversized the tree.
-set_wire_rc -clock -layer M5
+# Clock nets above the leaf stages are routed on M6 and M7 (12 ohm/um),
+# far below the platform's clock estimate of 51 ohm/um, which oversized
+# the tree.
+set_wire_rc -clock -layer M6
 
 # The tree builder puts the macros on a tree of their own and clocks them
 # far from the registers. Their clock pins are taken off here and tapped

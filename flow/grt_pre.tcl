@@ -7,6 +7,11 @@
 # and its iteration limit does not apply to hold. Setup is repaired first,
 # then hold with at most 2% of the instances added as buffers, and what is
 # left is mended after detailed routing.
+#
+# Hold is repaired here without margin, so only paths that miss on the
+# global route's estimate get buffers. With the tree stage's 20 ps, F14
+# added 1,698 buffers here and still ended 1.5 ps short after detailed
+# routing, which the timing closure rounds mend on the extraction.
 if {[info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
 }
@@ -17,7 +22,7 @@ proc repair_timing_helper {args} {
     orfs_repair_timing_helper -setup
     # Reaching the buffer limit is reported as an error (RSZ-0060) after
     # the buffers are in, so it ends the repair and not the stage.
-    if {[catch {orfs_repair_timing_helper -hold -max_buffer_percent 2} message]} {
+    if {[catch {orfs_repair_timing_helper -hold -hold_margin 0 -max_buffer_percent 2} message]} {
         utl::warn FLW 990 "hold repair stopped: $message"
     }
 }

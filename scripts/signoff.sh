@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
 work=${WORK:-build/flow}
-results=$work/results/asap7/depth_completion/eco
+results=$work/results/asap7/depth_completion/closure
 logs=build/signoff/own
 rm -rf $logs
 mkdir -p $logs

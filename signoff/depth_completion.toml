@@ -15,8 +15,8 @@ work = "build/flow"
 
 [files]
 synth = "$work/results/asap7/depth_completion/base/1_2_yosys.v"
-odb   = "$work/results/asap7/depth_completion/eco/6_final.odb"
-gds   = "$work/results/asap7/depth_completion/eco/6_final.gds"
+odb   = "$work/results/asap7/depth_completion/closure/6_final.odb"
+gds   = "$work/results/asap7/depth_completion/closure/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes

@@ -1,15 +1,15 @@
 # ==========================================================================
-# eco.tcl  Timing ECO on the routed database
+# closure.tcl  Timing closure ECO on the routed database
 # ==========================================================================
 
-# Run by `make eco` through the flow's run target with FLOW_VARIANT=eco. It
-# reads the base variant's routed and filled database with the flow's own
-# extraction of it, mends what that extraction shows (clock-pin slew, the
-# tails of the register clock arrivals, pin slew, setup and hold), places
-# and routes only what changed, and writes 6_1_fill.odb of the eco
-# variant. The flow's final report and GDS steps then run on it.
+# Run by `make closure`, one round a flow variant (closure1, closure2,
+# closure). A round reads the previous round's routed database with the
+# flow's extraction of it, mends what that extraction shows (clock-pin
+# slew, the tails of the register clock arrivals, pin slew, setup and
+# hold), places and routes only what changed, and writes 6_1_fill.odb of
+# its variant. The flow's final report and GDS steps then run on it.
 
-set base_dir $::env(ECO_BASE_DIR)
+set base_dir $::env(CLOSURE_BASE_DIR)
 set ::env(ODB_FILE) $base_dir/6_final.odb
 set ::env(CORNER_LIST) {slow fast typical}
 source flow/setup.tcl
@@ -26,8 +26,14 @@ source $::env(FASTROUTE_TCL)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# The extraction's rules have one corner, so one file serves all three.
-read_spef $base_dir/6_final.spef
+# The extraction's rules have one corner, so one file serves all three,
+# read once for each corner. Read once without a corner, it left the fast
+# corner 12.7 ps early at F14's latest clock pin (260.1 against the clock
+# report's 272.8 ps) and its hold slack at 4.1 against sign-off's 4.4 ps.
+# Read per corner, both agree to 0.1 ps.
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $base_dir/6_final.spef
+}
 
 # --------------------------------------------------------------------------
 # Figures
@@ -36,9 +42,9 @@ read_spef $base_dir/6_final.spef
 # Register clock pins of core_clk with their late rising arrival at SS
 # (the latest over the corners) and at FF, as the clock report reads them
 # in one corner each: {pin SS FF}
-proc eco_arrivals {} {
+proc closure_arrivals {} {
     set entries {}
-    foreach pin $::eco_sinks {
+    foreach pin $::closure_sinks {
         set slow [get_property $pin arrival_max_rise]
         sta::redirect_string_begin
         report_arrival -scene fast $pin
@@ -53,21 +59,21 @@ proc eco_arrivals {} {
 }
 
 # Range of one column of the arrivals: {first last}
-proc eco_range {arrivals column} {
+proc closure_range {arrivals column} {
     set values [lsort -real [lmap entry $arrivals {lindex $entry $column}]]
     return [list [lindex $values 0] [lindex $values end]]
 }
 
-proc eco_figures {tag} {
+proc closure_figures {tag} {
     foreach corner {slow fast typical} {
         set setup [sta::worst_slack -max -corner $corner]
         set hold  [sta::worst_slack -min -corner $corner]
         utl::info FLW 1001 [format "%s, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
             $tag $corner $setup $hold]
     }
-    set arrivals [eco_arrivals]
-    lassign [eco_range $arrivals 1] slow_first slow_last
-    lassign [eco_range $arrivals 2] fast_first fast_last
+    set arrivals [closure_arrivals]
+    lassign [closure_range $arrivals 1] slow_first slow_last
+    lassign [closure_range $arrivals 2] fast_first fast_last
     utl::info FLW 1002 [format "%s: %d pin slew misses; core_clk arrival %.1f to %.1f ps (%.1f ps) at SS, %.1f to %.1f ps (%.1f ps) at FF" \
         $tag [sta::max_slew_violation_count] $slow_first $slow_last [expr {$slow_last - $slow_first}] \
         $fast_first $fast_last [expr {$fast_last - $fast_first}]]
@@ -75,24 +81,24 @@ proc eco_figures {tag} {
 
 # Register clock pins of core_clk and the macro clock pins, which the
 # clock report holds to the same window
-set eco_sinks {}
+set closure_sinks {}
 foreach pin [sta::all_registers -clock_pins -clock core_clk] {
-    lappend eco_sinks $pin
+    lappend closure_sinks $pin
 }
-if {[llength $eco_sinks] < 10000} {
-    utl::error FLW 1003 "only [llength $eco_sinks] core_clk register clock pins found"
+if {[llength $closure_sinks] < 10000} {
+    utl::error FLW 1003 "only [llength $closure_sinks] core_clk register clock pins found"
 }
 set macro_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    lappend eco_sinks [get_pins [$inst getName]/clk]
+    lappend closure_sinks [get_pins [$inst getName]/clk]
     incr macro_pins
 }
 if {$macro_pins != 12} {
     utl::error FLW 1016 "$macro_pins macro clock pins found, not 12"
 }
 
-eco_figures "before the ECO"
+closure_figures "before the ECO"
 
 # Masters before the ECO, to find the cells that it adds or resizes
 remove_fillers
@@ -112,7 +118,7 @@ set clock_slew_target 55.0
 set typical [sta::find_scenes typical]
 set size_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6 ICGx8 BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 
-proc eco_typical_slew {pin} {
+proc closure_typical_slew {pin} {
     set worst 0.0
     foreach vertex [$pin vertices] {
         foreach edge {rise fall} {
@@ -124,7 +130,7 @@ proc eco_typical_slew {pin} {
 }
 
 # One size up in the same threshold, or "" at the top of the ladder
-proc eco_upsize {master} {
+proc closure_upsize {master} {
     if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt]} { return "" }
     set index [lsearch $::size_ladder $family]
     if {$index < 0} { return "" }
@@ -135,20 +141,20 @@ proc eco_upsize {master} {
 }
 
 set resized 0
-foreach pin $eco_sinks {
+foreach pin $closure_sinks {
     if {[get_property $pin slew_max] < $clock_slew_target * 1.2} continue
-    if {[eco_typical_slew $pin] < $clock_slew_target} continue
+    if {[closure_typical_slew $pin] < $clock_slew_target} continue
     set net [get_nets -of_objects $pin]
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} continue
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    set twin [eco_upsize [[$inst getMaster] getName]]
+    set twin [closure_upsize [[$inst getMaster] getName]]
     if {$twin eq ""} {
         utl::warn FLW 1004 "clock driver [$inst getName] has no larger size"
         continue
     }
     utl::info FLW 1005 [format "clock pin %s at %.1f ps: %s to %s" [get_full_name $pin] \
-        [eco_typical_slew $pin] [$inst getName] [$twin getName]]
+        [closure_typical_slew $pin] [$inst getName] [$twin getName]]
     $inst swapMaster $twin
     incr resized
 }
@@ -164,24 +170,24 @@ utl::info FLW 1006 "$resized clock drivers upsized for clock-pin slew"
 # one step slower, or get a delay buffer at their clock input once in RVT.
 # A few pins move at a time, until the spread and the latest arrival are
 # inside the targets or no stage at a tail can move.
-# ECO_CLOCK_MOVES = threshold limits the clock moves to threshold swaps,
+# CLOSURE_CLOCK_MOVES = threshold limits the clock moves to threshold swaps,
 # which keep every pin and wire, so that the extraction stays exact for
-# them; the last round runs so. ECO_HOLD_MARGIN sets the hold repair's
+# them; the last round runs so. CLOSURE_HOLD_MARGIN sets the hold repair's
 # margin in ps.
 set clock_moves all
-if {[info exists ::env(ECO_CLOCK_MOVES)]} { set clock_moves $::env(ECO_CLOCK_MOVES) }
-if {$clock_moves ni {all threshold}} { utl::error FLW 1017 "ECO_CLOCK_MOVES '$clock_moves' is neither all nor threshold" }
+if {[info exists ::env(CLOSURE_CLOCK_MOVES)]} { set clock_moves $::env(CLOSURE_CLOCK_MOVES) }
+if {$clock_moves ni {all threshold}} { utl::error FLW 1017 "CLOSURE_CLOCK_MOVES '$clock_moves' is neither all nor threshold" }
 set hold_margin 5
-if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
+if {[info exists ::env(CLOSURE_HOLD_MARGIN)]} { set hold_margin $::env(CLOSURE_HOLD_MARGIN) }
 utl::info FLW 1018 "clock moves: $clock_moves, hold margin $hold_margin ps"
 
 set tail_band        2.0
-set skew_target      72.0
-set insertion_target 345.0
+set skew_target      70.0
+set insertion_target 335.0
 set tail_rounds      40
 set delay_cell       BUFx2_ASAP7_75t_R
 
-proc eco_stage_of {pin} {
+proc closure_stage_of {pin} {
     set net [get_nets -of_objects $pin]
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
     if {$driver eq ""} { return "" }
@@ -192,23 +198,23 @@ proc eco_stage_of {pin} {
     return ""
 }
 
-proc eco_stage_input {inst} {
+proc closure_stage_input {inst} {
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} { set input [$inst findITerm A] }
     return $input
 }
 
-proc eco_faster {inst} {
+proc closure_faster {inst} {
     set master [[$inst getMaster] getName]
     regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt
     if {$vt eq "R"} { return [$::db findMaster ${family}_ASAP7_75t_L] }
     if {$vt eq "L"} { return [$::db findMaster ${family}_ASAP7_75t_SL] }
     if {$::clock_moves ne "all"} { return "NULL" }
-    set twin [eco_upsize $master]
+    set twin [closure_upsize $master]
     return [expr {$twin eq "" ? "NULL" : $twin}]
 }
 
-proc eco_slower {inst} {
+proc closure_slower {inst} {
     set master [[$inst getMaster] getName]
     regexp {^([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} $master -> family vt
     if {$vt eq "SL"} { return [$::db findMaster ${family}_ASAP7_75t_L] }
@@ -226,7 +232,7 @@ set retap_gain  8.0
 set retap_adds  2
 set retap_wire  0.5
 
-proc eco_xy {iterm} {
+proc closure_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
@@ -236,11 +242,11 @@ set leaf_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {!([string match clkleaf_buffer* $name] || [regexp {_leaf[0-9]+$} $name])} continue
-    set net [[eco_stage_input $inst] getNet]
+    set net [[closure_stage_input $inst] getNet]
     if {$net ne "NULL"} { dict set leaf_nets [$net getName] $net }
 }
 
-proc eco_pin_arrival {iterm} {
+proc closure_pin_arrival {iterm} {
     set value [get_property [get_pins [$iterm getName /]] arrival_max_rise]
     return [expr {[string is double -strict $value] ? $value : ""}]
 }
@@ -249,15 +255,15 @@ proc eco_pin_arrival {iterm} {
 # net's pin nearest to it, from the extraction, plus retap_wire per um of
 # new branch. F13's first round took the driver's arrival instead, and
 # stages moved 107 to 150 um from the driver came out 50 ps late.
-proc eco_retap {inst pin_arrival median} {
+proc closure_retap {inst pin_arrival median} {
     global retapped_stages retap_count
     if {[info exists retapped_stages([$inst getName])]} { return 0 }
-    set input [eco_stage_input $inst]
+    set input [closure_stage_input $inst]
     set own [$input getNet]
-    set own_arrival [eco_pin_arrival $input]
+    set own_arrival [closure_pin_arrival $input]
     if {$own_arrival eq ""} { return 0 }
     set desired [expr {$own_arrival - ($pin_arrival - $median)}]
-    lassign [eco_xy $input] x y
+    lassign [closure_xy $input] x y
     set best ""
     set best_cost 1e9
     set best_arrival 0
@@ -267,7 +273,7 @@ proc eco_retap {inst pin_arrival median} {
         set nearest ""
         set distance 1e9
         foreach iterm [$net getITerms] {
-            lassign [eco_xy $iterm] px py
+            lassign [closure_xy $iterm] px py
             set d [expr {abs($px - $x) + abs($py - $y)}]
             if {$d < $distance} {
                 set distance $d
@@ -275,7 +281,7 @@ proc eco_retap {inst pin_arrival median} {
             }
         }
         if {$distance > $::retap_reach} continue
-        set arrival [eco_pin_arrival $nearest]
+        set arrival [closure_pin_arrival $nearest]
         if {$arrival eq ""} continue
         set arrival [expr {$arrival + $::retap_wire * $distance}]
         if {$arrival > $own_arrival - $::retap_gain} continue
@@ -299,9 +305,9 @@ set stuck [dict create]
 set delayed 0
 set retapped 0
 for {set round 1} {$round <= $tail_rounds} {incr round} {
-    set arrivals [eco_arrivals]
-    lassign [eco_range $arrivals 1] slow_first slow_last
-    lassign [eco_range $arrivals 2] fast_first fast_last
+    set arrivals [closure_arrivals]
+    lassign [closure_range $arrivals 1] slow_first slow_last
+    lassign [closure_range $arrivals 2] fast_first fast_last
     set slow_spread [expr {$slow_last - $slow_first}]
     set fast_spread [expr {$fast_last - $fast_first}]
     set slow_late [expr {$slow_spread > $skew_target || $slow_last > $insertion_target}]
@@ -328,14 +334,14 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
     set moves 0
     set done {}
     foreach pin $late_pins {
-        set inst [eco_stage_of $pin]
+        set inst [closure_stage_of $pin]
         if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
         lappend done [$inst getName]
-        set twin [eco_faster $inst]
+        set twin [closure_faster $inst]
         if {$twin ne "NULL"} {
             $inst swapMaster $twin
             incr moves
-        } elseif {$clock_moves eq "all" && [eco_retap $inst [dict get $slow_of $pin] $median]} {
+        } elseif {$clock_moves eq "all" && [closure_retap $inst [dict get $slow_of $pin] $median]} {
             incr moves
             incr retapped
         } else {
@@ -343,10 +349,10 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
         }
     }
     foreach pin $early_pins {
-        set inst [eco_stage_of $pin]
+        set inst [closure_stage_of $pin]
         if {$inst eq "" || [dict exists $stuck [$inst getName]] || [$inst getName] in $done} continue
         lappend done [$inst getName]
-        set twin [eco_slower $inst]
+        set twin [closure_slower $inst]
         if {$twin ne "NULL"} {
             $inst swapMaster $twin
         } elseif {$clock_moves ne "all"} {
@@ -354,7 +360,7 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
             continue
         } else {
             # Already in RVT: one delay buffer ahead of the stage
-            set input [eco_stage_input $inst]
+            set input [closure_stage_input $inst]
             set name [string map {/ _} [$inst getName]]
             lassign [$input getAvgXY] found x y
             insert_buffer -load_pins [list [$input getName /]] -buffer_cell $delay_cell \
@@ -371,7 +377,7 @@ for {set round 1} {$round <= $tail_rounds} {incr round} {
 }
 utl::info FLW 1011 "$delayed delay buffers ahead of early leaf stages, $retapped late stages moved to earlier leaf nets"
 
-eco_figures "after the clock moves"
+closure_figures "after the clock moves"
 
 # --------------------------------------------------------------------------
 # Slew, setup and hold
@@ -381,14 +387,10 @@ eco_figures "after the clock moves"
 # (F12: 394 ps extracted against 191 ps estimated on one net), so they are
 # repaired here, on the extraction.
 #
-# With three corners loaded, the fast corner's pin slew reads lower than in
-# a session of the fast corner alone, as sign-off times it: on F13's last
-# round, wire11298/A read 300.7 ps at FF and 315.3 ps at SS here, and 332.0
-# ps at FF alone (19 scan enable pins over the 320 ps limit). Slew is
-# therefore repaired and split to 90% of the limit, which covers that
-# ratio (1.054 to the SS figure), and the limit is set back afterwards.
+# Slew is repaired to 97% of the limit, since the nets that a round adds
+# are judged without their wires, and the limit is set back afterwards.
 set slew_limit 320.0
-set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+set_max_transition [expr {0.97 * $slew_limit}] [current_design]
 repair_design -verbose
 
 # repair_design leaves nets whose extracted slew misses (F12: 51 clone SE
@@ -398,7 +400,7 @@ repair_design -verbose
 set split_group 12
 set split_cell  BUFx4_ASAP7_75t_R
 
-proc eco_slew_pins {} {
+proc closure_slew_pins {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
@@ -412,7 +414,7 @@ proc eco_slew_pins {} {
 }
 
 set split_nets {}
-foreach name [eco_slew_pins] {
+foreach name [closure_slew_pins] {
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL"} {
         if {[$bterm getNet] ne "NULL"} { lappend split_nets [[$bterm getNet] getName] }
@@ -478,7 +480,7 @@ foreach net_name [lsort -unique $split_nets] {
         incr split_buffers
     }
 }
-utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over 90% of the slew limit split with $split_buffers buffers"
+utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over 97% of the slew limit split with $split_buffers buffers"
 set_max_transition $slew_limit [current_design]
 repair_timing -setup -setup_margin 5 -verbose
 # The buffer bound is reported as an error (RSZ-0060) once the buffers
@@ -487,7 +489,7 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 
     utl::warn FLW 1010 "hold repair stopped: $message"
 }
 
-eco_figures "after repair"
+closure_figures "after repair"
 
 # --------------------------------------------------------------------------
 # Placement and routing of what changed
@@ -496,7 +498,7 @@ eco_figures "after repair"
 # A threshold swap keeps the footprint and the pins, so only cells that
 # are new or change family or size move, and the rest stay locked through
 # the legalization.
-proc eco_footprint {master} {
+proc closure_footprint {master} {
     regsub {_ASAP7_75t_(SL|L|R)$} $master "" family
     return $family
 }
@@ -505,7 +507,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name]
-        && [eco_footprint [dict get $before $name]] eq [eco_footprint [[$inst getMaster] getName]]} {
+        && [closure_footprint [dict get $before $name]] eq [closure_footprint [[$inst getMaster] getName]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -520,9 +522,9 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # A trial stops here, with the repaired placement for a look at its figures.
-if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
-    eco_figures "trial, extraction with wire-load new nets"
-    write_db $::env(RESULTS_DIR)/6_0_eco_trial.odb
+if {[info exists ::env(CLOSURE_TRIAL)] && $::env(CLOSURE_TRIAL)} {
+    closure_figures "trial, extraction with wire-load new nets"
+    write_db $::env(RESULTS_DIR)/6_0_closure_trial.odb
     exit
 }
 
@@ -531,7 +533,7 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 # blocked the access points of pins next to the changed cells (DRT-1231 on
 # a scan flop's SE pin, ten minutes into a trial on F12), and the router
 # sweeps the whole die either way.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/closure_congestion.rpt
 if {[llength $changed]} {
     set rerouted 0
     foreach net [$block getNets] {
@@ -543,7 +545,7 @@ if {[llength $changed]} {
         }
     }
     utl::info FLW 1009 "$rerouted nets to route again"
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -droute_end_iter 64 -verbose 1
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
 }
