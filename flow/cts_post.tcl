@@ -574,42 +574,42 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$tail eq ""} { set tail $scan_out }
 
     # Leaf stages: members, centre, clock arrival
-    array unset members
+    array unset stage_members
     set stage_order {}
     set previous ""
     foreach inst $flops {
         set clock [[[$inst findITerm CLK] getNet] getName]
-        if {![info exists members($clock)]} { lappend stage_order $clock }
-        lappend members($clock) $inst
+        if {![info exists stage_members($clock)]} { lappend stage_order $clock }
+        lappend stage_members($clock) $inst
         if {$previous ne "" && $previous ne $clock} { incr stage_hops_before }
         set previous $clock
     }
-    array unset centre
-    array unset arrival
+    array unset stage_centre
+    array unset stage_arrival
     foreach clock $stage_order {
         set sx 0.0
         set sy 0.0
-        foreach inst $members($clock) {
+        foreach inst $stage_members($clock) {
             lassign [scan_location $inst] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
         }
-        set count [llength $members($clock)]
-        set centre($clock) [list [expr {$sx / $count}] [expr {$sy / $count}]]
-        set arrival($clock) [balance_arrival [[lindex $members($clock) 0] findITerm CLK]]
+        set count [llength $stage_members($clock)]
+        set stage_centre($clock) [list [expr {$sx / $count}] [expr {$sy / $count}]]
+        set stage_arrival($clock) [balance_arrival [[lindex $stage_members($clock) 0] findITerm CLK]]
     }
 
     # Stage order from the chain's first stage
     set current [lindex $stage_order 0]
     set left [lrange $stage_order 1 end]
     set order [list $current]
-    set position $centre($current)
+    set position $stage_centre($current)
     while {[llength $left]} {
         set best ""
         set best_cost 1e30
         foreach clock $left {
-            set late [expr {max(0.0, $arrival($clock) - $arrival($current))}]
-            set cost [expr {[scan_distance $position $centre($clock)] + $scan_order_weight * $late}]
+            set late [expr {max(0.0, $stage_arrival($clock) - $stage_arrival($current))}]
+            set cost [expr {[scan_distance $position $stage_centre($clock)] + $scan_order_weight * $late}]
             if {$cost < $best_cost} {
                 set best $clock
                 set best_cost $cost
@@ -618,14 +618,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
         lappend order $best
         set left [lsearch -all -inline -exact -not $left $best]
         set current $best
-        set position $centre($best)
+        set position $stage_centre($best)
     }
 
     # Flops of each stage, nearest first
     set ordered {}
     set position [scan_location [lindex $flops 0]]
     foreach clock $order {
-        set rest $members($clock)
+        set rest $stage_members($clock)
         while {[llength $rest]} {
             set best [lindex $rest 0]
             set best_distance 1e30
