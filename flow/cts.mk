@@ -44,7 +44,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 
 # Global routing keeps clock nets that drive no register (the trunk and
-# every net down to the leaf stages) on M6 and M7, at 12 ohm/um against
+# every net down to the leaf stages) on M6 and M7 (set in grt_pre.tcl), at 12 ohm/um against
 # 19 to 20 on M4 and M5. In F14 those nets ran on M4 and M5 and gave about
 # 90 ps of wire delay on the path to the latest register at SS.
 export MIN_CLK_ROUTING_LAYER = M6

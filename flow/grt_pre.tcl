@@ -1,6 +1,10 @@
 # ==========================================================================
-# grt_pre.tcl  Bounded hold repair after global routing
+# grt_pre.tcl  Clock layers and bounded hold repair at global route
 # ==========================================================================
+
+# The layer ranges are stored at the floorplan stage, so the clock range
+# of cts.mk is set here again for the routing of the built tree.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The hold repair after global routing stalled at one endpoint in F10 to
 # F12 (3,250 iterations and 3,000 buffers with the worst slack unchanged),
