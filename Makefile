@@ -107,17 +107,18 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
 
-# Timing closure on the routed database runs in three ECO rounds, each a flow
-# variant of its own, so that the base layout stays beside them. A round
-# judges the nets that it adds or moves without their wires, so each later
-# round reads the one before's extraction and mends what that shows; the
-# last one moves clock cells only by threshold, which the extraction
-# judges exactly, and repairs hold with 10 ps of margin. Each
+# Timing closure on the routed database runs in two ECO rounds, each a
+# flow variant of its own, so that the base layout stays beside them. A
+# round judges the nets that it adds or moves without their wires, so the
+# second round reads the first one's extraction and mends what that shows.
+# It moves clock cells only by threshold, which the extraction judges
+# exactly, and repairs hold with 10 ps of margin. F14 ran three rounds,
+# the second of which moved clock cells again and left 25 ps of hold to
+# mend at FF, which the threshold-only third round did. Each
 # round's routed database takes the place of the fill stage's, and the
 # flow's final report (extraction) and, for the last round, GDS steps
 # follow.
 CLOSURE1_RESULTS = $(WORK)/results/asap7/depth_completion/closure1
-CLOSURE2_RESULTS = $(WORK)/results/asap7/depth_completion/closure2
 
 # One round: variant $(1), from the routed database in folder $(2), with
 # the settings $(3). OpenROAD reads its script as it runs, so a round runs a
@@ -138,14 +139,8 @@ $(CLOSURE1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/closure.sha
 $(CLOSURE1_RESULTS)/6_final.odb: $(CLOSURE1_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
 
-$(CLOSURE2_RESULTS)/6_1_fill.odb: $(CLOSURE1_RESULTS)/6_final.odb
-	$(call closure_round,closure2,$(CLOSURE1_RESULTS))
-
-$(CLOSURE2_RESULTS)/6_final.odb: $(CLOSURE2_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=closure2 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
-
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE2_RESULTS)/6_final.odb
-	$(call closure_round,closure,$(CLOSURE2_RESULTS),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10)
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE1_RESULTS)/6_final.odb
+	$(call closure_round,closure,$(CLOSURE1_RESULTS),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10)
 
 $(CLOSURE_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds

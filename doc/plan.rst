@@ -364,8 +364,10 @@ F13's worst VSS drop (3.44%) lay on it.
 The core clock enters at the middle of the north edge, where a buffer is
 placed at the pin after the tree, so that the port's driver sees a short
 wire. The tree builder builds one core_clk tree over every register, with
-its wire estimate set to the trunk's layer (M5), and the centre line is
-kept free for the trunk. The middle band's centre is 112 um below the pin
+its wire estimate set to the trunk's layers, and the centre line is kept
+free for the trunk. Every clock net above the leaf stages is routed on M6
+and M7 (12 ohm/um, against 19 to 20 on M4 and M5, where F14's trunk ran
+with about 90 ps of wire delay on the path to its latest register). The middle band's centre is 112 um below the pin
 and each quadrant centre a further 87 um, 199 um in all. Insertion delay
 must stay at or under 350 ps and skew within 80 ps on every register and
 macro clock pin at every corner.
@@ -378,6 +380,16 @@ eight registers a stage: a clone of the gate for each gated group and a
 buffer for the ungated ones, so every register sees the same number of
 stages. Each stage is then moved to the nearby leaf net that brings its
 registers nearest one common arrival, and trimmed by threshold and size.
+A leaf net takes at most two such stages, so that none runs far from its
+driver.
+
+The scan chains are stitched by location at placement, before the stages
+exist, so most hops would run between registers on different stages. After
+the tree each chain keeps its flops and its ends and is taken one leaf stage
+at a time, moving next to the nearest stage, where each ps by which that
+stage's clock comes later counts as 1 um, since a later capture clock is
+what costs hold. On F14 9,874 of the 12,803 hold buffers after the tree
+sat on scan-in paths.
 
 In RVT the tree would take about 440 ps at SS, so the builder uses SLVT
 buffers, and the stages start in SLVT. The macros' inputs need 50 ps of
@@ -392,28 +404,31 @@ stays, and the ECO trims the tails (section 10.6). The builder buffers its
 own long wires every 60 um, which took the tree stage's mean register
 clock arrival on the F13 placement from 321.6 to 310.5 ps.
 
-10.6 Timing ECO
----------------
+10.6 Timing closure
+-------------------
 
-The routed base is closed by a scripted ECO on its own extraction, in three
-rounds, each a flow variant of its own beside the base. A round upsizes the
-driver of any clock pin whose slew at TT reaches 55 ps (the limit is 60 ps),
-moves the leaf stages at the tails of the register and macro clock arrivals
-at SS and FF (late ones one threshold step faster, then one size up, then
-onto an earlier leaf net within 20 um; early ones one step slower, then
-behind a delay buffer) until the spread is within 72 ps and the latest
-arrival within 345 ps or no tail stage can move, repairs pin slew to 90%
-of the 320 ps limit (and splits the loads of nets that still miss into
-groups of twelve behind their own buffers), then setup and hold at every
-corner with 5 ps of margin. The slew margin stands for the session's
-three corners: with all three loaded, the fast corner's slew reads lower
-than sign-off's one-corner figure (F13: 300.7 against 332.0 ps on the
-scan enable tree, 315.3 ps at SS), which is at most 1.054 times the SS
-figure there. Only new and resized cells are legalized, and every signal net is
-then routed again from its guides. A round judges what it adds or moves
-without the new wires, so each round starts from the one before's
+The routed base is closed by a scripted ECO on its own extraction, in two
+rounds, each a flow variant of its own beside the base (closure1 and
+closure, whose result is the base's final layout). The extraction is
+read once for each corner, so the round sees the clock arrivals and hold
+slack that the clock report and sign-off see. A round upsizes the driver of
+any clock pin whose slew at TT reaches 55 ps (the limit is 60 ps), moves the
+leaf stages at the tails of the register and macro clock arrivals at SS and
+FF (late ones one threshold step faster, then one size up, then onto an
+earlier leaf net within 20 um; early ones one step slower, then behind a
+delay buffer) until the spread is within 70 ps and the latest arrival
+within 335 ps or no tail stage can move, repairs pin slew to 97% of the
+320 ps limit (and splits the loads of nets that still miss into groups of
+twelve behind their own buffers), then setup and hold at every corner with
+5 ps of margin. Only new and resized cells are legalized, and every signal
+net is then routed again from its guides. A round judges what it adds or
+moves without the new wires, so each round starts from the one before's
 extraction, and the last round moves clock cells only by threshold, which
 the extraction judges exactly, and repairs hold with 10 ps of margin.
+
+Hold is repaired after the tree with 20 ps of margin on the placement
+estimate, and after global routing without margin, so that only paths that
+miss on the global route's estimate get buffers there.
 
 11 Size
 =======
