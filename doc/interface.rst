@@ -17,6 +17,11 @@ pass in and takes each pass's result back, and the engine itself keeps only
 the previous row of each strip. Software configures the engine and starts
 each frame over AHB-Lite.
 
+The block ships in two revisions with the same ports and register map. The
+second revision can keep depth out of the highlights that the ISP has
+clipped (section 9), and gives the results of the base when that function
+is disabled.
+
 This document defines everything that can be seen at the ports: port
 functions, word formats, the register map, the computed values, the
 behaviour under each reset, and the outcome wherever two requests meet on one
@@ -102,7 +107,7 @@ Bits       Field     Meaning
 [55:44]    label     prior seed label
 [71:56]    depth     prior depth
 [72]       seed      this pixel is a dToF sample (first pass only)
-[73]       clip      the ISP clipped this pixel (ignored)
+[73]       clip      the ISP clipped this pixel (section 9)
 [79:74]    --        reserved, ignored
 =========  ========  ===================================================
 
@@ -254,7 +259,7 @@ Addresses that are not listed read 0 and ignore writes.
 ========  ===============  ======  ===========  =====================================
 Offset    Name             Access  Reset        Contents
 ========  ===============  ======  ===========  =====================================
-0x000     CONTROL          RW      0x00000000   start and interrupt enables
+0x000     CONTROL          RW      0x00000000   start, interrupt and clip enables
 0x004     STATUS           RO/W1C  0x00000000   state and sticky events (see below)
 0x008     WEIGHTS          RW      0x00000102   colour weights
 0x00C     STEPS            RW      0x00241710   spatial steps
@@ -278,7 +283,8 @@ Register     Bits       Field               Access  Function
 CONTROL      0          START               W       1 starts a frame (section 6.1), reads 0
 CONTROL      1          DONE_IRQ_ENABLE     RW      DONE drives ``irq``
 CONTROL      2          ERROR_IRQ_ENABLE    RW      any error bit drives ``irq``
-CONTROL      3          --                  --      reserved for a later revision
+CONTROL      3          CLIP_ENABLE         RW      clipped pixels leave unreached (section 9.2),
+                                                    reserved in the base
 STATUS       0          BUSY                RO      a frame is pending or running
 STATUS       1          DONE                W1C     a frame started here has ended
 STATUS       2          CORE_READY          RO      the core is out of reset
@@ -419,3 +425,80 @@ its output is not blocked. Lane ``n`` starts each row once lane ``n`` - 1 has
 finished that row, so lane ``n`` runs about one row behind lane ``n`` - 1.
 With full-width strips and no backpressure, each lane accepts at least 990
 pixels in every 1000 cycles within a pass.
+
+9 Second revision
+=================
+
+9.1 Clipped pixels
+------------------
+
+The ISP sets the clip flag (input bit 73) on pixels whose colour it has
+clipped, such as blown highlights. In the second revision a pixel is
+clipped on a pass when the frame was started with CLIP_ENABLE set and the
+pixel's input word of that pass carries the flag. The base ignores the
+flag, and so does the second revision while CLIP_ENABLE is 0, in which case
+every output word is that of the base.
+
+A clipped pixel takes the unreached state as its result, whatever its
+candidates hold. Its outcome on every pass is given below.
+
+===========================================  ==============================================
+Item                                         Outcome for a clipped pixel
+===========================================  ==============================================
+output word, passes 1 to 5                   distance 16383, label 0, depth 0
+output word, pass 6                          depth 0, label 0, confidence ``P15`` (the
+                                             confidence of distance 16383)
+state kept for the row below                 distance 16383, label 0, depth 0, with the
+                                             pixel's own guide
+state carried to the next pixel of the row   distance 16383, label 0, depth 0
+state sent to a neighbouring lane            distance 16383, label 0, depth 0, with the
+                                             pixel's own guide
+own prior state, upper and left candidates   not used
+``seed`` on pass 1                           not used, so a sample on a clipped pixel is
+                                             dropped and its label appears nowhere
+===========================================  ==============================================
+
+In the terms of section 4.1 the pixel's result is (16383, 0, 0) in place of
+the chosen candidate. Every candidate that another pixel takes from a
+clipped pixel, upper or left, costs ``sat(16383 + edge) = 16383``. Such a
+candidate never wins, because the pixel's own prior comes first in the list
+at a cost of at most 16383, and the left candidate must be strictly cheaper.
+Depth therefore reaches a pixel beyond a highlight only along a path around
+it. The lanes exchange clipped pixels like any others, so a highlight
+across a strip boundary gives the result of a single raster.
+
+The flag is taken from each pass's own input word. The DMA must therefore
+keep it with the pixel on every pass, as it keeps the guide, and a pixel
+that carries the flag on some passes only is clipped on those passes alone.
+
+9.2 Clip enable
+---------------
+
+CLIP_ENABLE is bit 3 of CONTROL. It is cleared by ``HRESETn``, reads back as
+written, and in the base reads 0 and ignores writes. Every write that
+covers the low byte of CONTROL loads it from bit 3, START writes included,
+as it loads the interrupt enables. The copy that an accepted START takes
+(section 6.1) includes CLIP_ENABLE as that same write leaves it, and passes
+to the core with the rest of the configuration. A frame is therefore
+processed with clipping exactly when its START write sets bit 3 as well
+(0x00000009 with both interrupt enables clear), and the enable holds for
+all six passes.
+
+The outcome of each case in which a write to CLIP_ENABLE meets a frame is
+given below.
+
+==================================================  ===========================================================
+Case                                                Outcome
+==================================================  ===========================================================
+write to CONTROL while BUSY                         CLIP_ENABLE reads the new value at once, the running frame
+                                                    keeps its copy, and the next frame runs with the value of
+                                                    its own START write
+START ignored or refused                            CLIP_ENABLE takes bit 3 of the write, and no frame starts
+``HRESETn`` low during a frame                      CLIP_ENABLE reads 0, and the core finishes the frame with
+                                                    its copy
+``HRESETn`` low within 4 HCLK cycles after START    the frame runs with the whole copy, CLIP_ENABLE included,
+                                                    or does not start
+==================================================  ===========================================================
+
+The ID register reads the same value in both revisions. Software can tell
+them apart by writing 1 to CLIP_ENABLE and reading it back.

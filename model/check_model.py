@@ -166,6 +166,80 @@ def test_backward_lane_order():
 
 
 # --------------------------------------------------------------------------
+# Clipped pixels
+# --------------------------------------------------------------------------
+
+def test_clip_stops_left_recursion():
+    prior = [[(0, 7, 1234), U, U, U, U, U]]
+    clipped = [[False, False, True, False, False, False]]
+    result = model.run_pass(flat(1, 6), prior, config(), clipped=clipped)
+    assert result[0] == [(0, 7, 1234), (10, 7, 1234), U, U, U, U], result[0]
+
+
+def test_clip_is_passed_round():
+    prior = [[(0, 7, 1234), U, U, U, U],
+             [U, U, U, U, U]]
+    clipped = [[False, False, True, False, False],
+               [False, False, False, False, False]]
+    result = model.run_pass(flat(2, 5), prior, config(), upper=3, clipped=clipped)
+
+    # row 0 stops at the clipped pixel, and row 1 carries the seed round it
+    assert distances(result) == [[0, 10, 16383, 16383, 16383],
+                                 [10, 14, 24, 34, 44]], distances(result)
+    assert labels(result)[1] == [7] * 5
+
+
+def test_clip_wins_over_seed():
+    lanes = [[model.pack_input(FLAT, (77, 3, 33), seed=1, clip=1)],
+             [model.pack_input(FLAT, (5, 6, 7), seed=0, clip=0)],
+             [model.pack_input(FLAT, (16383, 8, 88), seed=1, clip=0)],
+             [model.pack_input(FLAT, (3, 9, 9), seed=0, clip=1)]]
+    one_pixel = config(steps=(10, 10, 10), width=1, rows=1)
+
+    first = model.engine_pass(lanes, one_pixel, 1, clip_enable=True)
+    assert [model.unpack_state(w[0]) for w in first] == \
+        [U, (16383, 0, 0), (0, 8, 88), U], first
+
+    second = model.engine_pass(lanes, one_pixel, 2, clip_enable=True)
+    assert [model.unpack_state(w[0]) for w in second] == \
+        [U, (5, 6, 7), (15, 6, 7), U], second
+
+
+def test_clip_enable_off():
+    lanes = [[model.pack_input(FLAT, (77, 3, 33), seed=1, clip=1)],
+             [model.pack_input(FLAT, (5, 6, 7), seed=0, clip=1)],
+             [model.pack_input(FLAT, (16383, 8, 88), seed=1, clip=1)],
+             [model.pack_input(FLAT, (3, 9, 9), seed=0, clip=1)]]
+    plain = [[word & ~(1 << 73) for word in lane] for lane in lanes]
+    one_pixel = config(steps=(10, 10, 10), width=1, rows=1)
+    for pass_number in (1, 2, 6):
+        assert model.engine_pass(lanes, one_pixel, pass_number) == \
+            model.engine_pass(plain, one_pixel, pass_number, clip_enable=True)
+
+
+def test_clip_result_word():
+    lanes = [[model.pack_input(FLAT, (40, 3, 33), clip=1)],
+             [model.pack_input(FLAT, (0, 6, 7))],
+             [model.pack_input(FLAT, (16383, 8, 88))],
+             [model.pack_input(FLAT, (3, 9, 9))]]
+    one_pixel = config(points=ZIGZAG_POINTS, width=1, rows=1)
+    result = model.engine_pass(lanes, one_pixel, 6, clip_enable=True)
+    assert result[0] == [200 << 28], hex(result[0][0])
+
+
+def test_clip_frame():
+    guide = flat(1, 8)
+    seeds = [[(1, 100), None, None, None, None, None, None, (2, 200)]]
+    clips = [[False, False, False, True, False, False, False, False]]
+    states = model.run_frame(guide, seeds, config(steps=(10, 10, 10)), clips=clips, clip_enable=True)
+    assert distances(states[5]) == [[0, 10, 20, 16383, 30, 20, 10, 0]], distances(states[5])
+    assert labels(states[5]) == [[1, 1, 1, 0, 2, 2, 2, 2]], labels(states[5])
+
+    plain = model.run_frame(guide, seeds, config(steps=(10, 10, 10)))
+    assert model.run_frame(guide, seeds, config(steps=(10, 10, 10)), clips=clips) == plain
+
+
+# --------------------------------------------------------------------------
 # Runner
 # --------------------------------------------------------------------------
 

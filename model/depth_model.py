@@ -8,10 +8,11 @@ import os
 import sys
 from collections import namedtuple
 
-MAX_DISTANCE = 16383
-LANES        = 4
-PASSES       = 6
-UNREACHED    = (MAX_DISTANCE, 0, 0)
+MAX_DISTANCE    = 16383
+LANES           = 4
+PASSES          = 6
+UNREACHED       = (MAX_DISTANCE, 0, 0)
+CLIP_ENABLE_BIT = 3
 
 Config = namedtuple(
     "Config", "luma_weight chroma_weight steps strip_width row_count points")
@@ -59,6 +60,10 @@ def unpack_input(word):
     return guide, state, seed
 
 
+def clip_flag(word):
+    return (word >> 73) & 1
+
+
 def pack_input(guide, state, seed=0, clip=0, reserved=0):
     y, cb, cr = guide
     distance, label, depth = state
@@ -94,8 +99,12 @@ def colour(p, q, config):
     return (config.luma_weight * luma + config.chroma_weight * chroma) >> 2
 
 
-def run_pass(guide, prior, config, upper=5):
-    """One raster over a frame of (Y, Cb, Cr) guide and (distance, label, depth) prior rows."""
+def run_pass(guide, prior, config, upper=5, clipped=None):
+    """One raster over a frame of (Y, Cb, Cr) guide and (distance, label, depth) prior rows.
+
+    clipped holds a true value for every pixel that leaves unreached (second
+    revision with CLIP_ENABLE set), or is None.
+    """
     if upper not in (3, 5):
         raise ValueError("UPPER_CANDIDATES must be 3 or 5, not %r" % upper)
     reach = upper // 2
@@ -108,6 +117,11 @@ def run_pass(guide, prior, config, upper=5):
         row = []
         for c in range(columns):
             p = guide[r][c]
+
+            # a clipped pixel leaves unreached, whatever its candidates
+            if clipped is not None and clipped[r][c]:
+                row.append(UNREACHED)
+                continue
 
             # own prior, then the upper candidates left to right
             best = prior[r][c]
@@ -145,11 +159,12 @@ def confidence(distance, points):
 # Engine, one pass at the stream ports
 # --------------------------------------------------------------------------
 
-def engine_pass(lane_words, config, pass_number, upper=5):
+def engine_pass(lane_words, config, pass_number, upper=5, clip_enable=False):
     """Output words of every lane for one pass, from the input words of every lane."""
     width, rows = config.strip_width, config.row_count
     guide = [[None] * (LANES * width) for _ in range(rows)]
     prior = [[None] * (LANES * width) for _ in range(rows)]
+    clipped = [[False] * (LANES * width) for _ in range(rows)]
 
     for n, words in enumerate(lane_words):
         if len(words) != width * rows:
@@ -162,8 +177,9 @@ def engine_pass(lane_words, config, pass_number, upper=5):
                 state = (0, state[1], state[2]) if seed else UNREACHED
             guide[r][n * width + j] = pixel_guide
             prior[r][n * width + j] = state
+            clipped[r][n * width + j] = clip_enable and clip_flag(word) == 1
 
-    state = run_pass(guide, prior, config, upper)
+    state = run_pass(guide, prior, config, upper, clipped)
 
     lanes = []
     for n in range(LANES):
@@ -202,19 +218,22 @@ def dma_receive(lanes, pass_number, width):
     return turn(frame) if is_backward(pass_number) else frame
 
 
-def run_frame(guide, seeds, config, upper=5):
+def run_frame(guide, seeds, config, upper=5, clips=None, clip_enable=False):
     """Camera-orientation state after each of the six passes.
 
-    seeds holds None or (label, depth) for every pixel.
+    seeds holds None or (label, depth) for every pixel, and clips, if given,
+    the clip flag of every pixel, which is the same on every pass.
     """
+    clipped = clips if clip_enable and clips is not None else None
     state = [[(0,) + tuple(seed) if seed else UNREACHED for seed in row]
              for row in seeds]
     states = []
     for pass_number in range(1, PASSES + 1):
         if is_backward(pass_number):
-            state = turn(run_pass(turn(guide), turn(state), config, upper))
+            turned = turn(clipped) if clipped is not None else None
+            state = turn(run_pass(turn(guide), turn(state), config, upper, turned))
         else:
-            state = run_pass(guide, state, config, upper)
+            state = run_pass(guide, state, config, upper, clipped)
         states.append(state)
     return states
 
@@ -233,18 +252,30 @@ def read_hex(path):
     return words
 
 
+def read_clip_enable(directory):
+    """CLIP_ENABLE written with START, from control.hex where a case has one."""
+    path = os.path.join(directory, "control.hex")
+    if not os.path.exists(path):
+        return False
+    words = read_hex(path)
+    if len(words) != 1:
+        raise ValueError("%s has %d words, expected 1" % (path, len(words)))
+    return bool(words[0] >> CLIP_ENABLE_BIT & 1)
+
+
 def check_case(directory, upper):
     words = read_hex(os.path.join(directory, "config.hex"))
     if len(words) != 7:
         raise ValueError("%s/config.hex has %d words, expected 7" % (directory, len(words)))
     config = decode_config(words)
+    clip_enable = read_clip_enable(directory)
     failures = 0
     for pass_number in range(1, PASSES + 1):
         lane_in = [read_hex(os.path.join(directory, "in_p%d_l%d.hex" % (pass_number, n)))
                    for n in range(LANES)]
         lane_out = [read_hex(os.path.join(directory, "out_p%d_l%d.hex" % (pass_number, n)))
                     for n in range(LANES)]
-        expected = engine_pass(lane_in, config, pass_number, upper)
+        expected = engine_pass(lane_in, config, pass_number, upper, clip_enable)
         for n in range(LANES):
             if len(lane_out[n]) != len(expected[n]):
                 raise ValueError("out_p%d_l%d.hex has %d words, expected %d"

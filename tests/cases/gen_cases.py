@@ -81,17 +81,32 @@ def reset_config(width, rows):
     return model.decode_config(model.RESET_WORDS)._replace(strip_width=width, row_count=rows)
 
 
+def highlight(rng, guide, clips, top, bottom, left, right, blown=True):
+    """Clip flags on an ellipse inside the box, and a saturated guide there when blown."""
+    centre_r, centre_c = (top + bottom - 1) / 2, (left + right - 1) / 2
+    radius_r, radius_c = max(0.5, (bottom - top) / 2), max(0.5, (right - left) / 2)
+    for r in range(top, bottom):
+        for c in range(left, right):
+            if ((r - centre_r) / radius_r) ** 2 + ((c - centre_c) / radius_c) ** 2 <= 1.0:
+                clips[r][c] = True
+                if blown:
+                    guide[r][c] = (rng.randrange(1016, 1024), 512 + rng.randrange(-4, 5),
+                                   512 + rng.randrange(-4, 5))
+
+
 # --------------------------------------------------------------------------
 # DMA
 # --------------------------------------------------------------------------
 
-def first_pass_words(rng, guide, seeds):
+def first_pass_words(rng, guide, seeds, clips=None):
     # State fields that the engine ignores on pass 1 are random, seed distance included
     frame = []
-    for guide_row, seed_row in zip(guide, seeds):
+    for r, (guide_row, seed_row) in enumerate(zip(guide, seeds)):
         row = []
-        for pixel, seed in zip(guide_row, seed_row):
+        for c, (pixel, seed) in enumerate(zip(guide_row, seed_row)):
             clip, reserved = rng.getrandbits(1), rng.getrandbits(6)
+            if clips is not None:
+                clip = int(clips[r][c])
             garbage = (rng.getrandbits(14), rng.getrandbits(12), rng.getrandbits(16))
             if seed:
                 state = (garbage[0],) + seed
@@ -117,17 +132,26 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
-def run_case(directory, config, guide, seeds, rng, upper, pass6_distances=None):
-    """Write every file of one case and return the state of pass 6."""
+def run_case(directory, config, guide, seeds, rng, upper, pass6_distances=None,
+             clips=None, clip_enable=None):
+    """Write every file of one case and return the state of pass 6.
+
+    A case with clip_enable set to True or False also gets control.hex, the
+    CONTROL bits written with START, and clips gives its clip flags.
+    """
     os.makedirs(directory, exist_ok=True)
     write_hex(os.path.join(directory, "config.hex"), model.encode_config(config), 8)
+    if clip_enable is not None:
+        write_hex(os.path.join(directory, "control.hex"),
+                  [int(clip_enable) << model.CLIP_ENABLE_BIT], 8)
+    enable = bool(clip_enable)
     width = config.strip_width
-    reference = model.run_frame(guide, seeds, config, upper)
+    reference = model.run_frame(guide, seeds, config, upper, clips, enable)
 
-    inputs = first_pass_words(rng, guide, seeds)
+    inputs = first_pass_words(rng, guide, seeds, clips)
     for pass_number in range(1, model.PASSES + 1):
         lanes_in = model.dma_send(inputs, pass_number, width)
-        lanes_out = model.engine_pass(lanes_in, config, pass_number, upper)
+        lanes_out = model.engine_pass(lanes_in, config, pass_number, upper, enable)
         for n in range(model.LANES):
             name = "p%d_l%d.hex" % (pass_number, n)
             write_hex(os.path.join(directory, "in_" + name), lanes_in[n], 20)
@@ -146,7 +170,8 @@ def run_case(directory, config, guide, seeds, rng, upper, pass6_distances=None):
     # pass 6 runs forward, so its input frame is in camera orientation
     guide6 = [[model.unpack_input(word)[0] for word in row] for row in inputs]
     prior6 = [[model.unpack_input(word)[1] for word in row] for row in inputs]
-    final = model.run_pass(guide6, prior6, config, upper)
+    clipped6 = [[enable and model.clip_flag(word) == 1 for word in row] for row in inputs]
+    final = model.run_pass(guide6, prior6, config, upper, clipped6)
     if pass6_distances is None:
         assert final == reference[-1]
     assert outputs == [[model.pack_result(s, config.points) for s in row] for row in final]
@@ -241,12 +266,103 @@ def case_single_row(directory, upper):
     run_case(directory, config, guide, seeds, rng, upper)
 
 
-CASES = {"workload":    case_workload,
-         "boundary":    case_boundary,
-         "single_seed": case_single_seed,
-         "confidence":  case_confidence,
-         "small":       case_small,
-         "single_row":  case_single_row}
+# --------------------------------------------------------------------------
+# Clip cases of the second revision
+# --------------------------------------------------------------------------
+
+def no_clips(rows, columns):
+    return [[False] * columns for _ in range(rows)]
+
+
+def changed_pixels(guide, seeds, config, upper, clips):
+    """Unclipped pixels whose pass 6 state the clip flags change."""
+    plain = model.run_frame(guide, seeds, config, upper)[-1]
+    clipped = model.run_frame(guide, seeds, config, upper, clips, True)[-1]
+    return sum(a != b and not clip
+               for plain_row, clipped_row, clip_row in zip(plain, clipped, clips)
+               for a, b, clip in zip(plain_row, clipped_row, clip_row))
+
+
+def case_clip_regions(directory, upper):
+    rng = random.Random(707)
+    config = random_config(rng, 48, 10)
+    rows, columns = 10, 4 * 48
+    guide = guide_frame(rng, rows, columns, objects=20, max_width=40, noise=6)
+    clips = no_clips(rows, columns)
+    for _ in range(7):
+        top, left = rng.randrange(rows - 2), rng.randrange(columns - 4)
+        highlight(rng, guide, clips, top, min(rows, top + rng.randrange(2, 6)),
+                  left, min(columns, left + rng.randrange(4, 24)))
+    seeds = seed_frame(rng, rows, columns, random_places(rng, rows, columns, 0.03))
+    assert changed_pixels(guide, seeds, config, upper, clips) > 0
+    run_case(directory, config, guide, seeds, rng, upper, clips=clips, clip_enable=True)
+
+
+def case_clip_seed(directory, upper):
+    rng = random.Random(808)
+    config = reset_config(48, 8)
+    rows, columns = 8, 4 * 48
+    guide = guide_frame(rng, rows, columns, objects=8, max_width=40, noise=4)
+    clips = no_clips(rows, columns)
+    highlight(rng, guide, clips, 2, 7, 48 * 2 + 10, 48 * 2 + 22)
+    places = [(4, 48 * 2 + 16), (0, 5), (7, 48 * 3 + 40)]
+    seeds = seed_frame(rng, rows, columns, places)
+    assert clips[4][48 * 2 + 16]
+
+    # the sample inside the highlight spreads without the flags and not with them
+    inside = seeds[4][48 * 2 + 16][0]
+    plain = model.run_frame(guide, seeds, config, upper)[-1]
+    final = run_case(directory, config, guide, seeds, rng, upper, clips=clips, clip_enable=True)
+    assert any(state[1] == inside for row in plain for state in row)
+    assert all(state[1] != inside for row in final for state in row)
+
+
+def case_clip_boundary(directory, upper):
+    rng = random.Random(909)
+    config = random_config(rng, 48, 8)
+    rows, columns = 8, 4 * 48
+    guide = guide_frame(rng, rows, columns, objects=12, max_width=40, noise=4)
+    clips = no_clips(rows, columns)
+
+    # flags alone across lanes 0 and 1, blown guide across the other two
+    # boundaries, and one pixel beside the boundary of lanes 2 and 3 in every
+    # row, on alternate sides
+    highlight(rng, guide, clips, 1, 7, 40, 57, blown=False)
+    highlight(rng, guide, clips, 0, 4, 92, 100)
+    highlight(rng, guide, clips, 4, 8, 141, 147)
+    for r in range(rows):
+        clips[r][143 + r % 2] = True
+    seeds = seed_frame(rng, rows, columns, random_places(rng, rows, columns, 0.04)
+                       + [(3, 36), (4, 60), (2, 88), (6, 150)])
+    assert changed_pixels(guide, seeds, config, upper, clips) > 0
+    run_case(directory, config, guide, seeds, rng, upper, clips=clips, clip_enable=True)
+
+
+def case_clip_off(directory, upper):
+    rng = random.Random(1010)
+    config = random_config(rng, 48, 6)
+    rows, columns = 6, 4 * 48
+    guide = guide_frame(rng, rows, columns, objects=12, max_width=40, noise=6)
+    clips = no_clips(rows, columns)
+    highlight(rng, guide, clips, 0, 6, 20, 60, blown=False)
+    highlight(rng, guide, clips, 1, 5, 120, 150)
+    seeds = seed_frame(rng, rows, columns, random_places(rng, rows, columns, 0.03) + [(2, 40)])
+    assert changed_pixels(guide, seeds, config, upper, clips) > 0
+
+    final = run_case(directory, config, guide, seeds, rng, upper, clips=clips, clip_enable=False)
+    assert final == model.run_frame(guide, seeds, config, upper)[-1]
+
+
+CASES = {"workload":      case_workload,
+         "boundary":      case_boundary,
+         "single_seed":   case_single_seed,
+         "confidence":    case_confidence,
+         "small":         case_small,
+         "single_row":    case_single_row,
+         "clip_regions":  case_clip_regions,
+         "clip_seed":     case_clip_seed,
+         "clip_boundary": case_clip_boundary,
+         "clip_off":      case_clip_off}
 
 
 def main():
