@@ -213,20 +213,7 @@ scan-shift:
 # Hand-off views
 # --------------------------------------------------------------------------
 
-VIEWS   = $(WORK)/views
-VIEW_CORNERS = slow fast typical
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/depth_completion_$(corner).lib)
-
-# One session a corner, so that no corner's delays leak into another view
-$(VIEWS)/depth_completion_%.lib: $(CLOSURE_RESULTS)/6_final.odb flow/views.tcl flow/setup.tcl
-	mkdir -p $(VIEWS)
-	ODB_FILE=$< ONE_CORNER=$* RESULTS_DIR=$(CLOSURE_RESULTS) VIEWS_DIR=$(VIEWS) \
-	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
-	test -s $@
-	cp $(CLOSURE_RESULTS)/6_final.gds $(CLOSURE_RESULTS)/6_final.v $(CLOSURE_RESULTS)/6_final.spef $(VIEWS)/
-	cp $(SDC_FILES) $(VIEWS)/
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Own layout and clock checks
@@ -247,7 +234,7 @@ clock-report:
 
 # Every check runs even after a failure, and the summary line decides.
 .PHONY: signoff
-signoff: closure views
+signoff: closure views-base
 	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # --------------------------------------------------------------------------

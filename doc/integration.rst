@@ -15,26 +15,88 @@ and takes each pass's result back, and the ISP back end, which takes pass 6.
 Ports, registers and stream rules are given in *Depth completion engine:
 interface*.
 
+The block ships in two revisions. The base is the frozen layout. The eco
+revision is made from it by a functional ECO and adds the clip enable
+(section 7). Both have the same ports and register map, and the top must
+take every view of one revision from that revision's set (section 8).
+
 2 Clocks and resets
 ===================
 
-The block needs two asynchronous clocks. Their budgets at the boundary are
-given below.
+2.1 Clocks
+----------
+
+The block needs the two asynchronous clocks listed below.
 
 ==============  ===========  ========================================================
 Clock           Frequency    Notes
 ==============  ===========  ========================================================
-``core_clk``    891 MHz      enters at the middle of the north edge; insertion delay
-                             at most 350 ps and skew within 80 ps, so the top can
-                             balance the DMA and ISP back end to the same figure
-``HCLK``        400 MHz      AHB-Lite fabric clock; serves only the north band
+``core_clk``    891 MHz      enters at the middle of the north edge
+``HCLK``        400 MHz      AHB-Lite fabric clock, serves only the north band
 ==============  ===========  ========================================================
+
+2.2 Clock balancing
+-------------------
+
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers. The top must therefore bring each clock to the block's
+pin earlier than to its own registers by the block's mean insertion delay,
+so that the DMA, the ISP back end and the block see the clock edge
+together. Inside the block the insertion delay is at most 350 ps and the
+skew within 80 ps at every corner. The insertion delay of each revision is
+given below, in ps, as the minimum, mean and maximum over the register and
+macro clock pins at each corner, from the project's clock report on the
+revision's final layout.
+
+========  ======  ===============================  ===============================
+Revision  Corner  ``core_clk`` min / mean / max    ``HCLK`` min / mean / max
+========  ======  ===============================  ===============================
+base      SS      |base SS core_clk|               |base SS HCLK|
+base      TT      |base TT core_clk|               |base TT HCLK|
+base      FF      |base FF core_clk|               |base FF HCLK|
+eco       SS      |eco SS core_clk|                |eco SS HCLK|
+eco       TT      |eco TT core_clk|                |eco TT HCLK|
+eco       FF      |eco FF core_clk|                |eco FF HCLK|
+========  ======  ===============================  ===============================
+
+.. |base SS core_clk| replace:: figures from run ...
+.. |base TT core_clk| replace:: figures from run ...
+.. |base FF core_clk| replace:: figures from run ...
+.. |base SS HCLK| replace:: figures from run ...
+.. |base TT HCLK| replace:: figures from run ...
+.. |base FF HCLK| replace:: figures from run ...
+.. |eco SS core_clk| replace:: figures from run ...
+.. |eco TT core_clk| replace:: figures from run ...
+.. |eco FF core_clk| replace:: figures from run ...
+.. |eco SS HCLK| replace:: figures from run ...
+.. |eco TT HCLK| replace:: figures from run ...
+.. |eco FF HCLK| replace:: figures from run ...
+
+The same figures, with the run and commit they come from, are given in
+*Depth completion engine: base revision summary* and *Depth completion
+engine: eco revision summary*, section 5. They carry the late derate of
+1.05 and the ``BUFx2`` driver that the block's SDC puts on the clock ports.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
+views carry neither, so they read lower than the table.
+
+2.3 Resets
+----------
 
 ``HRESETn`` must be released in step with HCLK, as AHB-Lite assumes. It is a
 synchronous reset inside the block and is timed as an HCLK input.
-``core_rst_n`` may be asserted and released at any time. The minimum reset
-lengths are those of the interface specification, section 7.2, with both
-clocks running.
+``core_rst_n`` may be asserted and released at any time. Both clocks must
+run during either reset, and each reset must stay low for at least the
+time given below.
+
+==============  ======================  =========================================
+Reset           Minimum low time        What must clear
+==============  ======================  =========================================
+``HRESETn``     16 HCLK cycles (40 ns)  register file, start handshake on the
+                                        HCLK side
+``core_rst_n``  40 ns (36 core_clk      core reset synchronizer, every gated
+                and 16 HCLK cycles)     stage, start and status handshakes on
+                                        both sides
+==============  ======================  =========================================
 
 3 Stream connection
 ===================
@@ -45,6 +107,11 @@ each row start and a lane's pipeline drains only with further input of the
 same pass. For a backward pass the DMA gives lane ``n`` strip 3 - ``n`` with
 rows and columns reversed, and it builds the input words of passes 2 to 6
 from the output words of the pass before.
+
+The output word does not carry the clip flag (input bit 73). With the eco
+revision the DMA must set the flag in the input word of every pass from the
+ISP's own flag for that pixel, as it does the guide, since a pixel is
+clipped only on passes whose input word carries it.
 
 4 Port timing
 =============
@@ -86,8 +153,101 @@ the chains. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
 clocks run at 100 MHz. ``test_mode`` also bypasses the core reset
 synchronizer, so that the tester controls the core reset directly.
 
-7 Deliverables
-==============
+7 Clip enable
+=============
 
-Each revision hands over GDS, the netlist, LEF and Liberty abstracts per
-corner, SPEF and the SDC of each mode, all built by the block's Makefile.
+The eco revision can keep depth out of highlights that the ISP has
+clipped. The enable is CLIP_ENABLE, bit 3 of CONTROL, which the base
+reserves (it reads 0 there and ignores writes). A frame is processed with
+clipping when the CONTROL write that starts it sets bit 3 as well, for
+example 0x00000009 with both interrupt enables clear, and the enable then
+holds for all six passes. With CLIP_ENABLE at 0 every output word of the
+eco revision equals that of the base. The ID register reads the same in
+both revisions, so software tells them apart by writing 1 to CLIP_ENABLE
+and reading it back. The outcome for a clipped pixel and every collision
+case are given in *Depth completion engine: interface*, section 9.
+
+8 Views
+=======
+
+8.1 Files
+---------
+
+Each revision has its own set of views, built by ``make views-base`` and
+``make views-eco`` (``make views`` builds both) into ``views/base`` and
+``views/eco`` of the flow's work folder. A set is rebuilt when the content
+of the revision's final layout, the view scripts or the constraints
+changes, and a read-back check closes it. The files of the base are listed
+below. Those of the eco revision are named alike, with ``eco`` in place of
+``base``.
+
+======================================  ===========================================================
+File                                    Contents
+======================================  ===========================================================
+``depth_completion_base.gds``           final layout
+``depth_completion_base.v``             flat netlist of the final layout, without supply ports
+``depth_completion_base.lef``           abstract with the pins, ``VDD`` and ``VSS`` on the M9
+                                        straps, and obstructions over the block on M1 to M9
+``depth_completion_base_slow.lib``      timing model at SS, func mode
+``depth_completion_base_fast.lib``      timing model at FF, func mode
+``depth_completion_base_typical.lib``   timing model at TT, func mode
+``depth_completion_base_slow.spef``     parasitics for the SS corner
+``depth_completion_base_fast.spef``     parasitics for the FF corner
+``depth_completion_base_typical.spef``  parasitics for the TT corner
+``depth_completion_base_func.sdc``      constraints of func mode, flattened
+``depth_completion_base_shift.sdc``     constraints of shift mode, flattened
+======================================  ===========================================================
+
+8.2 Corners
+-----------
+
+The corners are given below. Setup is signed off at SS and hold at SS and
+FF.
+
+=========  ====================  =======  ===========  ================================
+Corner     Standard cells        Supply   Temperature  ``fakeram_256x128``
+=========  ====================  =======  ===========  ================================
+slow       ASAP7 SS              0.63 V   100 C        typical view, 10% derate
+fast       ASAP7 FF              0.77 V   0 C          typical view, 10% derate
+typical    ASAP7 TT              0.70 V   25 C         typical view, 10% derate
+=========  ====================  =======  ===========  ================================
+
+8.3 Timing models
+-----------------
+
+Each Liberty file is written by OpenROAD's ``write_timing_model`` in a
+session with its own corner alone, since a second corner's delays leak into
+the model. The session reads the func SDC of section 8.5 without its
+``set_driving_cell`` lines, because the model would otherwise count the
+clock port's driver into every arc, and the top would then read hold
+better than flat timing does. The cell is ``depth_completion`` in the library
+``depth_completion_base_slow`` and so on, with times in ps and capacitance
+in fF.
+
+The models hold setup and hold arcs for every data input, clock-to-output
+arcs for every output that a register drives, and the clock tree path arcs
+of section 2.2. The block's OCV derates do not enter the arcs (the models
+come out the same with and without them). ``scan_en`` and ``test_mode`` are
+held at 0 by case analysis in func mode and carry no arcs, so shift timing
+at the top needs the netlist and SPEF. ``VDD`` and ``VSS`` appear as input
+pins without arcs.
+
+8.4 Parasitics
+--------------
+
+The flow extracts the final layout with OpenRCX and the platform's rules
+file, which holds a single corner. The three SPEF files of a revision are
+therefore the same extraction, and only the standard-cell views differ
+between corners. The block's sign-off reads its three corners from one
+extraction in the same way.
+
+8.5 Constraints
+---------------
+
+Each SDC file is written by OpenSTA's ``write_sdc`` on the final layout
+after reading the mode's constraints, with all three corners and their
+parasitics loaded. It is flat and needs no other file. The input and output
+delays name a ``-reference_pin``, the register clock pin nearest the mean
+clock arrival at every corner, so that the budgets count from the mean
+arrival as in section 4. The file is meant for timing the block alone with
+its netlist and SPEF. Times are in ps and capacitance in fF.

@@ -1,0 +1,78 @@
+# ==========================================================================
+# views.mk  Hand-off views of the base and eco revisions
+# ==========================================================================
+
+VIEW_CORNERS = slow fast typical
+VIEW_MODES   = func shift
+
+BASE_VIEW_RESULTS = $(WORK)/results/asap7/depth_completion/closure
+ECO_VIEW_RESULTS  = $(WORK)/results/asap7/depth_completion/eco
+
+.PHONY: views views-base views-eco
+views: views-base views-eco
+
+# One revision: $(1) is its name and $(2) its results folder. Every view
+# follows the revision's stamp, which is rewritten only when the hash of
+# the layout files, the view scripts or the constraints changes.
+define revision_views
+$(WORK)/stamps/views_$(1).sha: $(2)/6_final.odb FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(addprefix $(2)/6_final.,odb gds v spef) flow/views.tcl flow/setup.tcl $(SDC_FILES) \
+	    | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
+
+# Copies
+$(WORK)/views/$(1)/depth_completion_$(1).gds: $(WORK)/stamps/views_$(1).sha
+	mkdir -p $$(@D)
+	cp $(2)/6_final.gds $$@
+
+$(WORK)/views/$(1)/depth_completion_$(1).v: $(WORK)/stamps/views_$(1).sha
+	mkdir -p $$(@D)
+	cp $(2)/6_final.v $$@
+
+# The flow's extraction has one corner, so every corner gets the same file.
+$(WORK)/views/$(1)/depth_completion_$(1)_%.spef: $(WORK)/stamps/views_$(1).sha
+	mkdir -p $$(@D)
+	cp $(2)/6_final.spef $$@
+
+# Sessions
+$(WORK)/views/$(1)/depth_completion_$(1).lef: $(WORK)/stamps/views_$(1).sha
+	mkdir -p $$(@D) $(WORK)/logs/views/$(1)
+	VIEW_STEP=lef VIEW_NAME=$(WORK)/views/$(1)/depth_completion_$(1) ODB_FILE=$(2)/6_final.odb \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(WORK)/logs/views/$(1)/lef.log || (rm -f $$@; exit 1)
+	test -s $$@
+
+# A constraints session loads all three corners, about 3 GB at this size,
+# against 1.5 GB for a model session.
+$(WORK)/views/$(1)/depth_completion_$(1)_%.sdc: $(WORK)/stamps/views_$(1).sha \
+        $(foreach corner,$(VIEW_CORNERS),$(WORK)/views/$(1)/depth_completion_$(1)_$(corner).spef)
+	mkdir -p $(WORK)/logs/views/$(1)
+	VIEW_STEP=sdc VIEW_NAME=$(WORK)/views/$(1)/depth_completion_$(1) VIEW_MODE=$$* ODB_FILE=$(2)/6_final.odb \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(WORK)/logs/views/$(1)/$$*.log || (rm -f $$@; exit 1)
+	test -s $$@
+
+# Func constraints without port drivers, for the models
+$(WORK)/logs/views/$(1)/model.sdc: $(WORK)/views/$(1)/depth_completion_$(1)_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(WORK)/views/$(1)/depth_completion_$(1)_%.lib: $(WORK)/logs/views/$(1)/model.sdc \
+        $(WORK)/views/$(1)/depth_completion_$(1)_%.spef
+	VIEW_STEP=liberty VIEW_NAME=$(WORK)/views/$(1)/depth_completion_$(1) ONE_CORNER=$$* \
+	    MODEL_SDC=$$< ODB_FILE=$(2)/6_final.odb \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $(WORK)/logs/views/$(1)/$$*.log || (rm -f $$@; exit 1)
+	test -s $$@
+
+# Read-back
+$(WORK)/logs/views/$(1)/check.log: \
+        $(addprefix $(WORK)/views/$(1)/depth_completion_$(1),.gds .v .lef) \
+        $(foreach mode,$(VIEW_MODES),$(WORK)/views/$(1)/depth_completion_$(1)_$(mode).sdc) \
+        $(foreach corner,$(VIEW_CORNERS),$(addprefix $(WORK)/views/$(1)/depth_completion_$(1)_$(corner),.lib .spef))
+	VIEW_STEP=check VIEW_NAME=$(WORK)/views/$(1)/depth_completion_$(1) \
+	    $(OPENROAD) flow/views.tcl 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+views-$(1): $(WORK)/logs/views/$(1)/check.log
+endef
+
+$(eval $(call revision_views,base,$(BASE_VIEW_RESULTS)))
+$(eval $(call revision_views,eco,$(ECO_VIEW_RESULTS)))
