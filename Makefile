@@ -228,6 +228,8 @@ check-layout:
 clock-report:
 	python3 scripts/clock_report/run_clock_report.py $(FINAL_ODB) $(WORK)/clock_report
 
+include scripts/recursion_reserve/reserve.mk
+
 # --------------------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------------------

@@ -19,6 +19,8 @@ own_checks() {
     step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/final
     step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2
     step clock_report python3 scripts/clock_report/run_clock_report.py $results/6_final.odb $logs/clock_report
+    step recursion_reserve python3 scripts/recursion_reserve/recursion_reserve.py $results/6_final.odb \
+        $logs/recursion_reserve
     step layout env ODB_FILE=$results/6_final.odb \
         openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
     echo "$passed $failed" > $logs/own.count

@@ -142,3 +142,49 @@ names  = ["s_axis*_tdata[73]", "s_axis*_tdata[74]", "s_axis*_tdata[75]",
           "s_axis*_tdata[76]", "s_axis*_tdata[77]", "s_axis*_tdata[78]",
           "s_axis*_tdata[79]"]
 reason = "the clip flag (bit 73) is ignored by the base revision and bits 79 to 74 are reserved"
+
+# ------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------
+
+# A fault's build damages the final database of the copy in place through
+# tests/faults/plant.sh, which refuses a database that lies behind a link,
+# so that a real build is never damaged. The work folder must be given
+# relative to the project for the same reason.
+
+# Clock report: one HCLK register behind six buffers. Only the typical
+# corner in func mode is run, because SS misses its insertion limit on the
+# F14 layout and the command must pass without the fault.
+[[fault]]
+name    = "clock_detour"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb scripts/clock_report/make_bad_tree.tcl 'DETOUR_FLOP=u_register_file/data_word[4]$_SDFF_PN0_' DETOUR_BUFFERS=6 UNTAP_MACRO="
+command = "python3 scripts/clock_report/run_clock_report.py $work/results/asap7/depth_completion/closure/6_final.odb build/faults/clock_report --corners typical --modes func"
+says    = "FAIL  typical func HCLK: skew"
+
+# Scan shift: flops 100 and 140 of chain 3 swap their scan inputs
+[[fault]]
+name    = "scan_swap"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/swap_scan_inputs.tcl SCAN_CHAIN=3 FIRST_POSITION=100 SECOND_POSITION=140"
+command = "python3 scripts/scan_shift/scan_shift.py $work/results/asap7/depth_completion/closure/6_final.odb build/faults/scan_shift"
+says    = "FAIL  chain 3 has"
+
+# Reset simulation: stream buffer output without reset
+[[fault]]
+patch   = "tests/faults/skid_valid_unreset.patch"
+command = "python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2"
+says    = "FAIL  rtl  both  m_axis0_tvalid"
+
+# Layout check: one line-buffer macro turned to R180
+[[fault]]
+name    = "macro_turned"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/turn_macro.tcl TURN_MACRO=u_lane2/u_line_buffer/u_guide/u_macro"
+command = "ODB_FILE=$work/results/asap7/depth_completion/closure/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
+says    = "FAIL  macro orientation"
+
+# Recursion reserve: smallest RVT cells on lane 0's worst tag path
+[[fault]]
+name    = "recursion_weakened"
+needs   = ["$work/results/asap7/depth_completion/closure/6_final.spef"]
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/weaken_recursion.tcl SPEF_FILE=$work/results/asap7/depth_completion/closure/6_final.spef 'WEAK_PINS=u_lane0/result_tag*/D'"
+command = "python3 scripts/recursion_reserve/recursion_reserve.py $work/results/asap7/depth_completion/closure/6_final.odb build/faults/recursion_reserve"
+says    = "FAIL  recursion reserve: worst setup slack"
