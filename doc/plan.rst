@@ -302,6 +302,15 @@ from that cell area. Trial runs before it (F1 to F12) used a core of
 155.25 x 248.4 um, sized from the placed area before the tree and hold
 buffers.
 
+Once the scan chains were ordered by leaf stage after the tree, the hold
+buffers fell by more than half, and the routed base of run F15 measured
+12,798 um2 of cells and taps, 49.7% of that outline. The outline was
+therefore derived again in the same way: 52% asks for 24,612 um2 of free
+area and 41,466 um2 of core, so the core is 160.974 x 257.58 um (2,981
+sites, 954 rows) and the die 165.294 x 261.9 um (43,290 um2), within the
+die-area limit of 44,460 um2. Both channels of each half lose the 1.1 um
+by which the half narrows, and the middle band 3.5 um.
+
 Each half of the core holds one lane's three macros (50.16 um), its guide
 channel at the core edge and its state channel, whose far side is the
 centre line. The two channels share 31.4 um. The state channel holds the

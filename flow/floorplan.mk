@@ -6,8 +6,8 @@
 # Outline
 # --------------------------------------------------------------------------
 
-CORE_WIDTH  ?= 163.188
-CORE_HEIGHT ?= 261.09
+CORE_WIDTH  ?= 160.974
+CORE_HEIGHT ?= 257.58
 CORE_OFFSET  = 2.16
 
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_OFFSET)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_OFFSET)" | bc)
