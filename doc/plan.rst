@@ -308,8 +308,8 @@ buffers fell by more than half, and the routed base of run F15 measured
 therefore derived again in the same way: 52% asks for 24,612 um2 of free
 area and 41,466 um2 of core, so the core is 160.974 x 257.58 um (2,981
 sites, 954 rows) and the die 165.294 x 261.9 um (43,290 um2), within the
-die-area limit of 44,460 um2. Both channels of each half lose the 1.1 um
-by which the half narrows, and the middle band 3.5 um.
+die-area limit of 44,460 um2. The state channel of each half loses the 1.1
+um by which the half narrows, and the middle band 3.5 um.
 
 Each half of the core holds one lane's three macros (50.16 um), its guide
 channel at the core edge and its state channel, whose far side is the
