@@ -235,9 +235,12 @@ include scripts/recursion_reserve/reserve.mk
 # --------------------------------------------------------------------------
 
 # Every check runs even after a failure, and the summary line decides.
+# Both revisions are signed off, and either failure fails the target.
 .PHONY: signoff
-signoff: closure views-base
-	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+signoff: closure eco-layout views
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base; base=$$?; \
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco; eco=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -252,3 +255,4 @@ ci:
 # --------------------------------------------------------------------------
 
 include eco/patch.mk
+include eco/layout.mk

@@ -5,10 +5,28 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
+revision=${1:-base}
 threads=${NUM_CORES:-8}
 work=${WORK:-build/flow}
-results=$work/results/asap7/depth_completion/closure
-logs=build/signoff/own
+
+case $revision in
+    base)
+        results=$work/results/asap7/depth_completion/closure
+        config=signoff/depth_completion.toml
+        name=depth_completion
+        ;;
+    eco)
+        results=$work/results/asap7/depth_completion/eco
+        config=signoff/depth_completion_eco.toml
+        name=depth_completion-eco
+        ;;
+    *)
+        echo "signoff.sh: unknown revision '$revision' (base or eco)"
+        exit 2
+        ;;
+esac
+
+logs=build/signoff/own_$revision
 rm -rf $logs
 mkdir -p $logs
 step_logs=$logs
@@ -16,20 +34,28 @@ source scripts/step.sh
 
 # Own checks on the final layout, alongside the sign-off run
 own_checks() {
-    step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/final
-    step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2
+    step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
     step clock_report python3 scripts/clock_report/run_clock_report.py $results/6_final.odb $logs/clock_report
-    step recursion_reserve python3 scripts/recursion_reserve/recursion_reserve.py $results/6_final.odb \
-        $logs/recursion_reserve
     step layout env ODB_FILE=$results/6_final.odb \
         openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
+    if [ $revision = base ]; then
+        step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2
+        step recursion_reserve python3 scripts/recursion_reserve/recursion_reserve.py $results/6_final.odb \
+            $logs/recursion_reserve
+    else
+        step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --rtl-dir build/eco/rtl \
+            --out $logs/reset_xsim_run
+        step eco_compare env ECO_COMPARE_BASE=$work/results/asap7/depth_completion/closure/6_final.odb \
+            ECO_COMPARE_ECO=$results/6_final.odb \
+            openroad -no_init -no_splash -threads 2 -exit scripts/eco_compare/eco_compare.tcl
+    fi
     echo "$passed $failed" > $logs/own.count
 }
 own_checks > $logs/own.out 2>&1 &
 own=$!
 
-step signoff signoff run signoff/depth_completion.toml -j $threads --record \
-    -D work=$work --out build/signoff/depth_completion
+step signoff signoff run $config -j $threads --record \
+    -D work=$work --out build/signoff/$name
 
 wait $own
 cat $logs/own.out

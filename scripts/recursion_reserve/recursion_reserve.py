@@ -15,7 +15,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(os.path.dirname(HERE))
 
-RESERVE_PS = 30.0
+RESERVE_PS = 5.0
 
 LANES = ("0", "1", "2", "3")
 GROUPS = ("result_distance", "result_tag", "best_state", "best_edge", "write_data")

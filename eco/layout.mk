@@ -1,0 +1,77 @@
+# ==========================================================================
+# layout.mk  Second revision's layout by functional ECO
+# ==========================================================================
+
+# Included by the top Makefile after eco/patch.mk, whose ECO_DIR holds
+# the patched RTL.
+ECO_BASE_RESULTS  = $(WORK)/results/asap7/depth_completion/closure
+ECO_SYNTH_RESULTS = $(WORK)/results/asap7/depth_completion/eco_synth
+ECO_RESULTS       = $(WORK)/results/asap7/depth_completion/eco
+ECO_TRIAL_RESULTS = $(WORK)/results/asap7/depth_completion/eco_trial
+ECO_NETLIST       = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+ECO_SCRIPTS       = eco/clip_eco.tcl flow/setup.tcl scripts/eco_compare/netlist_diff.py \
+                    scripts/eco_compare/spef_filter.py
+
+.PHONY: eco-synth eco-layout eco-trial eco-compare
+
+eco-synth: $(ECO_NETLIST)
+eco-layout: $(ECO_RESULTS)/6_final.odb
+eco-trial: $(ECO_TRIAL_RESULTS)/6_0_eco_trial.odb
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+$(STAMPS)/eco_synth.sha: $(ECO_DIR)/rtl.done FORCE
+	$(call stamp,$(ECO_DIR)/rtl.sha $(SDC_FILES) flow/config.mk,$(DONT_USE_EARLY))
+
+$(STAMPS)/eco.sha: $(STAMPS)/eco_synth.sha FORCE
+	$(call stamp,$< $(ECO_SCRIPTS),)
+
+# --------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# --------------------------------------------------------------------------
+
+# The base's settings, in a flow variant of its own. Only the netlist is
+# needed, since the ECO copies its logic into the base's layout.
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	$(ORFS) FLOW_VARIANT=eco_synth RTL_DIR=$(ECO_DIR)/rtl DONT_USE_CELLS="$(DONT_USE_EARLY)" \
+	    do-yosys-canonicalize do-yosys
+	test -s $@
+
+# --------------------------------------------------------------------------
+# ECO on the frozen base
+# --------------------------------------------------------------------------
+
+# Variant $(1) from the base's routed database, with the settings $(2).
+# OpenROAD reads its script as it runs, so the variant runs a copy of it.
+define eco_run
+	mkdir -p $(dir $@)
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(dir $@)6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(dir $@)6_final.sdc
+	cp eco/clip_eco.tcl $(dir $@)clip_eco.tcl
+	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" ECO_BASE_DIR=$(abspath $(ECO_BASE_RESULTS)) \
+	    ECO_PATCHED_NETLIST=$(ECO_NETLIST) $(2) RUN_SCRIPT=$(dir $@)clip_eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $@
+endef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_NETLIST) $(STAMPS)/eco.sha
+	$(call eco_run,eco,)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
+
+# A trial stops ahead of the detailed routing, with the placed and
+# globally routed ECO and the recursion's slack in its log.
+$(ECO_TRIAL_RESULTS)/6_0_eco_trial.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_NETLIST) $(STAMPS)/eco.sha
+	$(call eco_run,eco_trial,CLIP_ECO_TRIAL=1)
+
+# --------------------------------------------------------------------------
+# Own check
+# --------------------------------------------------------------------------
+
+ECO_COMPARE_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+eco-compare: $(ECO_COMPARE_ODB)
+	ECO_COMPARE_BASE=$(ECO_BASE_RESULTS)/6_final.odb ECO_COMPARE_ECO=$< \
+	    $(OPENROAD) scripts/eco_compare/eco_compare.tcl 2>&1 | tee $(WORK)/eco_compare.log
