@@ -87,7 +87,9 @@ the fix now in the specification and the test or run that covers it.
      - serious (ECO)
      - One flag flop per stage on that stage's enable and gated clock, with
        room and leaf headroom kept at every stage.
-     - ECO bench run (not built yet)
+     - second revision's bench: ``stalls`` (clip regions with stalls at
+       every pass start and flags changed between passes) and
+       ``backpressure`` (clip cases under random flow control)
    * - R9
      - Indexing the confidence table by the top four distance bits wraps
        16383 towards point 0, so an unreached pixel reports high confidence.
@@ -147,9 +149,13 @@ the fix now in the specification and the test or run that covers it.
        with a few picoseconds of slack, and after freeze the loop can no
        longer be restructured.
      - serious (ECO)
-     - A trial ECO runs on the placed base before freeze, and the base must
-       keep at least the setup slack that the trial uses on the recursion.
-     - trial ECO and its slack check (not built yet)
+     - The clip select sits on the best stage's bubble condition, outside
+       the recursion loop. A trial ECO on the routed base measures what the
+       change takes, and the base keeps that plus 5 ps on the recursion,
+       the best stage and the line-buffer write data.
+     - ``make eco-trial`` on F14 (no slack taken; a select on the result
+       took 25 to 33 ps) and ``scripts/recursion_reserve`` (5 ps) at base
+       sign-off
    * - S3
      - After a core reset the DMA still offers the beat that it held, and the
        engine takes it as pixel (0, 0), so every later frame is one pixel

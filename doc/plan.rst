@@ -469,17 +469,28 @@ figures (F1, F2, F4).
 12 ECO readiness
 ================
 
-The second revision makes a pixel with the clip flag set leave the
-recursion at distance 16383 and depth 0, under a new enable bit in CONTROL
-bit 3, which the base reserves. The new select adds a gate in series with
-the recursion after the base is frozen, when the loop can no longer be
-restructured. A trial ECO therefore runs on the placed base before freeze,
-and the base recursion must keep at least the setup slack at SS that the
-trial uses, checked at base sign-off. The flag is carried from the input register
-to the recursion stage, one flop per stage, each loading on its stage's
-enable and hanging on its stage's gated clock so that the flag stays with its
-pixel through stalls. The base keeps free room and clock-leaf headroom at
-every stage from the input register to the recursion.
+The second revision makes a pixel with the clip flag set leave with
+distance 16383, label 0 and depth 0, under CLIP_ENABLE in CONTROL bit 3,
+which the base reserves (interface specification, section 9). The change
+is an ECO on the frozen base's routed database, so the base is closed with
+room for it.
+
+The flag is carried from the input register to the pick stage, one flop per
+stage, each hanging on its stage's gated clock so that the flag stays with
+its pixel through stalls. A clipped pixel is then taken as a bubble by the
+best stage, which already loads the unreached state and a far left edge for
+one. The recursion loop (result distance, sum and compare) therefore gets
+no new gate, and the line-buffer write data, the left recursion and the
+boundary exchange carry the unreached state without selects of their own.
+A select on the recursion's result instead was tried on the F14 layout and
+took 25 to 33 ps per lane.
+
+A trial of the change on the routed base, placed and globally routed
+(``make eco-trial``), sets the slack that the base must keep. On F14's
+layout it took no setup slack on the recursion registers or on the best
+stage's state and edge. The base must keep that cost plus 5 ps, that is
+5 ps, on those registers and on the line-buffer write data at SS, and
+``scripts/recursion_reserve`` fails sign-off below it.
 
 13 Verification
 ===============

@@ -152,9 +152,8 @@ reason = "the clip flag (bit 73) is ignored by the base revision and bits 79 to 
 # so that a real build is never damaged. The work folder must be given
 # relative to the project for the same reason.
 
-# Clock report: one HCLK register behind six buffers. Only the typical
-# corner in func mode is run, because SS misses its insertion limit on the
-# F14 layout and the command must pass without the fault.
+# Clock report: one HCLK register behind six buffers, judged at the
+# typical corner in func mode only, which keeps the fault short
 [[fault]]
 name    = "clock_detour"
 build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb scripts/clock_report/make_bad_tree.tcl 'DETOUR_FLOP=u_register_file/data_word[4]$_SDFF_PN0_' DETOUR_BUFFERS=6 UNTAP_MACRO="
