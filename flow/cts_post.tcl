@@ -520,7 +520,10 @@ proc scan_next {net} {
     return ""
 }
 
-# Load pin on the path to a scan-out port, where the last QN net ends
+# Load pin on the path to a scan-out port, where the last QN net ends. The
+# walk back from the port passes a buffer only while the net that it drives
+# has no other load, since a buffer shared with functional loads must stay
+# on the flop that it serves.
 proc scan_tail_pin {bterm} {
     set net [$bterm getNet]
     set pin ""
@@ -529,6 +532,11 @@ proc scan_tail_pin {bterm} {
         if {$driver eq "NULL"} { return $pin }
         set inst [$driver getInst]
         if {[scan_buffer_output $inst] eq ""} { return $pin }
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads != 1} { return $pin }
         set pin [$inst findITerm A]
         set net [$pin getNet]
     }
