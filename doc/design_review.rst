@@ -131,9 +131,11 @@ the fix now in the specification and the test or run that covers it.
      - clock tree runs and the project's clock report; F5 read 640 ps at
        SS, the routed F12 361 ps with SLVT buffers and stages, F13 348.8
        ps after the builder buffered its own long wires and the timing
-       ECO trimmed the tails, and F14 352.2 ps (u_lane3/cost_upper[55],
-       whose leaf stages are SLVT already); open until the SS tail is
-       within 350 ps again
+       ECO trimmed the tails, F14 352.2 ps (u_lane3/cost_upper[55],
+       whose leaf stages are SLVT already), and F16 337.2 ps with the
+       trunk on M6 and M7 and the skew within 74.1 ps at every corner;
+       closed once a signed-off base confirms it (F16's netlist failed
+       equivalence on an unrelated fault)
    * - S1
      - An ``HRESETn`` or an AHB-Lite write just after START changes the
        configuration while the core captures it, so a frame can start with

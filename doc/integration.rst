@@ -48,33 +48,21 @@ given below, in ps, as the minimum, mean and maximum over the register and
 macro clock pins at each corner, from the project's clock report on the
 revision's final layout.
 
+The figures below are those of run F16 (commit f40f5f9). That layout is
+not signed off, and the base is rebuilt from its tree stage by run F17, so
+they stand until F17's clock report replaces them. The second revision
+keeps the base's tree and has no figures of its own yet.
+
 ========  ======  ===============================  ===============================
 Revision  Corner  ``core_clk`` min / mean / max    ``HCLK`` min / mean / max
 ========  ======  ===============================  ===============================
-base      SS      |base SS core_clk|               |base SS HCLK|
-base      TT      |base TT core_clk|               |base TT HCLK|
-base      FF      |base FF core_clk|               |base FF HCLK|
-eco       SS      |eco SS core_clk|                |eco SS HCLK|
-eco       TT      |eco TT core_clk|                |eco TT HCLK|
-eco       FF      |eco FF core_clk|                |eco FF HCLK|
+base      SS      263.1 / 288.1 / 337.2            109.6 / 113.3 / 118.7
+base      TT      210.3 / 231.5 / 279.5            82.4 / 86.1 / 91.5
+base      FF      181.5 / 202.2 / 250.9            68.5 / 72.4 / 78.1
 ========  ======  ===============================  ===============================
 
-.. |base SS core_clk| replace:: figures from run ...
-.. |base TT core_clk| replace:: figures from run ...
-.. |base FF core_clk| replace:: figures from run ...
-.. |base SS HCLK| replace:: figures from run ...
-.. |base TT HCLK| replace:: figures from run ...
-.. |base FF HCLK| replace:: figures from run ...
-.. |eco SS core_clk| replace:: figures from run ...
-.. |eco TT core_clk| replace:: figures from run ...
-.. |eco FF core_clk| replace:: figures from run ...
-.. |eco SS HCLK| replace:: figures from run ...
-.. |eco TT HCLK| replace:: figures from run ...
-.. |eco FF HCLK| replace:: figures from run ...
-
-The same figures, with the run and commit they come from, are given in
-*Depth completion engine: base revision summary* and *Depth completion
-engine: eco revision summary*, section 5. They carry the late derate of
+The one-page summary of each signed-off revision gives the same figures
+with their run and commit (section 5). They carry the late derate of
 1.05 and the ``BUFx2`` driver that the block's SDC puts on the clock ports.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 views carry neither, so they read lower than the table.

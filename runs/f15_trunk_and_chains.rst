@@ -146,6 +146,10 @@ With 12,798 um2 of cells and taps the base fills 49.7% of the F14 core
 outside the macros, under the 51% at which the outline is derived again
 at 52% (specification, section 10.1). F16 runs on that outline.
 
+F15's layout carries the chain reorder's fault that F16's sign-off found
+(F16 record, section 5), so its function was never right; its clock,
+timing and hold figures stand.
+
 The first closure round made 137 stage moves in four passes, added 7
 delay buffers and retapped one stage, and read 248.3 to 316.6 ps at SS and 166.9 to 231.7 ps
 at FF after its moves, with 122 cells added or resized in all. Its routed

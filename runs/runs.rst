@@ -32,6 +32,9 @@ F12   sign-off             3          -0.7      -1.1      -9.0        0        0
 F13a  clock tree, stopped  3          -94.7     -25,142   -93.9       --       --       --          28,389 with macros (core 163 x 261)
 F13   sign-off, ECO x3     3          +7.9      0         +6.8        0        0        100,073     13,326 (core 163 x 261)
 F14   sign-off, clean      3          +8.2      0         +4.4        0        0        100,284     13,343 (core 163 x 261)
+F15   closure round 1      3          +34.9     0         -4.6        0        0        89,950      12,798 (core 163 x 261)
+F16   sign-off, stopped    3          +18.9     0         passed      0        0        91,315      12,893 (core 161 x 258)
+F17   tree stage onward    3          --        --        --          --       --       --          -- (core 161 x 258)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -39,7 +42,12 @@ that the SDC written by the flow had widened to every HCLK path, and the
 source SDC shows no such miss. The F12, F13 and F14 figures are the
 sign-off runs'; F13's and F14's are after the three rounds of the timing
 ECO. F14 is ``make signoff`` on a clean checkout, from synthesis to the
-sign-off run.
+sign-off run. F15's figures are the first closure round's read of the
+routed base, before its moves. F16's setup figure is the flow's final
+report after the two closure rounds, and its hold passed the sign-off
+command's slack group; its final netlist failed the equivalence check (the
+chain reorder's fault, fixed in commit 9dd58b3). F17 rebuilds F16 from the
+tree stage with that fix and was still running at this commit.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -64,3 +72,5 @@ Each run that decided something has a record of its own in this folder:
 * F13a: *F13a: tree without the builder's wire repair*
 * F13: *F13: pass on the 52% outline with the timing ECO*
 * F14: *F14: make signoff from a clean checkout*
+* F15: *F15: clock trunk on M6 and M7, chains by leaf stage*
+* F16: *F16: closure flow on the outline derived again*
