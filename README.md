@@ -69,8 +69,9 @@ report within 0.8 ps), the hold buffer count (5,578 after the tree and 26
 after global routing, against 12,399 and 1,698), the outline at 52%, the
 second revision's specification, model, cases, RTL patch and testbench
 patch (12 of 12 runs, 29 of 30 mutants), its ECO script, change-count check
-and sign-off configuration, the recursion reserve check, the hand-off views
-per revision, and a planted fault for every own check.
+and sign-off configuration, the recursion reserve check, the hand-off view
+targets per revision (built for F16's base), and a planted fault for every
+own check.
 
 Open (F16's misses are rows of `signoff/pending`):
 
