@@ -151,4 +151,5 @@ stage's 239.9 ps.
   The scan shift passes although functional loads moved, since it flushes
   the chains only.
 * The base is not frozen, and F17 rebuilds it from the tree stage with
-  the fixed reorder.
+  the fixed reorder. F17's routed base, before its closure rounds, passed
+  the sign-off command's equivalence check (6 of 6).

@@ -21,7 +21,9 @@ every clock and timing target that it was measured against, but its final
 netlist differs from synthesis at 24 registers: the new chain reorder had
 moved functional loads at the end of two chains. The fault is fixed in
 commit 9dd58b3 and proved on F16's placement; run F17 rebuilds the base
-from the tree stage with the fix and had not finished at this commit. The
+from the tree stage with the fix, and its routed base passed the
+equivalence check (6 of 6), but its timing closure rounds had not finished
+at this commit. The
 second revision's patches, ECO script, change-count check and sign-off
 configuration are in place, and its ECO ran on F16 up to detailed routing
 only. Records are in `runs/`.
