@@ -134,8 +134,11 @@ netlist comparison found that their cones read another flop than the
 synthesised base reads (config_core[23] behind a scan-out buffer in place
 of g_upper_delta[1].neighbour[67] in lane 1), and copied the cones from
 the patched netlist to restore them. The overshoot is therefore the base's
-fault seen from the ECO, and on a base equivalent to its RTL the patch is
-expected to take F14's 137 cells. The recursion's slack at SS with the
+fault seen from the ECO. On F17's routed base, which is equivalent to its
+RTL, the trial (``make eco-trial`` with the base before its closure rounds
+as the start, placed and globally routed) took 137 cells, 31 hold buffers
+and 10 swept gates: 178 changes, with all 225 changed loads patched by a
+moved pin. The recursion's slack at SS with the
 new nets on the global route was 126.1 ps at least (lane 3), and the best
 stage's 239.9 ps.
 

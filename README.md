@@ -51,7 +51,7 @@ signed off).
 | Static IR drop | 3% per rail | VDD 2.32%, VSS 2.08% | not reported (run stopped) | sign-off |
 | DRC, LVS | no class beyond a stock block's | 0, pass | LVS pass, DRC not reported | sign-off |
 | Power | -- | 85.7 mW at SS on the workload | not reported | sign-off |
-| Second revision | at most 250 cells added or moved, frozen items kept | -- | not built (trial on F14: 177) | change-count check |
+| Second revision | at most 250 cells added or moved, frozen items kept | -- | not built (trials: 177 on F14, 178 on F17's base) | ECO log |
 
 ## RTL freeze
 
@@ -81,7 +81,8 @@ Open (F16's misses are rows of `signoff/pending`):
   sign-off command with the lock compared; the base is frozen only then.
 - The second revision is not built on a valid base and not signed off.
   On F16 its patch took 393 changes against 250, because it also restored
-  the loads that the base's fault had moved; on F14 it took 177.
+  the loads that the base's fault had moved; its trial up to global
+  routing took 177 on F14 and 178 on F17's routed base.
 - `signoff run --release` has not run on either revision.
 - The one-page summaries (`doc/summary_base.rst`, `doc/summary_eco.rst`)
   are not generated, since no revision is signed off.
