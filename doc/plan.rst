@@ -231,17 +231,16 @@ synchronizer. The ``clock_gate`` wrapper ORs its domain's reset into the
 enable, so every gated register is clocked while in reset.
 
 The core reset therefore leaves the second stage of ``reset_sync`` as a
-single-cycle path to the enable of every clock gate. It passes the reset
-buffer tree from the north band, the OR of each of the 62 gates, and that
+single-cycle path to the enable of every clock gate. It passes the reset's
+buffer tree, the OR of each of the 62 gates, and that
 gate's enable net, which after the tree feeds every clone of the gate on
 the leaves (2,464 clones on F16), and it ends at the clone's clock gating
 check. It is the longest path of its kind in the block, because the enable
 nets span their lane's stages, and it is timed at the core period without
 exception. On F14 it was the worst setup path of the layout, at +8.2 ps at
 SS (u_core_reset/second_stage to a leaf clone's ENA). The flow repairs it
-with the 10 ps setup margin of every other path and keeps no margin of its
-own, since the reset is released only once per frame sequence and a miss
-would show at sign-off like any other setup miss.
+with the 10 ps setup margin of every other path and gives it no margin of
+its own, so it is signed off like any other single-cycle path.
 
 9 Clocks, modes and budgets
 ===========================
