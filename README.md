@@ -125,9 +125,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 22aa66e with an empty HOME it passed 7 of 7
+On a clean clone of commit 47bd369 with an empty HOME it passed 7 of 7
 steps in 14 minutes on 8 threads, beside a flow run. Later commits change
-documents and run records only.
+documents only.
 
 Sign-off:
 
