@@ -579,39 +579,6 @@ proc clock_net {net} {
     return 0
 }
 
-# Only nets whose pins changed lose their wires, and the signal nets of
-# the cells that abut a new cell with them, since kept wires there can
-# block a new pin's access points (DRT-1231 in a closure trial).
-set buckets [dict create]
-set bucket [expr {10 * $dbu}]
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    set box [$inst getBBox]
-    dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $box
-}
-set abut [expr {$dbu / 2}]
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
-    set box [$inst getBBox]
-    set key [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]]
-    set near 0
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set cell [list [expr {[lindex $key 0] + $dx}] [expr {[lindex $key 1] + $dy}]]
-            if {![dict exists $buckets $cell]} continue
-            foreach other [dict get $buckets $cell] {
-                if {[$box xMax] + $abut >= [$other xMin] && [$other xMax] + $abut >= [$box xMin]
-                    && [$box yMax] + $abut >= [$other yMin] && [$other yMax] + $abut >= [$box yMin]} { set near 1 }
-            }
-        }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![clock_net $net]} { eco_touch $net }
-    }
-}
-
 # The detailed router also moves wires that it was not asked to touch,
 # clock trunks among them, and neither FIXED wires nor dont_touch hold
 # them. Every clock net that keeps its pins is therefore held for the
@@ -665,9 +632,15 @@ proc release_net {entry} {
     }
 }
 
+# Every signal net is routed again from its guides, as in the closure
+# rounds. With only the changed nets and their neighbours routed again, the
+# router stopped in its third pass on F17 with DRT-1231 (a scan flop's SI
+# pin without an access point), since kept wires of other nets had taken
+# the access points that the pin needed.
 set rerouted 0
-dict for {name net} $touched {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
+    if {[clock_net $net] && ![dict exists $touched [$net getName]]} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }

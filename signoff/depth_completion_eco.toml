@@ -28,7 +28,7 @@ gds   = "$work/results/asap7/depth_completion/eco/6_final.gds"
 # is. The new registers are new clock sinks, and the ECO sweeps the base's
 # gates that the patch leaves without a load. Those differ from run to
 # run with the base's repair buffers, and each run's ECO log lists them
-# (FLW-2018). The ones below are those of the trial on F14's layout.
+# (FLW-2018). The ones below are those of run F17's ECO.
 [frozen]
 start  = "$work/results/asap7/depth_completion/closure/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -38,8 +38,9 @@ except = ["u_lane*/window_clip*", "u_lane*/delta_clip*", "u_lane*/weight_clip*",
           "u_lane*/u_input_skid/out_data?73?*", "u_lane*/u_input_skid/spare_data?73?*",
           "u_config_crossing/holding?182?*", "u_config_crossing/config_core?182?*",
           "u_register_file/clip_enable*",
-          "u_lane0/_18688_", "u_lane0/_18692_", "u_lane0/_18696_", "u_lane0/hold26706",
-          "u_lane1/place8821", "u_lane1/place9942", "u_lane3/place9651", "u_lane3/place9652",
+          "u_lane0/_18688_", "u_lane0/_18692_", "u_lane0/_18696_",
+          "u_lane2/place10134", "u_lane2/place10135", "u_lane2/place8788",
+          "u_lane3/place8501", "u_lane3/place9960",
           "u_register_file/_1410_", "u_register_file/_1411_"]
 reason = "the clip flag's registers are new clock sinks on existing leaf stages, and the ECO removes the gates that its patch leaves without a load"
 
