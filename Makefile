@@ -70,7 +70,7 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl,)
 
 $(STAMPS)/closure.sha: $(STAMPS)/final.sha FORCE
-	$(call stamp,$< flow/closure.tcl flow/setup.tcl,)
+	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl flow/setup.tcl,)
 
 # --------------------------------------------------------------------------
 # Stages
@@ -236,10 +236,16 @@ include scripts/recursion_reserve/reserve.mk
 
 # Every check runs even after a failure, and the summary line decides.
 # Both revisions are signed off, and either failure fails the target.
-.PHONY: signoff
+.PHONY: signoff release
 signoff: closure eco-layout views
 	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base; base=$$?; \
 	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco; eco=$$?; \
+	test $$base -eq 0 && test $$eco -eq 0
+
+# The same runs with the release bars, under which no item may be open
+release: closure eco-layout views
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base --release; base=$$?; \
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco --release; eco=$$?; \
 	test $$base -eq 0 && test $$eco -eq 0
 
 # --------------------------------------------------------------------------

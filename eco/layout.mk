@@ -6,11 +6,12 @@
 # the patched RTL.
 ECO_BASE_RESULTS  = $(WORK)/results/asap7/depth_completion/closure
 ECO_SYNTH_RESULTS = $(WORK)/results/asap7/depth_completion/eco_synth
+ECO_ROUTE_RESULTS = $(WORK)/results/asap7/depth_completion/eco_route
 ECO_RESULTS       = $(WORK)/results/asap7/depth_completion/eco
 ECO_TRIAL_RESULTS = $(WORK)/results/asap7/depth_completion/eco_trial
 ECO_NETLIST       = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
-ECO_SCRIPTS       = eco/clip_eco.tcl flow/setup.tcl scripts/eco_compare/netlist_diff.py \
-                    scripts/eco_compare/spef_filter.py
+ECO_SCRIPTS       = eco/clip_eco.tcl flow/hold_clocks.tcl flow/setup.tcl \
+                    scripts/eco_compare/netlist_diff.py scripts/eco_compare/spef_filter.py
 
 .PHONY: eco-synth eco-layout eco-trial eco-compare
 
@@ -27,6 +28,9 @@ $(STAMPS)/eco_synth.sha: $(ECO_DIR)/rtl.done FORCE
 
 $(STAMPS)/eco.sha: $(STAMPS)/eco_synth.sha FORCE
 	$(call stamp,$< $(ECO_SCRIPTS),)
+
+$(STAMPS)/eco_repair.sha: $(STAMPS)/eco.sha FORCE
+	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl,)
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -55,8 +59,21 @@ define eco_run
 	test -s $@
 endef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_NETLIST) $(STAMPS)/eco.sha
-	$(call eco_run,eco,)
+$(ECO_ROUTE_RESULTS)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_NETLIST) $(STAMPS)/eco.sha
+	$(call eco_run,eco_route,)
+
+$(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_route DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+
+# The ECO repairs its new nets without their wires and routes every signal
+# net again around the held tree. On F17 the extraction then read 472 ps
+# of slew on a new inverter with 19 loads, 340 ps on scan-enable nets that
+# the new routing had lengthened (320 ps allowed), and -3.6 ps of setup at
+# a new flop. One closure round on the extraction mends slew, setup and
+# hold, with the tree frozen and held, and without hold margin, so that
+# only real misses take cells.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
+	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=0)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds

@@ -13,6 +13,7 @@ set base_dir $::env(CLOSURE_BASE_DIR)
 set ::env(ODB_FILE) $base_dir/6_final.odb
 set ::env(CORNER_LIST) {slow fast typical}
 source flow/setup.tcl
+source flow/hold_clocks.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -109,6 +110,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # --------------------------------------------------------------------------
+# Clock moves and hold margin
+# --------------------------------------------------------------------------
+
+# CLOSURE_CLOCK_MOVES = threshold limits the clock moves to threshold swaps,
+# which keep every pin and wire, so that the extraction stays exact for
+# them; the last round runs so. With none, the tree is frozen: no clock
+# cell changes and every clock net keeps its wires through the route, as
+# the second revision's repair round needs. CLOSURE_HOLD_MARGIN sets the
+# hold repair's margin in ps.
+set clock_moves all
+if {[info exists ::env(CLOSURE_CLOCK_MOVES)]} { set clock_moves $::env(CLOSURE_CLOCK_MOVES) }
+if {$clock_moves ni {all threshold none}} { utl::error FLW 1017 "CLOSURE_CLOCK_MOVES '$clock_moves' is not all, threshold or none" }
+set hold_margin 5
+if {[info exists ::env(CLOSURE_HOLD_MARGIN)]} { set hold_margin $::env(CLOSURE_HOLD_MARGIN) }
+utl::info FLW 1018 "clock moves: $clock_moves, hold margin $hold_margin ps"
+
+# --------------------------------------------------------------------------
 # Clock-pin slew
 # --------------------------------------------------------------------------
 
@@ -140,8 +158,10 @@ proc closure_upsize {master} {
     return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+set upsize_pins $closure_sinks
+if {$clock_moves eq "none"} { set upsize_pins {} }
 set resized 0
-foreach pin $closure_sinks {
+foreach pin $upsize_pins {
     if {[get_property $pin slew_max] < $clock_slew_target * 1.2} continue
     if {[closure_typical_slew $pin] < $clock_slew_target} continue
     set net [get_nets -of_objects $pin]
@@ -170,21 +190,12 @@ utl::info FLW 1006 "$resized clock drivers upsized for clock-pin slew"
 # one step slower, or get a delay buffer at their clock input once in RVT.
 # A few pins move at a time, until the spread and the latest arrival are
 # inside the targets or no stage at a tail can move.
-# CLOSURE_CLOCK_MOVES = threshold limits the clock moves to threshold swaps,
-# which keep every pin and wire, so that the extraction stays exact for
-# them; the last round runs so. CLOSURE_HOLD_MARGIN sets the hold repair's
-# margin in ps.
-set clock_moves all
-if {[info exists ::env(CLOSURE_CLOCK_MOVES)]} { set clock_moves $::env(CLOSURE_CLOCK_MOVES) }
-if {$clock_moves ni {all threshold}} { utl::error FLW 1017 "CLOSURE_CLOCK_MOVES '$clock_moves' is neither all nor threshold" }
-set hold_margin 5
-if {[info exists ::env(CLOSURE_HOLD_MARGIN)]} { set hold_margin $::env(CLOSURE_HOLD_MARGIN) }
-utl::info FLW 1018 "clock moves: $clock_moves, hold margin $hold_margin ps"
 
 set tail_band        2.0
 set skew_target      70.0
 set insertion_target 335.0
 set tail_rounds      40
+if {$clock_moves eq "none"} { set tail_rounds 0 }
 set delay_cell       BUFx2_ASAP7_75t_R
 
 proc closure_stage_of {pin} {
@@ -430,6 +441,7 @@ set split_buffers 0
 foreach net_name [lsort -unique $split_nets] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} continue
+    if {$clock_moves eq "none" && [clock_net $net]} continue
     # An input port's long wire: a buffer at the pin takes it off the
     # port's driver.
     set port ""
@@ -517,6 +529,11 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 1008 "[llength $changed] cells added or resized"
+foreach inst $changed {
+    if {[dict exists $before [$inst getName]]} {
+        utl::info FLW 1019 "resized [$inst getName]: [dict get $before [$inst getName]] to [[$inst getMaster] getName]"
+    }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -538,14 +555,30 @@ if {[llength $changed]} {
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || ![llength [$net getGuides]]} continue
+        if {$clock_moves eq "none" && [clock_net $net]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr rerouted
         }
     }
-    utl::info FLW 1009 "$rerouted nets to route again"
+    set held {}
+    if {$clock_moves eq "none"} {
+        foreach net [$block getNets] {
+            if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend held [hold_net $net] }
+        }
+    }
+    utl::info FLW 1009 "$rerouted nets to route again, [llength $held] clock nets held"
     detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach entry $held { release_net $entry }
+
+    # The router took pin access points under held clock wires: on F17's
+    # ECO, two signal vias landed on them (M2 and V2 shorts in sign-off),
+    # and the held copies leave out the wires' patches. One more pass with
+    # every net in place mends what that left.
+    if {[llength $held]} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/closure_cleanup_drc.rpt -droute_end_iter 64 -verbose 1
+    }
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
 }
