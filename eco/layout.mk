@@ -70,10 +70,12 @@ $(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
 # of slew on a new inverter with 19 loads, 340 ps on scan-enable nets that
 # the new routing had lengthened (320 ps allowed), and -3.6 ps of setup at
 # a new flop. One closure round on the extraction mends slew, setup and
-# hold, with the tree frozen and held, and without hold margin, so that
-# only real misses take cells.
+# hold, with the tree frozen and held. Its hold margin is 3 ps, against 10
+# in the base's last round, since every cell counts against the ECO's 250
+# changes. Without margin, the round's setup repair left 0.6 ps of hold at
+# FF ahead of a reroute of every signal net.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
-	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=0)
+	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=3)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds

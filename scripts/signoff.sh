@@ -6,8 +6,17 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 revision=${1:-base}
+release=${2:-}
 threads=${NUM_CORES:-8}
 work=${WORK:-build/flow}
+
+case $release in
+    ""|--release) ;;
+    *)
+        echo "signoff.sh: unknown option '$release' (--release or nothing)"
+        exit 2
+        ;;
+esac
 
 case $revision in
     base)
@@ -54,7 +63,11 @@ own_checks() {
 own_checks > $logs/own.out 2>&1 &
 own=$!
 
-step signoff signoff run $config -j $threads --record \
+# A release run compares its figures with the record that the last plain
+# run wrote, so only a plain run records.
+record=--record
+test -n "$release" && record=
+step signoff signoff run $config -j $threads $record $release \
     -D work=$work --out build/signoff/$name
 
 wait $own

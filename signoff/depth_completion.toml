@@ -180,10 +180,11 @@ build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_
 command = "ODB_FILE=$work/results/asap7/depth_completion/closure/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
 says    = "FAIL  macro orientation"
 
-# Recursion reserve: smallest RVT cells on lane 0's worst tag path
+# Recursion reserve: smallest RVT cells on the worst tag path of any lane. On
+# F17, lane 0's worst tag path kept 82 ps so weakened, above the reserve.
 [[fault]]
 name    = "recursion_weakened"
 needs   = ["$work/results/asap7/depth_completion/closure/6_final.spef"]
-build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/weaken_recursion.tcl SPEF_FILE=$work/results/asap7/depth_completion/closure/6_final.spef 'WEAK_PINS=u_lane0/result_tag*/D'"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/weaken_recursion.tcl SPEF_FILE=$work/results/asap7/depth_completion/closure/6_final.spef 'WEAK_PINS=u_lane*/result_tag*/D'"
 command = "python3 scripts/recursion_reserve/recursion_reserve.py $work/results/asap7/depth_completion/closure/6_final.odb build/faults/recursion_reserve"
 says    = "FAIL  recursion reserve: worst setup slack"

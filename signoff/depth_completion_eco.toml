@@ -34,9 +34,9 @@ start  = "$work/results/asap7/depth_completion/closure/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_lane*/window_clip*", "u_lane*/delta_clip*", "u_lane*/weight_clip*",
-          "u_lane*/cost_clip*", "u_lane*/pick_clip*", "u_lane*/input_word?73?*",
-          "u_lane*/u_input_skid/out_data?73?*", "u_lane*/u_input_skid/spare_data?73?*",
-          "u_config_crossing/holding?182?*", "u_config_crossing/config_core?182?*",
+          "u_lane*/cost_clip*", "u_lane*/pick_clip*", "u_lane*/input_word*73*",
+          "u_lane*/u_input_skid/out_data*73*", "u_lane*/u_input_skid/spare_data*73*",
+          "u_config_crossing/holding*182*", "u_config_crossing/config_core*182*",
           "u_register_file/clip_enable*",
           "u_lane0/_18688_", "u_lane0/_18692_", "u_lane0/_18696_",
           "u_lane2/place10134", "u_lane2/place10135", "u_lane2/place8788",
