@@ -571,34 +571,31 @@ if {[llength $changed]} {
     utl::info FLW 1009 "$rerouted nets to route again, [llength $held] clock nets held"
     detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -droute_end_iter 64 -verbose 1
 
+    foreach entry $held { release_net $entry }
+
     # The router took pin access points under held clock wires: on F17's
     # ECO, two signal vias landed on them (M2 and V2 shorts in sign-off),
     # and the held copies leave out the wires' patches. One more pass with
-    # every net in place mends what that left. Guides restored by
-    # release_net stopped that pass with DRT-0218 on 1,000 clock nets, so
-    # the clock nets take their pins back inside an incremental global
-    # route, which gives them guides of its own.
+    # every net in place mends what that left. The clock guides that
+    # release_net restores lack their terminal flags, which stopped such a
+    # pass with DRT-0218, and a global route around the release dropped
+    # every clock wire (F17-ECO), so the pass runs with the clock nets'
+    # guides cleared. The routed database is kept ahead of it, and a clock
+    # net that comes out of it without a wire stops the round.
     if {[llength $held]} {
-        global_route -start_incremental
-        foreach entry $held {
-            lassign $entry net wire swire pins guides
-            odb::dbSWire_destroy $swire
-            $net clearSpecial
-            foreach pin $pins { $pin connect $net }
-            $wire attach $net
-        }
-        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/closure_cleanup_congestion.rpt
-
-        # That incremental route leaves the released clock nets without
-        # guides (F17-ECO), so a global route of every net gives them new
-        # ones. The routed database is kept ahead of the pass, which is left
-        # out with a warning if it stops.
         write_db $::env(RESULTS_DIR)/6_0_closure_routed.odb
+        foreach entry $held { [lindex $entry 0] clearGuides }
         if {[catch {
-            global_route
             detailed_route -output_drc $::env(REPORTS_DIR)/closure_cleanup_drc.rpt -droute_end_iter 64 -verbose 1
         } message]} {
             utl::warn FLW 1020 "routing pass with every net in place stopped: $message"
+        }
+        set open {}
+        foreach entry $held {
+            if {[[lindex $entry 0] getWire] eq "NULL"} { lappend open [[lindex $entry 0] getName] }
+        }
+        if {[llength $open]} {
+            utl::error FLW 1021 "[llength $open] clock nets without a wire after the routing pass: [lrange $open 0 4]"
         }
     }
 } else {
