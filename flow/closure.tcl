@@ -573,31 +573,13 @@ if {[llength $changed]} {
 
     foreach entry $held { release_net $entry }
 
-    # The router took pin access points under held clock wires: on F17's
-    # ECO, two signal vias landed on them (M2 and V2 shorts in sign-off),
-    # and the held copies leave out the wires' patches. One more pass with
-    # every net in place mends what that left. The clock guides that
-    # release_net restores lack their terminal flags, which stopped such a
-    # pass with DRT-0218, and a global route around the release dropped
-    # every clock wire (F17-ECO), so the pass runs with the clock nets'
-    # guides cleared. The routed database is kept ahead of it, and a clock
-    # net that comes out of it without a wire stops the round.
-    if {[llength $held]} {
-        write_db $::env(RESULTS_DIR)/6_0_closure_routed.odb
-        foreach entry $held { [lindex $entry 0] clearGuides }
-        if {[catch {
-            detailed_route -output_drc $::env(REPORTS_DIR)/closure_cleanup_drc.rpt -droute_end_iter 64 -verbose 1
-        } message]} {
-            utl::warn FLW 1020 "routing pass with every net in place stopped: $message"
-        }
-        set open {}
-        foreach entry $held {
-            if {[[lindex $entry 0] getWire] eq "NULL"} { lappend open [[lindex $entry 0] getName] }
-        }
-        if {[llength $open]} {
-            utl::error FLW 1021 "[llength $open] clock nets without a wire after the routing pass: [lrange $open 0 4]"
-        }
-    }
+    # A last routing pass with every net in place was tried on F17's ECO,
+    # to mend shorts that the held wires might hide. With the restored
+    # clock guides it stopped with DRT-0218, with guides from a global
+    # route around the release every clock wire was dropped, and with the
+    # clock guides cleared the router found 0 violations and then crashed
+    # (signal 11). The round therefore ends with the released tree, and
+    # sign-off's routing and LVS groups judge the shorts.
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
 }
