@@ -504,6 +504,20 @@ stage's state and edge. The base must keep that cost plus 5 ps, that is
 5 ps, on those registers and on the line-buffer write data at SS, and
 ``scripts/recursion_reserve`` fails sign-off below it.
 
+The second revision is laid out in two stages on the base's final
+database. ``eco/clip_eco.tcl`` copies the patched netlist's changed cones in,
+hangs each new flop on its stage's leaf clock net and in a scan chain
+beside a flop of that stage, legalizes only the new cells, repairs hold on
+the new paths and routes every signal net again from its guides while the
+clock nets are held as special wires (``eco_route``). One closure round on
+that stage's extraction then repairs slew, setup and hold with 3 ps of hold
+margin and with the tree frozen (section 10.6, ``CLOSURE_CLOCK_MOVES =
+none``): no clock cell changes, every clock net is held through the
+reroute, and a last routing pass with every net in place mends what the
+held wires hid. ``scripts/eco_compare`` then counts the changes against
+the base (at most 250) and checks that macros, pins, special wires and
+clock nets are kept.
+
 13 Verification
 ===============
 
