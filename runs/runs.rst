@@ -34,7 +34,8 @@ F13   sign-off, ECO x3     3          +7.9      0         +6.8        0        0
 F14   sign-off, clean      3          +8.2      0         +4.4        0        0        100,284     13,343 (core 163 x 261)
 F15   closure round 1      3          +34.9     0         -4.6        0        0        89,950      12,798 (core 163 x 261)
 F16   sign-off, stopped    3          +18.9     0         passed      0        0        91,315      12,893 (core 161 x 258)
-F17   closure (running)    3          +41.0     0         -28.9       0        0        90,253      12,814 (core 161 x 258)
+F17   sign-off             3          +11.1     0         +5.8        0        0        91,348      12,699 (core 161 x 258)
+F17E  ECO, failed          3          +17.0     0         +6.3        0        178      91,509      12,723 (core 161 x 258)
 ====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -47,12 +48,14 @@ routed base, before its moves. F16's setup figure is the flow's final
 report after the two closure rounds, and its hold passed the sign-off
 command's slack group; its final netlist failed the equivalence check (the
 chain reorder's fault, fixed in commit 9dd58b3). F17 rebuilds F16 from the
-tree stage with that fix, on 14 threads from commit 9dd58b3. Its routed
-base passed the sign-off command's equivalence check (6 of 6), and its
-figures in the table are the first closure round's read of that base,
-before its moves (5,576 hold buffers after the tree and 23 after global
-routing, 0 overflow, 0 router violations in 22 min 38 s, clock arrival
-245.5 to 334.4 ps at SS). Its closure rounds were running at this commit.
+tree stage with that fix, on 14 threads from commit 9dd58b3, and its
+figures are the sign-off command's on the final layout of its two closure
+rounds (cell area without taps, as the command counts it). F17E is the
+second revision built on F17's base by the clip ECO and one closure round
+on its extraction, with the figures of its own sign-off run, which failed
+(function at the clip enable's holding register, spacing markers and two
+shorts at held clock wires, slew on 10 pins); its DRC column counts the
+deck's markers.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -79,3 +82,5 @@ Each run that decided something has a record of its own in this folder:
 * F14: *F14: make signoff from a clean checkout*
 * F15: *F15: clock trunk on M6 and M7, chains by leaf stage*
 * F16: *F16: closure flow on the outline derived again*
+* F17: *F17: base rebuilt with the fixed chain reorder*
+* F17E: *F17-ECO: clip revision on the frozen base*

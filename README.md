@@ -9,49 +9,48 @@ by a functional ECO on the base's routed database, in which a pixel that
 carries the ISP's clip flag gives saturated distance and no depth
 (CONTROL bit 3, interface specification section 9).
 
-![Routed base, run F16: lanes in colour, macros labelled, clock trunk in white](runs/f16_final.png)
+![Routed base, run F17: lanes in colour, macros labelled, clock trunk in white](runs/f17_final.png)
 
-**Neither revision is signed off at this commit, and release 1.0 is not
-declared.** The last layout that the sign-off command passed is F14's
-(SIGNOFF PASS, commit a0c2e85, on the earlier outline). The flow of this
-commit routes the clock trunk on M6 and M7, orders the scan chains by leaf
-stage after the tree, reads the extraction per corner in the timing
-closure and uses the outline derived again at 52%. Its full run F16 met
-every clock and timing target that it was measured against, but its final
-netlist differs from synthesis at 24 registers: the new chain reorder had
-moved functional loads at the end of two chains. The fault is fixed in
-commit 9dd58b3 and proved on F16's placement; run F17 rebuilds the base
-from the tree stage with the fix, and its routed base passed the
-equivalence check (6 of 6), but its timing closure rounds had not finished
-at this commit. The
-second revision's patches, ECO script, change-count check and sign-off
-configuration are in place, and its ECO ran on F16 up to detailed routing
-only. Records are in `runs/`.
+**The base is signed off; the second revision is not, and release 1.0 is
+not declared.** The base of run F17 passed the sign-off command with the
+release bars (SIGNOFF PASS, 30 groups, figures compared with
+`runs/signoff.csv`) and every own check, and it is frozen at that layout
+(macros, pins, power grid and clock tree). The second revision (run
+F17-ECO), built on it by the clip ECO and one closure round on the ECO's
+extraction, keeps the frozen items with 182 changes of the 250 allowed and
+passes timing at every corner and mode, but it fails sign-off: its final
+netlist differs from the patched RTL at the clip enable's holding register,
+so clipped pixels leave with data in gate-level simulation, and the reroute
+around the held clock tree left 433 corner-spacing markers, two shorts and
+10 scan-enable pins over the slew limit. These are rows of
+`signoff/pending`.
 
-The targets below are given for F14 (signed off) and F16 (this flow, not
-signed off).
+The targets and the measured figures of both revisions are listed below.
+The base's figures come from run F17 (layout of commit 9dd58b3's flow;
+plain sign-off run and own checks at commit efbe8eb, release run with the
+same figures at commit 564ab83), the eco revision's from run F17-ECO
+(layout of commit b4dd18d's flow, sign-off run at that commit). Records
+are in `runs/`, with the layout picture of each revision.
 
-| Target | Specification | F14, signed off | F16, this flow | Source |
+| Target | Specification | Base (F17) | Eco revision (F17-ECO) | Source |
 |---|---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup +8.2 ps (func) | slack group passed (flow: +18.9 ps) | sign-off |
-| Hold | SS and FF | +4.4 ps (func and shift) | slack group passed | sign-off |
-| Shift mode | 100 MHz | met | met | sign-off |
-| Insertion delay | at most 350 ps, every corner (340 ps kept for the ECO) | **352.2 ps SS**, 272.8 FF, 298.8 TT | 337.2 ps SS, 250.9 FF, 279.5 TT | clock report |
-| Skew | within 80 ps, every corner (75 ps kept) | 74.3 SS, 79.3 FF, 75.2 TT | 74.1 SS, 69.4 FF, 69.3 TT | clock report |
-| Pin slew | Liberty limits | met, worst 295.5 ps at FF | met (electrical group passed) | sign-off |
-| Function | final netlist equals RTL | pass | **fail**, 24 registers (fixed in the flow, F17) | sign-off equivalence |
-| Size | about 50,000 cells, estimated | 100,284 | 91,315 | layout |
-| Hold buffers | -- | 12,399 after the tree, 1,698 after global routing | 5,578 and 26 | flow logs |
-| Outline | near 1.6:1, 52% utilization | 44,458 um2 die, 52.6% | 43,290 um2 die, 52.4% | layout check, flow |
-| Die area | at most 44,460 um2 | 44,458 um2 | 43,290 um2 | floorplan |
-| Scan | full scan, 16 chains, flushed | 16 of 16 chains | 16 of 16 chains | scan shift |
-| Reset | no control output unknown after reset | 226 of 226 | 226 of 226 | reset simulation |
-| SLVT share | at most 35% | 2.5% | 2.3% | layout check |
-| Recursion reserve | the clip change's cost plus 5 ps at SS | -- | passed (at least 126 ps) | recursion reserve |
-| Static IR drop | 3% per rail | VDD 2.32%, VSS 2.08% | not reported (run stopped) | sign-off |
-| DRC, LVS | no class beyond a stock block's | 0, pass | LVS pass, DRC not reported | sign-off |
-| Power | -- | 85.7 mW at SS on the workload | not reported | sign-off |
-| Second revision | at most 250 cells added or moved, frozen items kept | -- | not built (trials: 177 on F14, 178 on F17's base) | ECO log |
+| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +17.0 ps (func) | sign-off slack |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.3 ps (FF) | sign-off slack |
+| Shift mode | 100 MHz | +745.9 ps setup | +742.0 ps setup | sign-off slack |
+| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.2 SS, 251.9 FF, 280.4 TT | clock report |
+| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 78.6 SS, 73.2 FF, 73.5 TT | clock report |
+| Pin slew | 320 ps | worst 313.5 ps | **10 pins over, worst 331.6 ps** | sign-off electrical |
+| Function | final netlist equals its RTL | 13,186 of 13,186 registers | **fails**: holding[182] differs from the patched RTL; 225 registers differ from the patched synthesis; final-netlist simulation fails 12 runs | sign-off equivalence |
+| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.92% | not measured: the workload fails on the final netlist | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | **178 DRC markers** (corner and line spacing), **2 shorts** | sign-off |
+| Power | -- | 85.26 mW at SS on the workload | not measured: the workload fails on the final netlist | sign-off power |
+| Size | about 50,000 cells, estimated | 91,348 placed | 91,509 placed | sign-off size |
+| Die area | at most 44,460 um2 | 43,290 um2 | 43,290 um2 | sign-off goals |
+| Utilization | 52% of the free core | 52.4% | 52.5% | layout check |
+| Scan | 16 chains, flushed | 16 of 16 | **13 of 16 chains fail the check's equal-split lengths**; all 35 new flops on chains | scan shift |
+| Reset | no control output unknown after reset | 226 of 226 | 226 of 226 (patched RTL) | reset simulation |
+| Recursion reserve | the clip change's cost plus 5 ps at SS | 143.0 ps at least | -- | recursion reserve |
+| Second revision | at most 250 cells added, removed, moved or resized; macros, pins, grid and clock tree kept | -- | 182 (171 added, 10 removed, 1 resized); macros, pins, special nets and 4,533 clock nets unchanged, 35 leaf nets routed again for new flops | ECO comparison, sign-off frozen |
 
 ## RTL freeze
 
@@ -64,30 +63,57 @@ a core of 160.974 x 257.58 um and a die of 165.294 x 261.9 um.
 
 ## Closed and open
 
-Closed at this commit: the clock insertion and skew targets on a routed
-layout (F16: 337.2 ps at SS, skew at most 74.1 ps), the timing closure's
-reading of the extraction per corner (its figures agree with the clock
-report within 0.8 ps), the hold buffer count (5,578 after the tree and 26
-after global routing, against 12,399 and 1,698), the outline at 52%, the
-second revision's specification, model, cases, RTL patch and testbench
-patch (12 of 12 runs, 29 of 30 mutants), its ECO script, change-count check
-and sign-off configuration, the recursion reserve check, the hand-off view
-targets per revision (built for F16's base), and a planted fault for every
-own check.
+Closed at this commit:
 
-Open (F16's misses are rows of `signoff/pending`):
+- The base (run F17): SIGNOFF PASS with the release bars and the lock
+  compared, every own check passing (scan shift 16 of 16 chains, clock
+  report, layout check, reset simulation 226 of 226, recursion reserve at
+  least 143.0 ps), `runs/signoff.csv` recorded, and the base declared frozen.
+  Its clock meets the base's own targets (334.0 ps at SS, skew at most
+  74.5 ps), hold buffers are 5,576 after the tree and 23 after global
+  routing (12,399 and 1,698 on F14), and the closure rounds read the
+  extraction per corner.
+- The base's one-page summary (`doc/summary_base.rst`) and hand-off views
+  of both revisions (`make views-base`, `make views-eco`, read back).
+- The second revision's specification, model, cases and RTL and testbench
+  patches (the synthesized patched netlist passes its 12 gate-level runs),
+  and, on its layout, the change count (182 of 250), the frozen items, the
+  clock report, the layout check, the reset simulation and timing at every
+  corner and mode. Every own check has a planted fault.
 
-- The base is not signed off at this commit: F17 must finish and pass the
-  sign-off command with the lock compared; the base is frozen only then.
-- The second revision is not built on a valid base and not signed off.
-  On F16 its patch took 393 changes against 250, because it also restored
-  the loads that the base's fault had moved; its trial up to global
-  routing took 177 on F14 and 178 on F17's routed base.
-- `signoff run --release` has not run on either revision.
-- The one-page summaries (`doc/summary_base.rst`, `doc/summary_eco.rst`)
-  are not generated, since no revision is signed off.
+Open (rows of `signoff/pending`):
+
+- The second revision is not signed off (run F17-ECO). Its final netlist
+  differs from the patched RTL at `u_config_crossing/holding[182]`, the
+  clip enable's holding register, and differs from the patched synthesis
+  at 225 registers; gate-level simulation of the final netlist fails every
+  run, with clipped pixels leaving with data. The ECO's own netlist
+  comparison, which uses random simulation, did not catch it, and the
+  cause is not traced yet.
+- The ECO routes every signal net again around the clock nets, which it
+  holds as special wires. The router does not keep signal wires at corner
+  spacing from those (433 routing markers, 178 DRC markers of M2.S.6,
+  M3.S.6, M4.S.2 and M5.S.2), two shorts remain at held wires, and the new
+  routing took 10 scan-enable pins of lane 1 over the slew limit (331.6 ps
+  against 320 ps). A last routing pass with every net in place stopped
+  (DRT-0218) or crashed in three attempts. Routing only the changed nets,
+  as the first attempt did, stopped with DRT-1231 (record F17-ECO).
+- The own scan shift check fails on the second revision: its expected
+  chain lengths follow the base stitcher's equal split (854 flops a chain),
+  while the ECO puts its 35 flops on the chains of their stages (851 to
+  856 flops). The ECO comparison finds every new flop on a chain and no
+  base flop off its chain. The check's model is to be changed.
+- `signoff run --release` has not run on the second revision, and its
+  one-page summary (`doc/summary_eco.rst`) is not generated: the generator
+  stops on the run's missing IR figures. Release 1.0 is not declared.
+- `make signoff` was not run from a clean checkout: F17 took F16's
+  synthesis to placement by content stamp and resumed its closure rounds
+  from saved databases, and some stamps were renewed by hand after changes
+  that leave the databases as they were (records F17 and F17-ECO).
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
+- The base sign-off run's mutant draw left four survivors (28, 97, 99,
+  104), listed in the F17 record, with no test added for them yet.
 
 ## Layout of the repository
 
@@ -125,9 +151,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 47bd369 with an empty HOME it passed 7 of 7
-steps in 14 minutes on 8 threads, beside a flow run. Later commits change
-documents only.
+On a clean clone of commit b4dd18d with an empty HOME it passed 7 of 7
+steps on 8 threads, beside a sign-off run. Later commits change documents
+and run records only.
 
 Sign-off:
 
@@ -137,14 +163,17 @@ builds the base to GDS (`make final`), closes its timing with the scripted
 ECO rounds on the routed database (`make closure`, section 10.6 of the
 specification), builds the second revision on that layout (`make
 eco-layout`: the patched RTL is synthesized with the base's settings and
-`eco/clip_eco.tcl` copies the change into the routed database), writes the
+`eco/clip_eco.tcl` copies the change into the routed database, and one
+closure round with the tree frozen repairs it on its extraction), writes the
 hand-off views of both (`make views`), then runs `scripts/signoff.sh base`
 and `scripts/signoff.sh eco`: the sign-off command with `--record` on
 `signoff/depth_completion.toml` and `signoff/depth_completion_eco.toml`,
 and beside each the project's own checks, which cover what the command
 does not measure. From F14's placement the base takes about 2 h 10 min on
-12 threads (F16), and each detailed route peaks at about 31 GB of memory,
-so no sign-off run should run beside one. The own checks:
+12 threads (F16), and each detailed route peaks at about 31 to 36 GB of
+memory, so no sign-off run should run beside one. `make release` runs both
+sign-offs again with the release bars (`--release`), which compare the
+figures with the record that the plain runs wrote. The own checks:
 
 | Own check | Measures | Seen to fail on |
 |---|---|---|
