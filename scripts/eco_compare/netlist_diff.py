@@ -635,6 +635,13 @@ class Patch:
         candidates = [net for net in self.by_word.get(word, []) if not self.before.support[net] & ~support]
         return min(candidates, key=key) if candidates else None
 
+    def constant(self, net):
+        """A patched net that is a constant: all zeros or all ones and no
+        register, port or macro output behind it. A rare function, such as
+        a load enable that decodes a register write, can read all zeros on
+        every pattern, and a tie cell must not stand in for it."""
+        return self.after.values[net] in (0, self.before.mask) and not self.after.support[net]
+
     def fresh(self, prefix, kind):
         self.count += 1
         return f"{prefix}eco_{kind}{self.count}"
@@ -648,7 +655,7 @@ class Patch:
         key = register_key(driver[0]) if driver else None
         if driver and key in self.layout_registers and driver[1] == "QN":
             found = self.layout.instances[self.layout_registers[key]]["QN"]
-        elif (informative(word, self.width) or word in (0, self.before.mask)) \
+        elif (informative(word, self.width) or self.constant(net)) \
                 and self.pick(word, self.after.support[net]) is not None:
             found = self.pick(word, self.after.support[net])
         elif net in self.port_of:
