@@ -399,6 +399,8 @@ foreach inst [$block getInsts] {
 # neighbour and follows it in its scan chain, with its scan enable.
 set leaf_limit 8
 set fixed_cells [dict create]
+# Each new flop and the base flop that it follows, for the scan shift check
+set scan_file [open $::env(RESULTS_DIR)/clip_scan.txt w]
 foreach entry $flops {
     lassign $entry inst class
     set name [$inst getName]
@@ -443,7 +445,9 @@ foreach entry $flops {
 
     utl::info FLW 2009 [format "%s on %s (%d registers) and in the chain after %s" \
         $name [$leaf getName] [eco_register_loads $leaf] [$best getName]]
+    puts $scan_file "$name [$best getName]"
 }
+close $scan_file
 
 # The logic between the flops settles again around them
 eco_plan $fixed_cells

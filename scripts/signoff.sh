@@ -43,7 +43,12 @@ source scripts/step.sh
 
 # Own checks on the final layout, alongside the sign-off run
 own_checks() {
-    step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
+    if [ $revision = base ]; then
+        step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
+    else
+        step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision \
+            --added $work/results/asap7/depth_completion/eco_route/clip_scan.txt
+    fi
     step clock_report python3 scripts/clock_report/run_clock_report.py $results/6_final.odb $logs/clock_report
     step layout env ODB_FILE=$results/6_final.odb \
         openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl

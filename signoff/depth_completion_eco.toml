@@ -189,7 +189,7 @@ says    = "FAIL  typical func HCLK: skew"
 [[fault]]
 name    = "scan_swap"
 build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/eco/6_final.odb tests/faults/swap_scan_inputs.tcl SCAN_CHAIN=3 FIRST_POSITION=100 SECOND_POSITION=140"
-command = "python3 scripts/scan_shift/scan_shift.py $work/results/asap7/depth_completion/eco/6_final.odb build/faults/scan_shift"
+command = "python3 scripts/scan_shift/scan_shift.py $work/results/asap7/depth_completion/eco/6_final.odb build/faults/scan_shift --added $work/results/asap7/depth_completion/eco_route/clip_scan.txt"
 says    = "FAIL  chain 3 has"
 
 # Reset simulation: stream buffer output without reset, in the patched

@@ -355,7 +355,24 @@ def run(command, log, timeout, cwd=None, env=None):
     return time.time() - started
 
 
-def trace_chains(netlist):
+def read_added(path):
+    """New flops of an ECO, each with the flop that it follows in its chain."""
+    added = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise Stop(f"{path} line {number}: 'FLOP PREDECESSOR' expected, got '{line.strip()}'")
+            added[fields[0].replace("\\", "")] = fields[1].replace("\\", "")
+    if not added:
+        raise Stop(f"{path} lists no flop")
+    return added
+
+
+def trace_chains(netlist, added=None):
+    added = added or {}
     tracer = Tracer(netlist)
     flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
     domains = {}
@@ -369,21 +386,45 @@ def trace_chains(netlist):
           f"{len(domains.get('HCLK', []))} HCLK)")
 
     # Expected lengths follow the stitcher, which cuts the core_clk flops
-    # into 15 equal runs and puts every HCLK flop on chain 15.
-    core = len(domains.get("core_clk", []))
+    # into 15 equal runs and puts every HCLK flop on chain 15. An ECO's new
+    # flops (--added) are left out of the split, and each core_clk chain
+    # then expects one more flop for each new flop that follows one of its
+    # own flops.
+    clock_of = {flop: clock for clock, members in domains.items() for flop in members}
+    names = {flop.replace("\\", ""): flop for flop in flops}
+    for flop, predecessor in added.items():
+        for name in (flop, predecessor):
+            if name not in names:
+                raise Stop(f"added flop list names {name}, which is no scan flop of the netlist")
+    core = len([flop for flop in domains.get("core_clk", []) if flop.replace("\\", "") not in added])
     expected = [(index + 1) * core // CORE_CHAINS - index * core // CORE_CHAINS
                 for index in range(CORE_CHAINS)] + [len(domains.get("HCLK", []))]
-    clock_of = {flop: clock for clock, members in domains.items() for flop in members}
 
     # A chain is shifted for its expected length, so that flops lost from
     # it show up as early bits. Every scan flop inverts.
     chains, problems = {}, {}
+    traced = {}
     for index in range(CHAINS):
         try:
-            members, inverters = tracer.chain(index)
+            traced[index] = tracer.chain(index)
         except Stop as error:
             problems[index] = [str(error)]
+    chain_of = {member.replace("\\", ""): index for index, (members, _) in traced.items() for member in members}
+    for flop, predecessor in sorted(added.items()):
+        index = chain_of.get(predecessor)
+        if index is None:
+            problems.setdefault(CHAINS, []).append(f"new flop {flop} follows {predecessor}, which is on no chain")
             continue
+        if index < CORE_CHAINS and clock_of[names[flop]] == "core_clk":
+            expected[index] += 1
+        # Two new flops behind one predecessor follow it in either order
+        members = [member.replace("\\", "") for member in traced[index][0]]
+        position = members.index(predecessor) + 1
+        while position < len(members) and members[position] != flop and members[position] in added:
+            position += 1
+        if position >= len(members) or members[position] != flop:
+            problems.setdefault(index, []).append(f"chain {index} has new flop {flop} elsewhere than after {predecessor}")
+    for index, (members, inverters) in traced.items():
         if not members:
             problems[index] = [f"chain {index} holds no flop"]
             continue
@@ -392,8 +433,8 @@ def trace_chains(netlist):
         if strays:
             problems[index] = [f"chain {index} holds {len(strays)} flops off {DOMAIN[index]}, first {strays[0]}"]
         elif len(members) != expected[index]:
-            problems[index] = [f"chain {index} has {len(members)} flops from scan_in to scan_out, "
-                               f"{expected[index]} expected"]
+            problems.setdefault(index, []).append(f"chain {index} has {len(members)} flops from scan_in to scan_out, "
+                                                  f"{expected[index]} expected")
     return chains, problems
 
 
@@ -415,6 +456,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("work")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--added", help="an ECO's new flops, one 'FLOP PREDECESSOR' a line")
     options = parser.parse_args()
 
     os.makedirs(options.work, exist_ok=True)
@@ -445,7 +487,7 @@ def main():
             raise Stop(f"port {port} not in the netlist")
 
     # Chains
-    chains, problems = trace_chains(netlist)
+    chains, problems = trace_chains(netlist, read_added(options.added) if options.added else None)
     with open(os.path.join(options.work, "chains.txt"), "w") as out:
         for index, (members, _, _) in sorted(chains.items()):
             for position, flop in enumerate(members):
@@ -493,8 +535,10 @@ def main():
             print(f"FAIL  {problem}")
         if index not in problems:
             print(f"PASS  chain {index}: {len(stimulus)} bits through {chains[index][1]} flops")
-    failed = len(problems)
-    print(f"{CHAINS - failed} passed, {failed} failed")
+    for problem in problems.get(CHAINS, []):
+        print(f"FAIL  {problem}")
+    failed = len([index for index in problems if index < CHAINS]) + (CHAINS in problems)
+    print(f"{CHAINS - len([index for index in problems if index < CHAINS])} passed, {failed} failed")
     return 1 if failed else 0
 
 
