@@ -112,8 +112,12 @@ Open (rows of `signoff/pending`):
   that leave the databases as they were (records F17 and F17-ECO).
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
-- The base sign-off run's mutant draw left four survivors (28, 97, 99,
-  104), listed in the F17 record, with no test added for them yet.
+- The base sign-off run's mutant draw leaves four survivors (28, 97, 99,
+  104). Each was traced to a change that no port shows in functional use,
+  and each, applied by hand to a copy of the RTL, gives the same outputs
+  in every cycle of every run, so no bench check can catch them
+  (testbench README, section 5). The sign-off bars allow them (29 of 30
+  and 17 of 20 caught).
 
 ## Layout of the repository
 
