@@ -235,18 +235,26 @@ include scripts/recursion_reserve/reserve.mk
 # --------------------------------------------------------------------------
 
 # Every check runs even after a failure, and the summary line decides.
-# Both revisions are signed off, and either failure fails the target.
+# Both revisions are signed off side by side, each on half the threads
+# (about 18 GB each at this size), and either failure fails the target.
 .PHONY: signoff release
-signoff: closure eco-layout views
-	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base; base=$$?; \
-	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco; eco=$$?; \
+SIGNOFF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+define both_signoffs
+	mkdir -p build/signoff
+	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh base $(1) > build/signoff/base.out 2>&1 & base_job=$$!; \
+	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh eco $(1) > build/signoff/eco.out 2>&1; eco=$$?; \
+	wait $$base_job; base=$$?; \
+	cat build/signoff/base.out build/signoff/eco.out; \
 	test $$base -eq 0 && test $$eco -eq 0
+endef
+
+signoff: closure eco-layout views
+	$(call both_signoffs,)
 
 # The same runs with the release bars, under which no item may be open
 release: closure eco-layout views
-	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base --release; base=$$?; \
-	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco --release; eco=$$?; \
-	test $$base -eq 0 && test $$eco -eq 0
+	$(call both_signoffs,--release)
 
 # --------------------------------------------------------------------------
 # Continuous integration

@@ -510,13 +510,16 @@ hangs each new flop on its stage's leaf clock net and in a scan chain
 beside a flop of that stage, legalizes only the new cells, repairs hold on
 the new paths and routes every signal net again from its guides while the
 clock nets are held as special wires (``eco_route``). One closure round on
-that stage's extraction then repairs slew, setup and hold with 3 ps of hold
-margin and with the tree frozen (section 10.6, ``CLOSURE_CLOCK_MOVES =
-none``): no clock cell changes, every clock net is held through the
-reroute, and a last routing pass with every net in place mends what the
-held wires hid. ``scripts/eco_compare`` then counts the changes against
-the base (at most 250) and checks that macros, pins, special wires and
-clock nets are kept.
+that stage's extraction then repairs slew to 90% of the limit, setup, and
+hold with 3 ps of margin, with the tree frozen (section 10.6,
+``CLOSURE_CLOCK_MOVES = none``): no clock cell changes and every clock net
+is held through the reroute, its router patches included. The router does
+not hold new wires to every corner and end-of-line rule against held wires,
+so ``flow/held_route.sh`` then checks the die in six strips with every net
+in place and routes the signal nets at markers between two nets again
+around the held tree, twice at most, before a last check.
+``scripts/eco_compare`` then counts the changes against the base (at most
+250) and checks that macros, pins, special wires and clock nets are kept.
 
 13 Verification
 ===============

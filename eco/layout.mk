@@ -30,7 +30,10 @@ $(STAMPS)/eco.sha: $(STAMPS)/eco_synth.sha FORCE
 	$(call stamp,$< $(ECO_SCRIPTS),)
 
 $(STAMPS)/eco_repair.sha: $(STAMPS)/eco.sha FORCE
-	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl,)
+	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl flow/held_patches.tcl,)
+
+$(STAMPS)/eco_held.sha: $(STAMPS)/eco_repair.sha FORCE
+	$(call stamp,$< flow/held_check.tcl flow/held_fix.tcl flow/held_route.sh,)
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -73,9 +76,21 @@ $(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
 # hold, with the tree frozen and held. Its hold margin is 3 ps, against 10
 # in the base's last round, since every cell counts against the ECO's 250
 # changes. Without margin, the round's setup repair left 0.6 ps of hold at
-# FF ahead of a reroute of every signal net.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
-	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=3)
+# FF ahead of a reroute of every signal net. It repairs slew to 90% of the
+# limit, since its own reroute lengthened lane 1's scan-enable nets by 6%
+# on F17 and left 10 pins over the limit.
+$(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
+	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=3 \
+	    CLOSURE_SLEW_FRACTION=0.90 CLOSURE_OUTPUT=6_0_round.odb)
+
+# The router does not hold new wires to every rule against the held clock
+# wires, so the whole die is checked with every net in place, and the
+# signal nets at its markers are routed again around the held tree
+# (flow/held_route.sh).
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_held.sha
+	HELD_ORFS='$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)"' \
+	    flow/held_route.sh $(abspath $<) $(abspath $@) $(abspath $(WORK)/logs/asap7/depth_completion/eco)
+	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds

@@ -400,8 +400,17 @@ closure_figures "after the clock moves"
 #
 # Slew is repaired to 97% of the limit, since the nets that a round adds
 # are judged without their wires, and the limit is set back afterwards.
+# CLOSURE_SLEW_FRACTION sets another fraction. The second revision's round
+# routes every signal net again around the held tree, which lengthened
+# lane 1's scan-enable nets by 6% on F17 (313 to 332 ps at an ICG's SE pin,
+# against 320 ps), so that round repairs to 90%.
 set slew_limit 320.0
-set_max_transition [expr {0.97 * $slew_limit}] [current_design]
+set slew_fraction 0.97
+if {[info exists ::env(CLOSURE_SLEW_FRACTION)]} { set slew_fraction $::env(CLOSURE_SLEW_FRACTION) }
+if {!([string is double -strict $slew_fraction] && $slew_fraction > 0.5 && $slew_fraction <= 1.0)} {
+    utl::error FLW 1020 "CLOSURE_SLEW_FRACTION '$slew_fraction' is not a fraction between 0.5 and 1"
+}
+set_max_transition [expr {$slew_fraction * $slew_limit}] [current_design]
 repair_design -verbose
 
 # repair_design leaves nets whose extracted slew misses (F12: 51 clone SE
@@ -492,7 +501,8 @@ foreach net_name [lsort -unique $split_nets] {
         incr split_buffers
     }
 }
-utl::info FLW 1013 "[llength [lsort -unique $split_nets]] nets over 97% of the slew limit split with $split_buffers buffers"
+utl::info FLW 1013 [format "%d nets over %.0f%% of the slew limit split with %d buffers" \
+    [llength [lsort -unique $split_nets]] [expr {100 * $slew_fraction}] $split_buffers]
 set_max_transition $slew_limit [current_design]
 repair_timing -setup -setup_margin 5 -verbose
 # The buffer bound is reported as an error (RSZ-0060) once the buffers
@@ -563,23 +573,31 @@ if {[llength $changed]} {
         }
     }
     set held {}
+    set patch_count 0
     if {$clock_moves eq "none"} {
+        source flow/held_patches.tcl
+        set names {}
         foreach net [$block getNets] {
-            if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend held [hold_net $net] }
+            if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend names [$net getName] }
+        }
+        set patches [wire_patches $names $::env(RESULTS_DIR)/closure_held.def]
+        foreach name $names {
+            set entry [hold_net [$block findNet $name]]
+            incr patch_count [hold_patches $entry $patches]
+            lappend held $entry
         }
     }
-    utl::info FLW 1009 "$rerouted nets to route again, [llength $held] clock nets held"
+    utl::info FLW 1009 "$rerouted nets to route again, [llength $held] clock nets held with $patch_count patches"
     detailed_route -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -droute_end_iter 64 -verbose 1
 
     foreach entry $held { release_net $entry }
 
-    # A last routing pass with every net in place was tried on F17's ECO,
-    # to mend shorts that the held wires might hide. With the restored
-    # clock guides it stopped with DRT-0218, with guides from a global
-    # route around the release every clock wire was dropped, and with the
-    # clock guides cleared the router found 0 violations and then crashed
-    # (signal 11). The round therefore ends with the released tree, and
-    # sign-off's routing and LVS groups judge the shorts.
+    # The router does not hold new wires to every corner and end-of-line
+    # rule against the held wires. On F17's ECO sign-off found 590 markers
+    # at them, about 250 at patches that the held copies then lacked. The
+    # round's database (CLOSURE_OUTPUT) goes to flow/held_route.sh, which
+    # checks the die with every net in place and routes the signal nets at
+    # its markers again.
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
 }
@@ -591,4 +609,6 @@ check_placement
 # Result
 # --------------------------------------------------------------------------
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set output 6_1_fill.odb
+if {[info exists ::env(CLOSURE_OUTPUT)]} { set output $::env(CLOSURE_OUTPUT) }
+write_db $::env(RESULTS_DIR)/$output

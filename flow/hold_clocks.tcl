@@ -44,7 +44,8 @@ proc hold_net {net} {
         }
     }
     set guides [lmap guide [$net getGuides] {
-        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isConnectedToTerm] [$guide isJumper]
     }]
     set pins [$net getITerms]
     $wire detach
@@ -60,8 +61,12 @@ proc release_net {entry} {
     $net clearSpecial
     foreach pin $pins { $pin connect $net }
     $wire attach $net
+    # The guides keep their flags: without the mark of a guide that reaches
+    # a pin, a later detailed route stops with DRT-0218.
     foreach guide $guides {
-        lassign $guide layer via_layer box congested
-        odb::dbGuide_create $net $layer $via_layer $box $congested
+        lassign $guide layer via_layer box congested to_term jumper
+        set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $copy setIsConnectedToTerm $to_term
+        $copy setIsJumper $jumper
     }
 }

@@ -1,0 +1,64 @@
+# ==========================================================================
+# held_fix.tcl  Signal nets at routing markers routed again, tree held
+# ==========================================================================
+
+# Reads HELD_INPUT, routes the nets listed in HELD_NETS again with every
+# clock net held and every other wire kept, and writes HELD_OUTPUT. Nets at
+# the pins listed in HELD_PINS are routed again as well: with kept wires,
+# the router gives access points only to the pins of the nets that it
+# routes, and stops with DRT-1231 when it reroutes another net.
+
+read_db $::env(HELD_INPUT)
+source flow/hold_clocks.tcl
+source flow/held_patches.tcl
+set block [ord::get_db_block]
+remove_fillers
+
+set names {}
+set file [open $::env(HELD_NETS)]
+while {[gets $file name] >= 0} {
+    if {$name ne ""} { lappend names $name }
+}
+close $file
+if {[info exists ::env(HELD_PINS)] && [file exists $::env(HELD_PINS)]} {
+    set file [open $::env(HELD_PINS)]
+    while {[gets $file pin] >= 0} {
+        if {$pin eq ""} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 3006 "pin $pin has no net" }
+        lappend names [[$iterm getNet] getName]
+    }
+    close $file
+}
+
+set rerouted 0
+foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 3007 "net $name not found" }
+    if {[clock_net $net] || [$net getWire] eq "NULL"} continue
+    if {![llength [$net getGuides]]} { utl::error FLW 3008 "net $name has no guides" }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+
+set clock_names {}
+foreach net [$block getNets] {
+    if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend clock_names [$net getName] }
+}
+set patches [wire_patches $clock_names $::env(RESULTS_DIR)/held_fix.def]
+set held {}
+set patch_count 0
+foreach name $clock_names {
+    set entry [hold_net [$block findNet $name]]
+    incr patch_count [hold_patches $entry $patches]
+    lappend held $entry
+}
+utl::info FLW 3009 "$rerouted nets to route again, [llength $held] clock nets held with $patch_count patches"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/held_fix_drc.rpt -droute_end_iter 64 -verbose 1
+foreach entry $held { release_net $entry }
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(HELD_OUTPUT)
