@@ -4,11 +4,11 @@
 
 # Checks strip HELD_STRIP of HELD_STRIPS (columns of the die, 1 um of
 # overlap) of HELD_INPUT with every net in place, writes the router's
-# report to HELD_REPORT and the signal nets of its markers between two
-# nets to HELD_NETS. The whole die in one check took 35 GB, a sixth of it
-# about 16 GB. A marker on one net alone is left out, since sign-off reads
-# the wires back from a DEF, where the path segments that it comes from
-# are merged.
+# report to HELD_REPORT, the signal nets of its markers between two nets
+# to HELD_NETS, and each such marker's layer and box to HELD_ZONES. The
+# whole die in one check took 35 GB, a sixth of it about 16 GB. A marker
+# on one net alone is left out, since sign-off reads the wires back from a
+# DEF, where the path segments that it comes from are merged.
 
 read_db $::env(HELD_INPUT)
 source flow/hold_clocks.tcl
@@ -25,11 +25,17 @@ drt::check_drc -box [list $x1 [$die yMin] $x2 [$die yMax]] -output_file $::env(H
     -marker_name held_check
 
 set nets [dict create]
+set zones {}
 set pairs 0
 set single 0
+set dbu [$block getDbUnitsPerMicron]
 set file [open $::env(HELD_REPORT)]
 while {[gets $file line] >= 0} {
     if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    if {[gets $file line] < 0 || ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+            $line -> x1 y1 x2 y2 layer]} {
+        utl::error FLW 3010 "no marker box after '$sources' in $::env(HELD_REPORT)"
+    }
     set names {}
     foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
@@ -40,6 +46,7 @@ while {[gets $file line] >= 0} {
         continue
     }
     incr pairs
+    lappend zones [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]]
     foreach name $names {
         # The report leaves the brackets of some names unescaped
         set net [$block findNet $name]
@@ -55,5 +62,8 @@ close $file
 
 set file [open $::env(HELD_NETS) w]
 foreach name [dict keys $nets] { puts $file $name }
+close $file
+set file [open $::env(HELD_ZONES) w]
+foreach zone $zones { puts $file $zone }
 close $file
 utl::info FLW 3005 "strip $strip: $pairs markers between two nets, $single on one net, [dict size $nets] signal nets to route again"

@@ -7,6 +7,12 @@
 # the pins listed in HELD_PINS are routed again as well: with kept wires,
 # the router gives access points only to the pins of the nets that it
 # routes, and stops with DRT-1231 when it reroutes another net.
+#
+# Routed again unchanged, the nets came back to the same markers (234 of
+# 247 on F17's second ECO), since the router does not see the rule that
+# they break. Each marker box of the checks so far (HELD_ZONES, a list of
+# files) is therefore blocked on its layer, grown by zone_margin, for the
+# routing, and the blockages are removed afterwards.
 
 read_db $::env(HELD_INPUT)
 source flow/hold_clocks.tcl
@@ -55,7 +61,24 @@ foreach name $clock_names {
 }
 utl::info FLW 3009 "$rerouted nets to route again, [llength $held] clock nets held with $patch_count patches"
 
+set zone_margin [expr {round(0.02 * [$block getDbUnitsPerMicron])}]
+set tech [[ord::get_db] getTech]
+set blockages {}
+foreach zones_file $::env(HELD_ZONES) {
+    set file [open $zones_file]
+    while {[gets $file line] >= 0} {
+        if {$line eq ""} continue
+        lassign $line layer x1 y1 x2 y2
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$x1 - $zone_margin}] [expr {$y1 - $zone_margin}] \
+            [expr {$x2 + $zone_margin}] [expr {$y2 + $zone_margin}]]
+    }
+    close $file
+}
+utl::info FLW 3011 "[llength $blockages] marker boxes blocked"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/held_fix_drc.rpt -droute_end_iter 64 -verbose 1
+foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 foreach entry $held { release_net $entry }
 
 filler_placement $::env(FILL_CELLS)

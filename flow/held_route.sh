@@ -25,7 +25,7 @@ check() {
     for strip in $(seq 0 $((strips - 1))); do
         session flow/held_check.tcl 6_0_check${round}_$strip HELD_INPUT=$database HELD_STRIPS=$strips \
             HELD_STRIP=$strip HELD_REPORT=$results/held_check${round}_$strip.rpt \
-            HELD_NETS=$results/held_nets${round}_$strip.txt &
+            HELD_NETS=$results/held_nets${round}_$strip.txt HELD_ZONES=$results/held_zones${round}_$strip.txt &
         if [ $((strip % 2)) -eq 1 ]; then wait; fi
     done
     wait
@@ -37,17 +37,21 @@ check() {
         grep -h "FLW-3005" $logs/6_0_check${round}_$strip.log
     done
     sort -u $results/held_nets${round}_*.txt > $results/held_nets$round.txt
+    sort -u $results/held_zones${round}_*.txt > $results/held_zones$round.txt
     echo "held_route: check $round: $(wc -l < $results/held_nets$round.txt) signal nets at markers"
 }
 
 # Check, mend the nets at the markers, and check again. The router cannot
 # see every rule against the held wires, so a mended net can break a new
-# one, and a second mend follows. The last check only reports.
+# one, and further mends follow, each with the marker boxes of every check
+# so far blocked. The last check only reports.
 current=$input
-for round in 1 2 3; do
+zones=""
+for round in 1 2 3 4; do
     check $current $round || exit 1
     nets=$results/held_nets$round.txt
-    if [ ! -s "$nets" ] || [ $round -eq 3 ]; then
+    zones="$zones $results/held_zones$round.txt"
+    if [ ! -s "$nets" ] || [ $round -eq 4 ]; then
         break
     fi
 
@@ -58,8 +62,8 @@ for round in 1 2 3; do
     for try in 1 2 3; do
         rm -f "$fixed"
         session flow/held_fix.tcl 6_0_fix${round}_$try HELD_INPUT=$current HELD_NETS=$nets \
-            HELD_PINS=$pins HELD_OUTPUT=$fixed
-        grep -h "FLW-3009\|DRT-0199" "$logs/6_0_fix${round}_$try.log" | tail -2
+            HELD_PINS=$pins HELD_OUTPUT=$fixed "'HELD_ZONES=$zones'"
+        grep -h "FLW-3009\|FLW-3011\|DRT-0199" "$logs/6_0_fix${round}_$try.log" | tail -3
         if [ -s "$fixed" ]; then
             break
         fi
