@@ -517,7 +517,8 @@ is held through the reroute, its router patches included. The router does
 not hold new wires to every corner and end-of-line rule against held wires,
 so ``flow/held_route.sh`` then checks the die in six strips with every net
 in place and routes the signal nets at markers between two nets again
-around the held tree, twice at most, before a last check.
+around the held tree once, with the markers' boxes blocked, before a last
+check.
 ``scripts/eco_compare`` then counts the changes against the base (at most
 250) and checks that macros, pins, special wires and clock nets are kept.
 

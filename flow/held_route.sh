@@ -41,17 +41,17 @@ check() {
     echo "held_route: check $round: $(wc -l < $results/held_nets$round.txt) signal nets at markers"
 }
 
-# Check, mend the nets at the markers, and check again. The router cannot
-# see every rule against the held wires, so a mended net can break a new
-# one, and further mends follow, each with the marker boxes of every check
-# so far blocked. The last check only reports.
+# Check, mend the nets at the markers with their boxes blocked, and check
+# again. Each mend of the whole die took about 20 minutes a try on F17's
+# second ECO, and a try that stops with DRT-1231 starts again, so a single
+# mend is run and the last check only reports what remains.
 current=$input
 zones=""
-for round in 1 2 3 4; do
+for round in 1 2; do
     check $current $round || exit 1
     nets=$results/held_nets$round.txt
     zones="$zones $results/held_zones$round.txt"
-    if [ ! -s "$nets" ] || [ $round -eq 4 ]; then
+    if [ ! -s "$nets" ] || [ $round -eq 2 ]; then
         break
     fi
 
