@@ -35,6 +35,8 @@ $(STAMPS)/eco_repair.sha: $(STAMPS)/eco.sha FORCE
 $(STAMPS)/eco_held.sha: $(STAMPS)/eco_repair.sha FORCE
 	$(call stamp,$< flow/held_check.tcl flow/held_fix.tcl flow/held_route.sh,)
 
+ECO_HELD_RESULTS = $(WORK)/results/asap7/depth_completion/eco_held
+
 # --------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # --------------------------------------------------------------------------
@@ -79,17 +81,24 @@ $(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
 # FF ahead of a reroute of every signal net. It repairs slew to 90% of the
 # limit, since its own reroute lengthened lane 1's scan-enable nets by 6%
 # on F17 and left 10 pins over the limit.
-$(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
 	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=3 \
-	    CLOSURE_SLEW_FRACTION=0.90 CLOSURE_OUTPUT=6_0_round.odb)
+	    CLOSURE_SLEW_FRACTION=0.90)
 
 # The router does not hold new wires to every rule against the held clock
-# wires, so the whole die is checked with every net in place, and the
-# signal nets at its markers are routed again around the held tree
-# (flow/held_route.sh).
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_held.sha
-	HELD_ORFS='$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)"' \
-	    flow/held_route.sh $(abspath $<) $(abspath $@) $(abspath $(WORK)/logs/asap7/depth_completion/eco)
+# wires. A trial stage (make eco-held, variant eco_held) checks the die with
+# every net in place and routes the signal nets at its markers again around
+# the held tree (flow/held_route.sh). On F17's second ECO its mend stopped
+# twice with DRT-1231 at pins of nets that the router had ripped up, so it
+# is not part of the revision's flow yet.
+.PHONY: eco-held
+eco-held: $(ECO_HELD_RESULTS)/6_1_fill.odb
+
+$(ECO_HELD_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/eco_held.sha
+	mkdir -p $(dir $@) $(WORK)/logs/asap7/depth_completion/eco_held
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(dir $@)6_1_fill.sdc
+	HELD_ORFS='$(ORFS) FLOW_VARIANT=eco_held DONT_USE_CELLS="$(DONT_USE_LATE)"' \
+	    flow/held_route.sh $(abspath $<) $(abspath $@) $(abspath $(WORK)/logs/asap7/depth_completion/eco_held)
 	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

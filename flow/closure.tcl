@@ -595,9 +595,8 @@ if {[llength $changed]} {
     # The router does not hold new wires to every corner and end-of-line
     # rule against the held wires. On F17's ECO sign-off found 590 markers
     # at them, about 250 at patches that the held copies then lacked. The
-    # round's database (CLOSURE_OUTPUT) goes to flow/held_route.sh, which
-    # checks the die with every net in place and routes the signal nets at
-    # its markers again.
+    # trial stage make eco-held (flow/held_route.sh) checks the die with
+    # every net in place and routes the signal nets at its markers again.
 } else {
     utl::info FLW 1012 "nothing changed, so nothing is routed"
 }
