@@ -514,11 +514,12 @@ that stage's extraction then repairs slew to 90% of the limit, setup, and
 hold with 3 ps of margin, with the tree frozen (section 10.6,
 ``CLOSURE_CLOCK_MOVES = none``): no clock cell changes and every clock net
 is held through the reroute, its router patches included. The router does
-not hold new wires to every corner and end-of-line rule against held wires,
-so ``flow/held_route.sh`` then checks the die in six strips with every net
-in place and routes the signal nets at markers between two nets again
-around the held tree once, with the markers' boxes blocked, before a last
-check.
+not hold new wires to every corner and end-of-line rule against held wires.
+A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
+six strips with every net in place and routes the signal nets at markers
+between two nets again around the held tree, with the markers' boxes
+blocked. It stopped twice with DRT-1231 on F17's second ECO and is not yet
+part of the revision's flow.
 ``scripts/eco_compare`` then counts the changes against the base (at most
 250) and checks that macros, pins, special wires and clock nets are kept.
 
