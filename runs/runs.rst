@@ -14,29 +14,30 @@ Slack is at SS with ideal clocks before the tree and propagated clocks
 after it, in ps. Cell counts exclude taps, and area is standard-cell area
 without macros. A dash means that the stage did not reach the figure.
 
-====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
-Run   Stage reached        UPPER      WNS       TNS       Hold WNS    GR ovf   DRC      Cells       Area (um2)
-====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
-F1    detailed place       5          -327.2    -12,091   -10.2       --       --       98,975      13,452 (core 163 x 259)
-F2    synthesis            3          --        --        --          --       --       81,470      10,012
-F3    floorplan (fail)     3          --        --        --          --       --       --          -- (core 155 x 248)
-F4    detailed place       3          -46.8     -141.3    -9.7        --       --       81,182      11,176 (core 155 x 248)
-F5    clock tree (trial)   3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
-F6    clock tree (5x)      3          --        --        --          --       --       --          -- (median 454 ps)
-F7    global route         3          -682.5    -139,882  -164.8      0        --       --          -- (747.5 mm of wire)
-F8    clock tree (trial)   3          --        --        --          --       --       --          -- (median 390 ps, root buffer)
-F9    clock tree (7x)      3          --        --        --          --       --       --          -- (median 331 ps, spread 100 ps)
-F10   global route         3          -593.8    -130,292  -44.1       0        --       --          -- (hold repair stalled)
-F11   global route         3          -592.5    -129,721  -10.1       0        --       --          -- (hold repair stalled)
-F12   sign-off             3          -0.7      -1.1      -9.0        0        0        98,455      13,203 (core 155 x 248)
-F13a  clock tree, stopped  3          -94.7     -25,142   -93.9       --       --       --          28,389 with macros (core 163 x 261)
-F13   sign-off, ECO x3     3          +7.9      0         +6.8        0        0        100,073     13,326 (core 163 x 261)
-F14   sign-off, clean      3          +8.2      0         +4.4        0        0        100,284     13,343 (core 163 x 261)
-F15   closure round 1      3          +34.9     0         -4.6        0        0        89,950      12,798 (core 163 x 261)
-F16   sign-off, stopped    3          +18.9     0         passed      0        0        91,315      12,893 (core 161 x 258)
-F17   sign-off             3          +11.1     0         +5.8        0        0        91,348      12,699 (core 161 x 258)
-F17E  ECO, failed          3          +17.0     0         +6.3        0        178      91,509      12,723 (core 161 x 258)
-====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+=====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+Run    Stage reached        UPPER      WNS       TNS       Hold WNS    GR ovf   DRC      Cells       Area (um2)
+=====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
+F1     detailed place       5          -327.2    -12,091   -10.2       --       --       98,975      13,452 (core 163 x 259)
+F2     synthesis            3          --        --        --          --       --       81,470      10,012
+F3     floorplan (fail)     3          --        --        --          --       --       --          -- (core 155 x 248)
+F4     detailed place       3          -46.8     -141.3    -9.7        --       --       81,182      11,176 (core 155 x 248)
+F5     clock tree (trial)   3          -151.7    -15,936   -159.5      --       --       98,959      -- (skew 420 ps)
+F6     clock tree (5x)      3          --        --        --          --       --       --          -- (median 454 ps)
+F7     global route         3          -682.5    -139,882  -164.8      0        --       --          -- (747.5 mm of wire)
+F8     clock tree (trial)   3          --        --        --          --       --       --          -- (median 390 ps, root buffer)
+F9     clock tree (7x)      3          --        --        --          --       --       --          -- (median 331 ps, spread 100 ps)
+F10    global route         3          -593.8    -130,292  -44.1       0        --       --          -- (hold repair stalled)
+F11    global route         3          -592.5    -129,721  -10.1       0        --       --          -- (hold repair stalled)
+F12    sign-off             3          -0.7      -1.1      -9.0        0        0        98,455      13,203 (core 155 x 248)
+F13a   clock tree, stopped  3          -94.7     -25,142   -93.9       --       --       --          28,389 with macros (core 163 x 261)
+F13    sign-off, ECO x3     3          +7.9      0         +6.8        0        0        100,073     13,326 (core 163 x 261)
+F14    sign-off, clean      3          +8.2      0         +4.4        0        0        100,284     13,343 (core 163 x 261)
+F15    closure round 1      3          +34.9     0         -4.6        0        0        89,950      12,798 (core 163 x 261)
+F16    sign-off, stopped    3          +18.9     0         passed      0        0        91,315      12,893 (core 161 x 258)
+F17    sign-off             3          +11.1     0         +5.8        0        0        91,348      12,699 (core 161 x 258)
+F17E   ECO, failed          3          +17.0     0         +6.3        0        178      91,509      12,723 (core 161 x 258)
+F17E2  ECO, open            3          +14.8     0         +6.2        0        137      91,540      12,726 (core 161 x 258)
+=====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
 that the SDC written by the flow had widened to every HCLK path, and the
@@ -55,7 +56,11 @@ second revision built on F17's base by the clip ECO and one closure round
 on its extraction, with the figures of its own sign-off run, which failed
 (function at the clip enable's holding register, spacing markers and two
 shorts at held clock wires, slew on 10 pins); its DRC column counts the
-deck's markers.
+deck's markers. F17E2 rebuilds that revision with the netlist comparison's
+constant fault fixed, the held clock wires' patches and slew repair to 90%,
+with the figures of its sign-off run, which passed function, power and IR
+drop and failed on slew at 11 pins and on spacing markers and two shorts at
+held clock wires.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -84,3 +89,4 @@ Each run that decided something has a record of its own in this folder:
 * F16: *F16: closure flow on the outline derived again*
 * F17: *F17: base rebuilt with the fixed chain reorder*
 * F17E: *F17-ECO: clip revision on the frozen base*
+* F17E2: *F17-ECO2: clip revision rebuilt with the function fixed*
