@@ -36,6 +36,7 @@ in `runs/`, with the layout picture of each revision.
 |---|---|---|---|---|
 | Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +14.8 ps (func) | sign-off slack |
 | Hold | SS and FF, both modes | +5.8 ps (FF) | +6.2 ps (FF) | sign-off slack |
+| Shift mode | 100 MHz | +745.9 ps setup | +741.3 ps setup | sign-off slack |
 | Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.9 SS, 252.7 FF, 281.3 TT | clock report |
 | Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 79.2 SS, 73.6 FF, 74.2 TT | clock report |
 | Pin slew | 320 ps | worst 313.5 ps | **11 pins over, worst 339.5 ps** | sign-off electrical |
