@@ -17,6 +17,7 @@
 read_db $::env(HELD_INPUT)
 source flow/hold_clocks.tcl
 source flow/held_patches.tcl
+source flow/held_nets.tcl
 set block [ord::get_db_block]
 remove_fillers
 
@@ -27,14 +28,7 @@ while {[gets $file name] >= 0} {
 }
 close $file
 if {[info exists ::env(HELD_PINS)] && [file exists $::env(HELD_PINS)]} {
-    set file [open $::env(HELD_PINS)]
-    while {[gets $file pin] >= 0} {
-        if {$pin eq ""} continue
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 3006 "pin $pin has no net" }
-        lappend names [[$iterm getNet] getName]
-    }
-    close $file
+    lappend names {*}[stopped_pin_nets $::env(HELD_PINS)]
 }
 
 set rerouted 0
@@ -51,14 +45,7 @@ set clock_names {}
 foreach net [$block getNets] {
     if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend clock_names [$net getName] }
 }
-set patches [wire_patches $clock_names $::env(RESULTS_DIR)/held_fix.def]
-set held {}
-set patch_count 0
-foreach name $clock_names {
-    set entry [hold_net [$block findNet $name]]
-    incr patch_count [hold_patches $entry $patches]
-    lappend held $entry
-}
+lassign [hold_nets $clock_names $::env(RESULTS_DIR)/held_fix.def] held patch_count
 utl::info FLW 3009 "$rerouted nets to route again, [llength $held] clock nets held with $patch_count patches"
 
 set zone_margin [expr {round(0.02 * [$block getDbUnitsPerMicron])}]

@@ -37,6 +37,7 @@ F16    sign-off, stopped    3          +18.9     0         passed      0        
 F17    sign-off             3          +11.1     0         +5.8        0        0        91,348      12,699 (core 161 x 258)
 F17E   ECO, failed          3          +17.0     0         +6.3        0        178      91,509      12,723 (core 161 x 258)
 F17E2  ECO, open            3          +14.8     0         +6.2        0        137      91,540      12,726 (core 161 x 258)
+G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -60,7 +61,9 @@ deck's markers. F17E2 rebuilds that revision with the netlist comparison's
 constant fault fixed, the held clock wires' patches and slew repair to 90%,
 with the figures of its sign-off run, which passed function, power and IR
 drop and failed on slew at 11 pins and on spacing markers and two shorts at
-held clock wires.
+held clock wires. G1 to G5 are trials on F17's base that route only the
+nets that the ECO reaches and keep every other wire; each stopped with
+DRT-1231, stalled or left markers at held wires, and none went to sign-off.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -90,3 +93,4 @@ Each run that decided something has a record of its own in this folder:
 * F17: *F17: base rebuilt with the fixed chain reorder*
 * F17E: *F17-ECO: clip revision on the frozen base*
 * F17E2: *F17-ECO2: clip revision rebuilt with the function fixed*
+* G1 to G5: *F17-ECO-ROUTE: routing trials of the clip revision on F17's base*

@@ -97,7 +97,13 @@ Open (rows of `signoff/pending`):
   now carry their router patches, which removed about 250 markers, but the
   router does not check corner and end-of-line spacing against held wires.
   A stage that routes the nets at the markers again with their boxes
-  blocked (`make eco-held`) stopped twice with DRT-1231 and is a trial.
+  blocked (`make eco-held`) stopped twice with DRT-1231 and is a trial. A
+  stage that routes only the nets that the change reaches and keeps every
+  other wire (`make eco-changed`, trials G1 to G5, record
+  `runs/f17_eco_route.rst`) stopped at each try with DRT-1231 at kept nets
+  that the router had ripped up; with every unchanged net held instead,
+  the new wires met held ones at 520 markers in four sixths of the die. It
+  is a trial too, and no trial went to sign-off.
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
 - The base sign-off run's mutant draw leaves four survivors (28, 97, 99,
@@ -188,7 +194,8 @@ Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 flow variants beside the base), `make eco-rtl`, `make eco-tb`, `make
 eco-synth`, `make eco-trial` (the second revision up to global routing),
 `make eco-layout`, `make eco-held` (a trial of mending routing markers
-at the held clock tree), `make eco-compare`, `make views-base`, `make
+at the held clock tree), `make eco-changed` (a trial of routing only the
+nets that the change reaches), `make eco-compare`, `make views-base`, `make
 views-eco`,
 with `make check-floorplan`, `make place-report`, `make picture`, `make
 final-picture`, `make power-sources`, `make clock-report`, `make
