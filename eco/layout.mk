@@ -81,9 +81,24 @@ $(ECO_ROUTE_RESULTS)/6_final.odb: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
 # FF ahead of a reroute of every signal net. It repairs slew to 90% of the
 # limit, since its own reroute lengthened lane 1's scan-enable nets by 6%
 # on F17 and left 10 pins over the limit.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
+$(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_repair.sha
 	$(call closure_round,eco,$(ECO_ROUTE_RESULTS),CLOSURE_CLOCK_MOVES=none CLOSURE_HOLD_MARGIN=3 \
-	    CLOSURE_SLEW_FRACTION=0.90)
+	    CLOSURE_SLEW_FRACTION=0.90 CLOSURE_OUTPUT=6_0_round.odb)
+
+# The round routes around clock nets held as special wires, and the router
+# does not hold its wires to the corner and end-of-line rules against them
+# (339 markers on F17-ECO2). The last stage routes every signal net again
+# with the clock nets held as routing obstructions instead, against which
+# it does (flow/route_obstructed.tcl). OpenROAD reads its script as it
+# runs, so the stage runs a copy of it.
+$(STAMPS)/eco_obstructed.sha: $(STAMPS)/eco_repair.sha FORCE
+	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl,)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstructed.sha
+	cp flow/route_obstructed.tcl $(dir $@)route_obstructed.tcl
+	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" ROUTE_INPUT=$(abspath $<) ROUTE_OUTPUT=$(abspath $@) \
+	    RUN_SCRIPT=$(dir $@)route_obstructed.tcl RUN_LOG_NAME_STEM=6_0_route_obstructed run
+	test -s $@
 
 # The router does not hold new wires to every rule against the held clock
 # wires. A trial stage (make eco-held, variant eco_held) checks the die with

@@ -37,3 +37,65 @@ proc stopped_pin_nets {file_name} {
     close $file
     return $names
 }
+
+# Holds a net for a detailed route as routing obstructions: its wire's
+# shapes, its vias' shapes on each layer and its patches (held_patches.tcl)
+# become obstructions, its wire and guides are set aside and its instance
+# pins let go. Returns the entry that release_obstructed takes.
+proc obstruct_net {net patches} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set wire [$net getWire]
+    set boxes {}
+    set path [odb::new_dbWirePath]
+    set step [odb::new_dbWirePathShape]
+    set walk [odb::new_dbWirePathItr]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set origin [$via getBBox]
+                set dx [expr {[$shape xMin] - [$origin xMin]}]
+                set dy [expr {[$shape yMin] - [$origin yMin]}]
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                }
+            } else {
+                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+            lassign $patch layer x1 y1 x2 y2
+            lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+        }
+    }
+    set obstructions [lmap box $boxes { odb::dbObstruction_create $block {*}$box }]
+    set guides [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+            [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+    set pins [$net getITerms]
+    $wire detach
+    $net clearGuides
+    foreach pin $pins { $pin disconnect }
+    return [list $net $wire $pins $guides $obstructions]
+}
+
+proc release_obstructed {entry} {
+    lassign $entry net wire pins guides obstructions
+    foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+    foreach pin $pins { $pin connect $net }
+    $wire attach $net
+    foreach guide $guides {
+        lassign $guide layer via_layer box congested to_term jumper
+        set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $copy setIsConnectedToTerm $to_term
+        $copy setIsJumper $jumper
+    }
+}
