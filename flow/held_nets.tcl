@@ -38,64 +38,52 @@ proc stopped_pin_nets {file_name} {
     return $names
 }
 
-# Holds a net for a detailed route as routing obstructions: its wire's
-# shapes, its vias' shapes on each layer and its patches (held_patches.tcl)
-# become obstructions, its wire and guides are set aside and its instance
-# pins let go. Returns the entry that release_obstructed takes.
+# Holds a net for a detailed route as routing obstructions: it is held as
+# hold_net holds it (hold_clocks.tcl), its patches join the special wire
+# (held_patches.tcl), and the special wire's shapes, each via's on every
+# layer, then stand as obstructions in place of the special wire. Returns
+# the entry that release_obstructed takes: {held obstructions}.
 proc obstruct_net {net patches} {
     set block [ord::get_db_block]
-    set tech [[ord::get_db] getTech]
-    set wire [$net getWire]
-    set boxes {}
-    set path [odb::new_dbWirePath]
-    set step [odb::new_dbWirePathShape]
-    set walk [odb::new_dbWirePathItr]
-    $walk begin $wire
-    while {[$walk getNextPath $path]} {
-        while {[$walk getNextShape $step]} {
-            set shape [odb::dbWirePathShape_shape_get $step]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                set origin [$via getBBox]
-                set dx [expr {[$shape xMin] - [$origin xMin]}]
-                set dy [expr {[$shape yMin] - [$origin yMin]}]
-                foreach box [$via getBoxes] {
-                    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-                }
-            } else {
-                lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set entry [hold_net $net]
+    hold_patches $entry $patches
+    set swire [lindex $entry 2]
+    set obstructions {}
+    foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+                    [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
             }
+        } else {
+            lappend obstructions [odb::dbObstruction_create $block [$sbox getTechLayer] \
+                [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
     }
-    if {[dict exists $patches [$net getName]]} {
-        foreach patch [dict get $patches [$net getName]] {
-            lassign $patch layer x1 y1 x2 y2
-            lappend boxes [list [$tech findLayer $layer] $x1 $y1 $x2 $y2]
-        }
-    }
-    set obstructions [lmap box $boxes { odb::dbObstruction_create $block {*}$box }]
-    set guides [lmap guide [$net getGuides] {
-        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isConnectedToTerm] [$guide isJumper]
-    }]
-    set pins [$net getITerms]
-    $wire detach
-    $net clearGuides
-    foreach pin $pins { $pin disconnect }
-    return [list $net $wire $pins $guides $obstructions]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    return [list $entry $obstructions]
 }
 
-proc release_obstructed {entry} {
-    lassign $entry net wire pins guides obstructions
+# release_net destroys the held net's special wire, so an empty one
+# stands in for it
+proc release_obstructed {held} {
+    lassign $held entry obstructions
     foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-    foreach pin $pins { $pin connect $net }
-    $wire attach $net
-    foreach guide $guides {
-        lassign $guide layer via_layer box congested to_term jumper
-        set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $copy setIsConnectedToTerm $to_term
-        $copy setIsJumper $jumper
-    }
+    set net [lindex $entry 0]
+    release_net [lreplace $entry 2 2 [odb::dbSWire_create $net ROUTED]]
+}
+
+# Detailed route, release of the held nets by the procedure RELEASE, fill,
+# and the database written to OUTPUT
+proc route_held {held release drc_report output} {
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    foreach entry $held { $release $entry }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $output
 }

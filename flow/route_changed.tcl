@@ -239,10 +239,4 @@ foreach net [$block getNets] {
 lassign [hold_nets $names $::env(RESULTS_DIR)/$::env(ROUTE_STEM)_held.def] held patch_count
 utl::info FLW 4004 "[dict size $changed] nets to route, [llength $held] clock nets held with $patch_count patches"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ROUTE_STEM)_drc.rpt -droute_end_iter 64 -verbose 1
-foreach entry $held { release_net $entry }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ROUTE_OUTPUT)
+route_held $held release_net $::env(REPORTS_DIR)/$::env(ROUTE_STEM)_drc.rpt $::env(ROUTE_OUTPUT)

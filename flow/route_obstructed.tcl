@@ -38,13 +38,7 @@ foreach net [$block getNets] {
 set patches [wire_patches $names $::env(RESULTS_DIR)/route_obstructed_held.def]
 set held [lmap name $names { obstruct_net [$block findNet $name] $patches }]
 set obstruction_count 0
-foreach entry $held { incr obstruction_count [llength [lindex $entry 4]] }
+foreach entry $held { incr obstruction_count [llength [lindex $entry 1]] }
 utl::info FLW 4102 "$rerouted nets to route again, [llength $held] clock nets held as $obstruction_count obstructions"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/route_obstructed_drc.rpt -droute_end_iter 64 -verbose 1
-foreach entry $held { release_obstructed $entry }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(ROUTE_OUTPUT)
+route_held $held release_obstructed $::env(REPORTS_DIR)/route_obstructed_drc.rpt $::env(ROUTE_OUTPUT)
