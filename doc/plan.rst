@@ -504,7 +504,7 @@ stage's state and edge. The base must keep that cost plus 5 ps, that is
 5 ps, on those registers and on the line-buffer write data at SS, and
 ``scripts/recursion_reserve`` fails sign-off below it.
 
-The second revision is laid out in two stages on the base's final
+The second revision is laid out in three stages on the base's final
 database. ``eco/clip_eco.tcl`` copies the patched netlist's changed cones in,
 hangs each new flop on its stage's leaf clock net and in a scan chain
 beside a flop of that stage, legalizes only the new cells, repairs hold on
@@ -514,8 +514,11 @@ that stage's extraction then repairs slew to 90% of the limit, setup, and
 hold with 3 ps of margin, with the tree frozen (section 10.6,
 ``CLOSURE_CLOCK_MOVES = none``): no clock cell changes and every clock net
 is held through the reroute, its router patches included. The router does
-not hold new wires to every corner and end-of-line rule against held wires.
-A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
+not hold new wires to every corner and end-of-line rule against clock wires
+held as special wires, but it does against routing obstructions. A last
+stage (``flow/route_obstructed.tcl``) therefore routes every signal net
+again from its guides with each clock net held as obstructions of its
+wires, vias and patches, its pins let go, and then fills. A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
 six strips with every net in place and routes the signal nets at markers
 between two nets again around the held tree, with the markers' boxes
 blocked. It stopped twice with DRT-1231 on F17's second ECO and is not yet

@@ -111,6 +111,7 @@ is not for want of an access point in the database.
 =========
 
 No sign-off run was made on any trial. The trial target
-``make eco-changed`` (G4's form, on 8 threads) was started at the end of
-the session and was still in its first try when the session's work was
-landed; its result is not recorded.
+``make eco-changed`` (G4's form, on 8 threads) was started once more and
+stopped by hand in its placement stage, to free memory for the check that
+led to run F17-ECO3 (record *F17-ECO3: clip revision routed again around
+obstructed clock nets*); it has no result.

@@ -38,6 +38,7 @@ F17    sign-off             3          +11.1     0         +5.8        0        
 F17E   ECO, failed          3          +17.0     0         +6.3        0        178      91,509      12,723 (core 161 x 258)
 F17E2  ECO, open            3          +14.8     0         +6.2        0        137      91,540      12,726 (core 161 x 258)
 G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
+F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -64,6 +65,11 @@ drop and failed on slew at 11 pins and on spacing markers and two shorts at
 held clock wires. G1 to G5 are trials on F17's base that route only the
 nets that the ECO reaches and keep every other wire; each stopped with
 DRT-1231, stalled or left markers at held wires, and none went to sign-off.
+F17E3 routes every signal net of F17E2 once more with the clock nets held
+as routing obstructions, with the figures of its sign-off run: drc passed
+(the run failed only on that group's stale pending row), and routing (6
+markers, 2 of them shorts), lvs (the 2 shorts) and slew (4 pins at SS,
+322.1 ps) stayed open.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -94,3 +100,4 @@ Each run that decided something has a record of its own in this folder:
 * F17E: *F17-ECO: clip revision on the frozen base*
 * F17E2: *F17-ECO2: clip revision rebuilt with the function fixed*
 * G1 to G5: *F17-ECO-ROUTE: routing trials of the clip revision on F17's base*
+* F17E3: *F17-ECO3: clip revision routed again around obstructed clock nets*

@@ -17,33 +17,37 @@ release bars, and again, with the lock compared, from a clean checkout
 after `make signoff` found every stage of both revisions current (SIGNOFF
 PASS; every own check passing). It is frozen at that layout (macros, pins,
 power grid and clock tree). The second revision was rebuilt on it (run
-F17-ECO2). Its final netlist now matches the patched RTL and its
-synthesis, passes every gate-level run, and gives power and IR drop within
-the limits, with 213 changes of the 250 allowed and every own check
-passing. Its sign-off run ends SIGNOFF OPEN (26 groups passed): slew at 11
-scan-enable pins of lane 1 (339.5 ps against 320 ps) and spacing markers
-and two shorts where the reroute meets the held clock wires remain open,
-as rows of `signoff/pending`.
+F17-ECO2) and routed once more with its clock nets held as routing
+obstructions (run F17-ECO3). Its final netlist matches the patched RTL and
+its synthesis, passes every gate-level run, and gives power and IR drop
+within the limits, with 213 changes of the 250 allowed, no DRC marker and
+every own check passing. Its sign-off run ends SIGNOFF FAIL (26 groups
+passed): the drc group passed but still had a pending row, which the run
+asks to remove (removed since, no run after that), and slew at 4
+scan-enable pins of lane 1 (322.1 ps against 320 ps), 6 routing markers
+and two shorts at held clock wires remain open, as rows of
+`signoff/pending`.
 
 The targets and the measured figures of both revisions are listed below.
 The base's figures come from run F17 (layout of commit 9dd58b3's flow;
 sign-off from a clean checkout of commit 19c66ca, release run with the
-same figures at commit 564ab83), the eco revision's from run F17-ECO2
-(layout of commit 19c66ca's flow, sign-off at commit 62ad08b). Records are
-in `runs/`, with the layout picture of each revision.
+same figures at commit 564ab83), the eco revision's from run F17-ECO3
+(layout of run F17-ECO2, from commit 19c66ca's flow, and the last stage
+of commit be9c4f5; sign-off at commit c43338c). Records are in `runs/`,
+with the layout picture of each revision.
 
-| Target | Specification | Base (F17) | Eco revision (F17-ECO2) | Source |
+| Target | Specification | Base (F17) | Eco revision (F17-ECO3) | Source |
 |---|---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +14.8 ps (func) | sign-off slack |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.2 ps (FF) | sign-off slack |
-| Shift mode | 100 MHz | +745.9 ps setup | +741.3 ps setup | sign-off slack |
-| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.9 SS, 252.7 FF, 281.3 TT | clock report |
-| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 79.2 SS, 73.6 FF, 74.2 TT | clock report |
-| Pin slew | 320 ps | worst 313.5 ps | **11 pins over, worst 339.5 ps** | sign-off electrical |
+| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +11.7 ps (func) | sign-off slack |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +5.9 ps (FF) | sign-off slack |
+| Shift mode | 100 MHz | +745.9 ps setup | +746.2 ps setup | sign-off slack |
+| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.6 SS, 252.3 FF, 280.9 TT | clock report |
+| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 78.8 SS, 73.5 FF, 73.8 TT | clock report |
+| Pin slew | 320 ps | worst 313.5 ps | **4 pins over at SS (worst 322.1 ps), 6 at FF** | sign-off electrical |
 | Function | final netlist equals its RTL | 13,186 of 13,186 registers | 13,221 of 13,221 registers against the patched synthesis; the patched RTL proved except 2 holding-register points, which rest on 64 random runs; 24 of 24 gate-level runs | sign-off equivalence |
 | Static IR drop | 3% per rail | VDD 2.17%, VSS 1.92% | VDD 2.20%, VSS 1.93% | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | **137 DRC markers** (M2.S.6, M3.S.6), **339 routing markers, 2 shorts** | sign-off |
-| Power | -- | 85.26 mW at SS on the workload | 85.99 mW at SS on the workload | sign-off power |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0 DRC markers, **6 routing markers, 2 shorts** | sign-off |
+| Power | -- | 85.26 mW at SS on the workload | 85.98 mW at SS on the workload | sign-off power |
 | Size | about 50,000 cells, estimated | 91,348 placed | 91,540 placed | sign-off size |
 | Die area | at most 44,460 um2 | 43,290 um2 | 43,290 um2 | sign-off goals |
 | Utilization | 52% of the free core | 52.4% | 52.5% | layout check |
@@ -75,35 +79,43 @@ Closed at this commit:
   5,576 after the tree and 23 after global routing (12,399 and 1,698 on
   F14).
 - The base's one-page summary (`doc/summary_base.rst`) and hand-off views
-  of both revisions (`make views-base`, `make views-eco`, read back).
+  of both revisions (`make views-base`, `make views-eco`, read back; the
+  second revision's views and summary are run F17-ECO2's and were not
+  built again for F17-ECO3).
 - The second revision's specification, model, cases, RTL and testbench
-  patches, and on its layout (run F17-ECO2): equivalence with the patched
+  patches, and on its layout (run F17-ECO3): equivalence with the patched
   synthesis and the patched RTL, every gate-level run, power and IR drop,
-  timing at every corner and mode, the frozen items, the change count (213
-  of 250), the clock report, the scan shift check through every chain with
-  the new flops, the layout check and the reset simulation. Every own check
-  has a planted fault. Its one-page summary is `doc/summary_eco.rst`.
+  timing at every corner and mode, DRC (0 markers judged; 137 on
+  F17-ECO2), the frozen items, the change count (213 of 250), the clock
+  report, the scan shift check through every chain with the new flops, the
+  layout check and the reset simulation. Every own check has a planted
+  fault. Its one-page summary is `doc/summary_eco.rst` (F17-ECO2's
+  figures).
 
 Open (rows of `signoff/pending`):
 
-- The second revision is not signed off (run F17-ECO2), and `signoff run
-  --release` has not run on it. Release 1.0 is not declared.
-- Slew at 11 scan-enable pins of lane 1's leaf clock gates, up to 339.5 ps
-  against 320 ps. The closure round repairs slew on the previous stage's
-  extraction and then routes every signal net again around the held tree,
-  which lengthens those nets.
-- Spacing markers and two shorts where signal wires meet the held clock
-  wires (339 in the routing check, two of them the shorts). The held copies
-  now carry their router patches, which removed about 250 markers, but the
-  router does not check corner and end-of-line spacing against held wires.
-  A stage that routes the nets at the markers again with their boxes
-  blocked (`make eco-held`) stopped twice with DRT-1231 and is a trial. A
-  stage that routes only the nets that the change reaches and keeps every
-  other wire (`make eco-changed`, trials G1 to G5, record
-  `runs/f17_eco_route.rst`) stopped at each try with DRT-1231 at kept nets
-  that the router had ripped up; with every unchanged net held instead,
-  the new wires met held ones at 520 markers in four sixths of the die. It
-  is a trial too, and no trial went to sign-off.
+- The second revision is not signed off (run F17-ECO3: SIGNOFF FAIL, on
+  the drc group's stale pending row alone besides the open rows below; the
+  row is removed and no run has followed), and `signoff run --release`
+  has not run on it. Release 1.0 is not declared.
+- Slew at 4 scan-enable pins of lane 1's leaf clock gates at SS, up to
+  322.1 ps against 320 ps (6 at FF, 325.3 ps). The closure round repairs
+  slew to 90% on the previous stage's extraction, and the round's and the
+  last stage's routings of every signal net lengthen those nets again.
+- Six routing markers, two of them shorts, at held clock wires (339 on
+  F17-ECO2). Routed with the clock nets held as routing obstructions
+  instead of special wires, the router keeps to the corner and end-of-line
+  rules except at one place (4 markers) that it did not report. The two
+  shorts are the same as in every routing of the revision: one is the
+  scan-enable net of the new flop `u_lane0/pick_clip`, which ends on the
+  M2 track of the leaf clock wire beside it; they are not traced further.
+  A stage that routes the nets at markers again with their boxes blocked
+  (`make eco-held`) stopped twice with DRT-1231, and one that routes only
+  the nets that the change reaches (`make eco-changed`, trials G1 to G5,
+  record `runs/f17_eco_route.rst`) stopped at each try with DRT-1231 at
+  kept nets that the router had ripped up; both are trials.
+- The build folder's ECO stages ahead of the round hold the trials'
+  databases, so the next `make eco-layout` there rebuilds the revision.
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
 - The base sign-off run's mutant draw leaves four survivors (28, 97, 99,
@@ -150,9 +162,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 62ad08b with an empty HOME it passed 7 of 7
-steps on 8 threads in 16 minutes, beside a sign-off run. Later commits
-change documents and run records only.
+On a clean clone of commit c43338c with an empty HOME it passed 7 of 7
+steps on 8 threads in 19 minutes, beside a sign-off run. Later commits change documents,
+run records and `signoff/pending` only.
 
 Sign-off:
 
