@@ -16,6 +16,9 @@ source constraints/depth_completion.flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
+source flow/hold_clocks.tcl
+source flow/held_patches.tcl
+source flow/pin_clearance.tcl
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
@@ -465,18 +468,36 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
+# The clock nets' wires, binned for the pin clearance (flow/pin_clearance.tcl)
+proc eco_clock_bins {} {
+    if {![info exists ::clock_bins]} {
+        set names {}
+        foreach net [$::block getNets] {
+            if {[clock_net $net] && [$net getWire] ne "NULL"} { lappend names [$net getName] }
+        }
+        set ::clock_bins [clearance_boxes $names [wire_patches $names $::env(OBJECTS_DIR)/clip_clock.def]]
+    }
+    return $::clock_bins
+}
+
 # Only new cells move. Every other cell stays locked through the
-# legalization.
+# legalization. A new cell whose M2 pins come too close to a clock wire,
+# which keeps its place, then moves to a row nearby.
 proc eco_legalize {} {
     set locked {}
+    set movable {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![dict exists $::before [$inst getName]] || [dict exists $::is_added [$inst getName]]} continue
+        if {![dict exists $::before [$inst getName]] || [dict exists $::is_added [$inst getName]]} {
+            if {[string match CORE* [[$inst getMaster] getType]]} { lappend movable $inst }
+            continue
+        }
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    clearance_clear $movable [eco_clock_bins] clip
     check_placement -verbose
 }
 eco_legalize

@@ -10,7 +10,7 @@ ECO_ROUTE_RESULTS = $(WORK)/results/asap7/depth_completion/eco_route
 ECO_RESULTS       = $(WORK)/results/asap7/depth_completion/eco
 ECO_TRIAL_RESULTS = $(WORK)/results/asap7/depth_completion/eco_trial
 ECO_NETLIST       = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
-ECO_SCRIPTS       = eco/clip_eco.tcl flow/hold_clocks.tcl flow/setup.tcl \
+ECO_SCRIPTS       = eco/clip_eco.tcl flow/hold_clocks.tcl flow/held_patches.tcl flow/pin_clearance.tcl flow/setup.tcl \
                     scripts/eco_compare/netlist_diff.py scripts/eco_compare/spef_filter.py
 
 .PHONY: eco-synth eco-layout eco-trial eco-compare
@@ -92,7 +92,7 @@ $(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_rep
 # it does (flow/route_obstructed.tcl). OpenROAD reads its script as it
 # runs, so the stage runs a copy of it.
 $(STAMPS)/eco_obstructed.sha: $(STAMPS)/eco_repair.sha FORCE
-	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl,)
+	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl flow/pin_clearance.tcl flow/slew_split.tcl,)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstructed.sha
 	cp flow/route_obstructed.tcl $(dir $@)route_obstructed.tcl
