@@ -507,7 +507,11 @@ stage's state and edge. The base must keep that cost plus 5 ps, that is
 The second revision is laid out in three stages on the base's final
 database. ``eco/clip_eco.tcl`` copies the patched netlist's changed cones in,
 hangs each new flop on its stage's leaf clock net and in a scan chain
-beside a flop of that stage, legalizes only the new cells, repairs hold on
+beside a flop of that stage, legalizes only the new cells, moves any new
+cell whose M2 pins would lie on the track of a clock wire within the
+end-to-end spacing to the nearest free site (``flow/pin_clearance.tcl``;
+on F17-ECO3 three new scan flops lay so, and gave two shorts and one
+cluster of markers that no route mended), repairs hold on
 the new paths and routes every signal net again from its guides while the
 clock nets are held as special wires (``eco_route``). One closure round on
 that stage's extraction then repairs slew to 90% of the limit, setup, and
@@ -518,7 +522,12 @@ not hold new wires to every corner and end-of-line rule against clock wires
 held as special wires, but it does against routing obstructions. A last
 stage (``flow/route_obstructed.tcl``) therefore routes every signal net
 again from its guides with each clock net held as obstructions of its
-wires, vias and patches, its pins let go, and then fills. A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
+wires, vias and patches, its pins let go, and then fills. Ahead of that
+route it extracts the round's routing, splits every signal net with a pin
+over 95% of the slew limit at SS into groups of at most 12 loads behind
+buffers (``flow/slew_split.tcl``), since the round judges the nets that it
+adds without their wires, and checks the pin clearance again, stopping on
+a cell that is too close and on a held clock net. A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
 six strips with every net in place and routes the signal nets at markers
 between two nets again around the held tree, with the markers' boxes
 blocked. It stopped twice with DRT-1231 on F17's second ECO and is not yet

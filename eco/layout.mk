@@ -92,7 +92,7 @@ $(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_rep
 # it does (flow/route_obstructed.tcl). OpenROAD reads its script as it
 # runs, so the stage runs a copy of it.
 $(STAMPS)/eco_obstructed.sha: $(STAMPS)/eco_repair.sha FORCE
-	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl flow/pin_clearance.tcl flow/slew_split.tcl,)
+	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl flow/pin_clearance.tcl flow/slew_split.tcl flow/extract_spef.tcl,)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstructed.sha
 	cp flow/route_obstructed.tcl $(dir $@)route_obstructed.tcl

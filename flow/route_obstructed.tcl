@@ -56,10 +56,14 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 remove_fillers
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction runs in a session of its own (flow/extract_spef.tcl),
+# since the extractor orders the wires that it reads, the clock nets'
+# included, and those must stay as the base wrote them.
 set spef_file $::env(RESULTS_DIR)/route_obstructed_input.spef
-write_spef $spef_file
+set openroad openroad
+if {[info exists ::env(OPENROAD_EXE)]} { set openroad $::env(OPENROAD_EXE) }
+exec env ODB_FILE=$::env(ROUTE_INPUT) SPEF_FILE=$spef_file $openroad \
+    -no_init -no_splash -threads [ord::thread_count] -exit flow/extract_spef.tcl >@ stdout 2>@ stderr
 read_spef $spef_file
 file delete $spef_file
 
