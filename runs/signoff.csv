@@ -14,16 +14,16 @@ depth_completion,synth_cells,81483
 depth_completion,timed_endpoints,61313
 depth_completion,wire_length_um,592125
 depth_completion-eco,bench_lane_pixels_per_kcycle,1000
-depth_completion-eco,cell_area_um2,12725.7
+depth_completion-eco,cell_area_um2,12726.6
 depth_completion-eco,core_area_um2,41463.7
 depth_completion-eco,die_area_um2,43290.5
 depth_completion-eco,excepted_endpoints,7204
 depth_completion-eco,exceptions,11
-depth_completion-eco,hold_slack_ns,0.005916
+depth_completion-eco,hold_slack_ns,0.006487
 depth_completion-eco,max_delays_ns,11.122
 depth_completion-eco,period_ns,1.122
-depth_completion-eco,power_mw,85.9793
-depth_completion-eco,setup_slack_ns,0.011743
+depth_completion-eco,power_mw,85.9798
+depth_completion-eco,setup_slack_ns,0.010768
 depth_completion-eco,synth_cells,81508
 depth_completion-eco,timed_endpoints,61453
-depth_completion-eco,wire_length_um,594751
+depth_completion-eco,wire_length_um,594924
