@@ -49,9 +49,8 @@ macro clock pins at each corner, from the project's clock report on the
 revision's final layout.
 
 The base's figures come from the clock report of run F17's sign-off
-(commit efbe8eb), and the eco revision's from the clock report of its own
-sign-off run (run F17-ECO2, commit 62ad08b), whose layout is not signed
-off.
+(commit efbe8eb), and the eco revision's from the clock report of its
+sign-off run (run F17-ECO4, a clean clone of commit f61af77).
 
 ========  ======  ===============================  ===============================
 Revision  Corner  ``core_clk`` min / mean / max    ``HCLK`` min / mean / max
@@ -59,9 +58,9 @@ Revision  Corner  ``core_clk`` min / mean / max    ``HCLK`` min / mean / max
 base      SS      259.6 / 285.8 / 334.0            109.2 / 113.2 / 118.7
 base      TT      207.0 / 229.4 / 276.7            82.1 / 86.0 / 91.5
 base      FF      179.1 / 200.1 / 248.5            68.2 / 72.4 / 78.2
-eco       SS      259.8 / 287.1 / 338.9            109.4 / 113.3 / 118.8
-eco       TT      207.1 / 230.5 / 281.3            82.2 / 86.2 / 91.6
-eco       FF      179.1 / 201.1 / 252.7            68.3 / 72.5 / 78.3
+eco       SS      259.7 / 287.0 / 338.7            109.4 / 113.3 / 118.8
+eco       TT      207.1 / 230.5 / 280.9            82.2 / 86.1 / 91.6
+eco       FF      179.0 / 201.1 / 252.3            68.3 / 72.4 / 78.2
 ========  ======  ===============================  ===============================
 
 The one-page summary of each signed-off revision gives the same figures

@@ -39,6 +39,7 @@ F17E   ECO, failed          3          +17.0     0         +6.3        0        
 F17E2  ECO, open            3          +14.8     0         +6.2        0        137      91,540      12,726 (core 161 x 258)
 G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
 F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
+F17E4  ECO, sign-off         3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -69,7 +70,10 @@ F17E3 routes every signal net of F17E2 once more with the clock nets held
 as routing obstructions, with the figures of its sign-off run: drc passed
 (the run failed only on that group's stale pending row), and routing (6
 markers, 2 of them shorts), lvs (the 2 shorts) and slew (4 pins at SS,
-322.1 ps) stayed open.
+322.1 ps) stayed open. F17E4 rebuilds the revision from its eco_route
+stage with new cells kept clear of the held clock wires and the last
+stage's slew split, with the figures of its sign-off run from a clean
+clone, which passed every group.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -101,3 +105,4 @@ Each run that decided something has a record of its own in this folder:
 * F17E2: *F17-ECO2: clip revision rebuilt with the function fixed*
 * G1 to G5: *F17-ECO-ROUTE: routing trials of the clip revision on F17's base*
 * F17E3: *F17-ECO3: clip revision routed again around obstructed clock nets*
+* F17E4: *F17-ECO4: clip revision with its new cells clear of the clock wires*

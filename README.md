@@ -11,50 +11,48 @@ carries the ISP's clip flag gives saturated distance and no depth
 
 ![Routed base, run F17: lanes in colour, macros labelled, clock trunk in white](runs/f17_final.png)
 
-**The base is signed off; the second revision is not, and release 1.0 is
-not declared.** The base of run F17 passed the sign-off command with the
-release bars, and again, with the lock compared, from a clean checkout
-after `make signoff` found every stage of both revisions current (SIGNOFF
-PASS; every own check passing). It is frozen at that layout (macros, pins,
-power grid and clock tree). The second revision was rebuilt on it (run
-F17-ECO2) and routed once more with its clock nets held as routing
-obstructions (run F17-ECO3). Its final netlist matches the patched RTL and
-its synthesis, passes every gate-level run, and gives power and IR drop
-within the limits, with 213 changes of the 250 allowed, no DRC marker and
-every own check passing. Its sign-off run ends SIGNOFF FAIL (26 groups
-passed): the drc group passed but still had a pending row, which the run
-asks to remove (removed since, no run after that), and slew at 4
-scan-enable pins of lane 1 (322.1 ps against 320 ps), 6 routing markers
-and two shorts at held clock wires remain open, as rows of
-`signoff/pending`.
+**Release 1.0 is declared at this commit: both revisions are signed off.**
+The base of run F17 and the
+second revision of run F17-ECO4 pass the sign-off command (SIGNOFF PASS),
+with every own check passing. `make signoff` on a clean clone of commit
+f61af77 found every stage of both revisions current and gave SIGNOFF PASS
+for both. Both also passed with the release bars, with the lock and the
+record compared: the base at commit 564ab83, and the second revision at
+commit fac8247 (SIGNOFF PASS, 31 groups passed). The base
+is frozen at its layout (macros, pins, power grid and clock tree), and the
+second revision is built on it by a scripted ECO with 220 changes of the
+250 allowed.
 
 The targets and the measured figures of both revisions are listed below.
-The base's figures come from run F17 (layout of commit 9dd58b3's flow;
-sign-off from a clean checkout of commit 19c66ca, release run with the
-same figures at commit 564ab83), the eco revision's from run F17-ECO3
-(layout of run F17-ECO2, from commit 19c66ca's flow, and the last stage
-of commit be9c4f5; sign-off at commit c43338c). Records are in `runs/`,
-with the layout picture of each revision.
 
-| Target | Specification | Base (F17) | Eco revision (F17-ECO3) | Source |
+- Base figures: run F17. The layout comes from commit 9dd58b3's flow. Its
+  sign-off ran from a clean checkout of commit 19c66ca, and its release run
+  (same figures) at commit 564ab83.
+- Eco revision figures: run F17-ECO4. The layout comes from commit
+  6af24cf's flow, with the last stage of commit f61af77. Its sign-off ran
+  from a clean clone of commit f61af77, and the record is commit fac8247.
+
+Records are in `runs/`, with the layout picture of each revision.
+
+| Target | Specification | Base (F17) | Eco revision (F17-ECO4) | Source |
 |---|---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +11.7 ps (func) | sign-off slack |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +5.9 ps (FF) | sign-off slack |
-| Shift mode | 100 MHz | +745.9 ps setup | +746.2 ps setup | sign-off slack |
-| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.6 SS, 252.3 FF, 280.9 TT | clock report |
-| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 78.8 SS, 73.5 FF, 73.8 TT | clock report |
-| Pin slew | 320 ps | worst 313.5 ps | **4 pins over at SS (worst 322.1 ps), 6 at FF** | sign-off electrical |
+| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +10.8 ps (func) | sign-off slack |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | sign-off slack |
+| Shift mode | 100 MHz | +745.9 ps setup | +746.7 ps setup | sign-off slack |
+| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.7 SS, 252.3 FF, 280.9 TT | clock report |
+| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 79.0 SS, 73.3 FF, 73.8 TT | clock report |
+| Pin slew | 320 ps | worst 313.5 ps | worst 302.9 ps at SS, 306.5 ps at FF | sign-off electrical |
 | Function | final netlist equals its RTL | 13,186 of 13,186 registers | 13,221 of 13,221 registers against the patched synthesis; the patched RTL proved except 2 holding-register points, which rest on 64 random runs; 24 of 24 gate-level runs | sign-off equivalence |
 | Static IR drop | 3% per rail | VDD 2.17%, VSS 1.92% | VDD 2.20%, VSS 1.93% | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0 DRC markers, **6 routing markers, 2 shorts** | sign-off |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | sign-off |
 | Power | -- | 85.26 mW at SS on the workload | 85.98 mW at SS on the workload | sign-off power |
-| Size | about 50,000 cells, estimated | 91,348 placed | 91,540 placed | sign-off size |
+| Size | about 50,000 cells, estimated | 91,348 placed | 91,547 placed | sign-off size |
 | Die area | at most 44,460 um2 | 43,290 um2 | 43,290 um2 | sign-off goals |
 | Utilization | 52% of the free core | 52.4% | 52.5% | layout check |
 | Scan | 16 chains, flushed | 16 of 16 | 16 of 16 (851 to 856 flops, 35 new flops behind their listed flops) | scan shift |
 | Reset | no control output unknown after reset | 226 of 226 | 226 of 226 (patched RTL) | reset simulation |
 | Recursion reserve | the clip change's cost plus 5 ps at SS | 143.0 ps at least | -- | recursion reserve |
-| Second revision | at most 250 cells added, removed, moved or resized; macros, pins, grid and clock tree kept | -- | 213 (202 added, 10 removed, 1 resized); macros, pins, special nets and 4,533 clock nets unchanged, 35 leaf nets routed again for new flops | ECO comparison, sign-off frozen |
+| Second revision | at most 250 cells added, removed, moved or resized; macros, pins, grid and clock tree kept | -- | 220 (209 added, 10 removed, 1 resized); macros, pins, special nets and 4,533 clock nets unchanged, 35 leaf nets routed again for new flops | ECO comparison, sign-off frozen |
 
 ## RTL freeze
 
@@ -80,42 +78,36 @@ Closed at this commit:
   F14).
 - The base's one-page summary (`doc/summary_base.rst`) and hand-off views
   of both revisions (`make views-base`, `make views-eco`, read back; the
-  second revision's views and summary are run F17-ECO2's and were not
-  built again for F17-ECO3).
-- The second revision's specification, model, cases, RTL and testbench
-  patches, and on its layout (run F17-ECO3): equivalence with the patched
-  synthesis and the patched RTL, every gate-level run, power and IR drop,
-  timing at every corner and mode, DRC (0 markers judged; 137 on
-  F17-ECO2), the frozen items, the change count (213 of 250), the clock
-  report, the scan shift check through every chain with the new flops, the
-  layout check and the reset simulation. Every own check has a planted
-  fault. Its one-page summary is `doc/summary_eco.rst` (F17-ECO2's
-  figures).
+  second revision's views were written again for F17-ECO4 by that run's
+  `make signoff`).
+- The second revision (run F17-ECO4): SIGNOFF PASS from a clean clone of
+  commit f61af77 by `make signoff`, with no row in `signoff/pending`, and
+  every own check passing. Those checks are the ECO comparison (220 of 250
+  changes, every clock net's wire unchanged), the clock report, the scan
+  shift check through every chain with the new flops, the layout check
+  and the reset simulation. The layout has 0 routing markers, 0 DRC
+  markers and 0 shorts (F17-ECO3: 6, 0 and 2). Slew is at most 306.5 ps
+  (F17-ECO3: 325.3 ps). `runs/signoff.csv` is recorded. Its one-page
+  summary is `doc/summary_eco.rst`. Every own check has a planted fault.
+- The causes of F17-ECO3's open items (record *F17-ECO4: clip revision
+  with its new cells clear of the clock wires*):
+  - Its two shorts and one cluster of four markers were M2 scan-enable
+    rails of new flops on the tracks of held leaf clock wires. The ECO now
+    keeps its new cells clear of the clock wires (`flow/pin_clearance.tcl`).
+  - Its slew misses were on one scan-enable net that the round had added.
+    The last stage now splits nets over 95% of the limit on the round's
+    extraction (`flow/slew_split.tcl`).
 
-Open (rows of `signoff/pending`):
+Open:
 
-- The second revision is not signed off (run F17-ECO3: SIGNOFF FAIL, on
-  the drc group's stale pending row alone besides the open rows below; the
-  row is removed and no run has followed), and `signoff run --release`
-  has not run on it. Release 1.0 is not declared.
-- Slew at 4 scan-enable pins of lane 1's leaf clock gates at SS, up to
-  322.1 ps against 320 ps (6 at FF, 325.3 ps). The closure round repairs
-  slew to 90% on the previous stage's extraction, and the round's and the
-  last stage's routings of every signal net lengthen those nets again.
-- Six routing markers, two of them shorts, at held clock wires (339 on
-  F17-ECO2). Routed with the clock nets held as routing obstructions
-  instead of special wires, the router keeps to the corner and end-of-line
-  rules except at one place (4 markers) that it did not report. The two
-  shorts are the same as in every routing of the revision: one is the
-  scan-enable net of the new flop `u_lane0/pick_clip`, which ends on the
-  M2 track of the leaf clock wire beside it; they are not traced further.
-  A stage that routes the nets at markers again with their boxes blocked
-  (`make eco-held`) stopped twice with DRT-1231, and one that routes only
-  the nets that the change reaches (`make eco-changed`, trials G1 to G5,
-  record `runs/f17_eco_route.rst`) stopped at each try with DRT-1231 at
-  kept nets that the router had ripped up; both are trials.
-- The build folder's ECO stages ahead of the round hold the trials'
-  databases, so the next `make eco-layout` there rebuilds the revision.
+- The trial stages `make eco-held` and `make eco-changed` stopped with
+  DRT-1231 and are not part of the flow (records *F17-ECO2: clip revision
+  rebuilt with the function fixed* and *F17-ECO-ROUTE: routing trials of
+  the clip revision on F17's base*).
+- The last stage's router ended with 1 end-of-line keep-out marker on M3
+  against a held clock wire. The sign-off command's routing check found
+  none there. Those checks are the command's own, and the project runs no
+  second one.
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
 - The base sign-off run's mutant draw leaves four survivors (28, 97, 99,
@@ -162,9 +154,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit c43338c with an empty HOME it passed 7 of 7
-steps on 8 threads in 19 minutes, beside a sign-off run. Later commits change documents,
-run records and `signoff/pending` only.
+On a clean clone of commit f61af77 with an empty HOME it passed 7 of 7
+steps on 8 threads in 14 minutes, beside a sign-off run. Later commits
+change documents, run records and `runs/signoff.csv` only.
 
 Sign-off:
 
@@ -174,8 +166,11 @@ builds the base to GDS (`make final`), closes its timing with the scripted
 ECO rounds on the routed database (`make closure`, section 10.6 of the
 specification), builds the second revision on that layout (`make
 eco-layout`: the patched RTL is synthesized with the base's settings,
-`eco/clip_eco.tcl` copies the change into the routed database, and one
-closure round with the tree frozen and held repairs it on its extraction),
+`eco/clip_eco.tcl` copies the change into the routed database and keeps
+its new cells clear of the clock wires, one closure round with the tree
+frozen and held repairs it on its extraction, and a last stage splits
+slow nets and routes every signal net again around the clock nets held
+as routing obstructions),
 writes the hand-off views of both (`make views`), then runs
 `scripts/signoff.sh base` and `scripts/signoff.sh eco` side by side on half
 the threads each: the sign-off command with `--record` on
@@ -183,7 +178,8 @@ the threads each: the sign-off command with `--record` on
 and beside each the project's own checks, which cover what the command
 does not measure. Every stage is redone only when the content of its
 inputs changes. From F14's placement the base takes about 2 h 10 min on 12
-threads (F16), the second revision about 1 h 30 min (F17-ECO2), and each
+threads (F16), the second revision about 2 h 10 min on 8 threads
+(F17-ECO4, from its eco_route stage), and each
 detailed route peaks at about 31 to 36 GB of memory, so no sign-off run
 should run beside one. `make release` runs both sign-offs again with the
 release bars (`--release`), which compare the figures with the record that
