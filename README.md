@@ -12,8 +12,8 @@ carries the ISP's clip flag gives saturated distance and no depth
 ![Routed base, run F17: lanes in colour, macros labelled, clock trunk in white](runs/f17_final.png)
 
 **Release 1.0 is declared at this commit: both revisions are signed off.**
-The base of run F17 and the
-second revision of run F17-ECO4 pass the sign-off command (SIGNOFF PASS),
+The base of run F17 and the second revision of run F17-ECO4 pass the
+sign-off command (SIGNOFF PASS),
 with every own check passing. `make signoff` on a clean clone of commit
 f61af77 found every stage of both revisions current and gave SIGNOFF PASS
 for both. Both also passed with the release bars, with the lock and the
