@@ -231,32 +231,6 @@ clock-report:
 include scripts/recursion_reserve/reserve.mk
 
 # --------------------------------------------------------------------------
-# Sign-off
-# --------------------------------------------------------------------------
-
-# Every check runs even after a failure, and the summary line decides.
-# Both revisions are signed off side by side, each on half the threads
-# (about 18 GB each at this size), and either failure fails the target.
-.PHONY: signoff release
-SIGNOFF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-
-define both_signoffs
-	mkdir -p build/signoff
-	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh base $(1) > build/signoff/base.out 2>&1 & base_job=$$!; \
-	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh eco $(1) > build/signoff/eco.out 2>&1; eco=$$?; \
-	wait $$base_job; base=$$?; \
-	cat build/signoff/base.out build/signoff/eco.out; \
-	test $$base -eq 0 && test $$eco -eq 0
-endef
-
-signoff: closure eco-layout views
-	$(call both_signoffs,)
-
-# The same runs with the release bars, under which no item may be open
-release: closure eco-layout views
-	$(call both_signoffs,--release)
-
-# --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
 
@@ -270,3 +244,78 @@ ci:
 
 include eco/patch.mk
 include eco/layout.mk
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+.PHONY: base-layout signoff release signoff-base signoff-eco release-base release-eco power-sources-check
+
+base-layout: closure views-base
+
+# Files of a stage that the stage's last step writes beside its database.
+# A missing one stops the sign-off here instead of failing a group there.
+$(RESULTS)/1_2_yosys.v: $(RESULTS)/1_synth.odb
+	test -s $@
+
+$(addprefix $(CLOSURE_RESULTS)/6_final.,gds spef v): $(CLOSURE_RESULTS)/6_final.odb
+	test -s $@
+
+$(addprefix $(ECO_RESULTS)/6_final.,gds spef v): $(ECO_RESULTS)/6_final.odb
+	test -s $@
+
+$(ECO_ROUTE_RESULTS)/clip_scan.txt: $(ECO_ROUTE_RESULTS)/6_1_fill.odb
+	test -s $@
+
+# The feed points are committed, since both configurations include them.
+# They are written again from the floorplan and must come out the same.
+POWER_SOURCES_CHECK = $(WORK)/power_sources/depth_completion.power.toml
+
+$(POWER_SOURCES_CHECK): $(RESULTS)/2_floorplan.odb flow/power_sources.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$< SOURCES_FILE=$@ $(OPENROAD) flow/power_sources.tcl
+
+power-sources-check: $(POWER_SOURCES_CHECK)
+	cmp $< signoff/depth_completion.power.toml || \
+	    { echo "signoff/depth_completion.power.toml is not the floorplan's: run make power-sources"; exit 1; }
+
+# Every file that a configuration, its faults and the own checks read
+SIGNOFF_INPUTS_BASE = $(RESULTS)/1_2_yosys.v $(addprefix $(CLOSURE_RESULTS)/6_final.,odb gds spef) \
+                      views-base power-sources-check
+SIGNOFF_INPUTS_ECO  = $(ECO_NETLIST) $(addprefix $(ECO_RESULTS)/6_final.,odb gds) \
+                      $(ECO_ROUTE_RESULTS)/clip_scan.txt $(CLOSURE_RESULTS)/6_final.odb \
+                      eco-rtl eco-tb views-eco power-sources-check
+
+# One revision on every thread
+signoff-base: $(SIGNOFF_INPUTS_BASE)
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base
+
+signoff-eco: $(SIGNOFF_INPUTS_ECO)
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco
+
+release-base: $(SIGNOFF_INPUTS_BASE)
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh base --release
+
+release-eco: $(SIGNOFF_INPUTS_ECO)
+	WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh eco --release
+
+# Both revisions side by side, each on half the threads (about 18 GB each
+# at this size). Every check runs even after a failure, and either
+# failure fails the target.
+SIGNOFF_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+
+define both_signoffs
+	mkdir -p build/signoff
+	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh base $(1) > build/signoff/base.out 2>&1 & base_job=$$!; \
+	WORK=$(WORK) NUM_CORES=$(SIGNOFF_CORES) scripts/signoff.sh eco $(1) > build/signoff/eco.out 2>&1; eco=$$?; \
+	wait $$base_job; base=$$?; \
+	cat build/signoff/base.out build/signoff/eco.out; \
+	test $$base -eq 0 && test $$eco -eq 0
+endef
+
+signoff: $(SIGNOFF_INPUTS_BASE) $(SIGNOFF_INPUTS_ECO)
+	$(call both_signoffs,)
+
+# The same runs with the release bars, under which no item may be open
+release: $(SIGNOFF_INPUTS_BASE) $(SIGNOFF_INPUTS_ECO)
+	$(call both_signoffs,--release)

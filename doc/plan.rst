@@ -527,18 +527,7 @@ route it extracts the round's routing, splits every signal net with a pin
 over 95% of the slew limit at SS into groups of at most 12 loads behind
 buffers (``flow/slew_split.tcl``), since the round judges the nets that it
 adds without their wires, and checks the pin clearance again, stopping on
-a cell that is too close and on a held clock net. A trial stage (``make eco-held``, ``flow/held_route.sh``) checks the die in
-six strips with every net in place and routes the signal nets at markers
-between two nets again around the held tree, with the markers' boxes
-blocked. It stopped twice with DRT-1231 on F17's second ECO and is not yet
-part of the revision's flow. A second trial stage (``make eco-changed``,
-``flow/route_changed.sh``) routes only the nets that the change reaches and
-the signal nets around its cells, keeps every other wire and holds the clock
-nets. On F17's base it stopped at each try with DRT-1231 at pins of kept nets
-that the router had ripped up, and with every unchanged net held instead, the
-new wires met held ones at 520 markers in four sixths of the die (record
-*F17-ECO-ROUTE: routing trials of the clip revision on F17's base*). It is
-not part of the flow either.
+a cell that is too close and on a held clock net.
 ``scripts/eco_compare`` then counts the changes against the base (at most
 250) and checks that macros, pins, special wires and clock nets are kept.
 

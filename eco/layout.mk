@@ -32,11 +32,6 @@ $(STAMPS)/eco.sha: $(STAMPS)/eco_synth.sha FORCE
 $(STAMPS)/eco_repair.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl flow/held_patches.tcl,)
 
-$(STAMPS)/eco_held.sha: $(STAMPS)/eco_repair.sha FORCE
-	$(call stamp,$< flow/held_check.tcl flow/held_fix.tcl flow/held_nets.tcl flow/held_route.sh,)
-
-ECO_HELD_RESULTS = $(WORK)/results/asap7/depth_completion/eco_held
-
 # --------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # --------------------------------------------------------------------------
@@ -98,43 +93,6 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstruct
 	cp flow/route_obstructed.tcl $(dir $@)route_obstructed.tcl
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" ROUTE_INPUT=$(abspath $<) ROUTE_OUTPUT=$(abspath $@) \
 	    RUN_SCRIPT=$(dir $@)route_obstructed.tcl RUN_LOG_NAME_STEM=6_0_route_obstructed run
-	test -s $@
-
-# The router does not hold new wires to every rule against the held clock
-# wires. A trial stage (make eco-held, variant eco_held) checks the die with
-# every net in place and routes the signal nets at its markers again around
-# the held tree (flow/held_route.sh). On F17's second ECO its mend stopped
-# twice with DRT-1231 at pins of nets that the router had ripped up, so it
-# is not part of the revision's flow yet.
-.PHONY: eco-held
-eco-held: $(ECO_HELD_RESULTS)/6_1_fill.odb
-
-$(ECO_HELD_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/eco_held.sha
-	mkdir -p $(dir $@) $(WORK)/logs/asap7/depth_completion/eco_held
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(dir $@)6_1_fill.sdc
-	HELD_ORFS='$(ORFS) FLOW_VARIANT=eco_held DONT_USE_CELLS="$(DONT_USE_LATE)"' \
-	    flow/held_route.sh $(abspath $<) $(abspath $@) $(abspath $(WORK)/logs/asap7/depth_completion/eco_held)
-	test -s $@
-
-# A second trial stage (make eco-changed, variant eco_changed) routes only
-# the nets that the ECO changes and the signal nets around its cells, from
-# the trial's placed database, with every other wire kept and the clock
-# nets held (flow/route_changed.sh). Its tries on F17's ECO stopped with
-# DRT-1231 at pins of kept nets that the router had ripped up (record
-# F17-ECO-ROUTE), so it is not part of the revision's flow either.
-ECO_CHANGED_RESULTS = $(WORK)/results/asap7/depth_completion/eco_changed
-
-$(STAMPS)/eco_changed.sha: $(STAMPS)/eco.sha FORCE
-	$(call stamp,$< flow/route_changed.tcl flow/route_changed.sh flow/hold_clocks.tcl flow/held_patches.tcl flow/held_nets.tcl,)
-
-.PHONY: eco-changed
-eco-changed: $(ECO_CHANGED_RESULTS)/6_1_fill.odb
-
-$(ECO_CHANGED_RESULTS)/6_1_fill.odb: $(ECO_TRIAL_RESULTS)/6_0_eco_trial.odb $(STAMPS)/eco_changed.sha
-	mkdir -p $(dir $@) $(WORK)/logs/asap7/depth_completion/eco_changed
-	ROUTE_ORFS='$(ORFS) FLOW_VARIANT=eco_changed DONT_USE_CELLS="$(DONT_USE_LATE)"' \
-	    flow/route_changed.sh $(abspath $<) $(abspath $(ECO_BASE_RESULTS)/6_final.odb) $(abspath $@) \
-	    $(abspath $(WORK)/logs/asap7/depth_completion/eco_changed)
 	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

@@ -66,6 +66,9 @@ drop and failed on slew at 11 pins and on spacing markers and two shorts at
 held clock wires. G1 to G5 are trials on F17's base that route only the
 nets that the ECO reaches and keep every other wire; each stopped with
 DRT-1231, stalled or left markers at held wires, and none went to sign-off.
+The trial stages of F17E2 and of G1 to G5 (``make eco-held`` and ``make
+eco-changed``) were taken out of the flow after commit 543912d, where their
+scripts can be read.
 F17E3 routes every signal net of F17E2 once more with the clock nets held
 as routing obstructions, with the figures of its sign-off run: drc passed
 (the run failed only on that group's stale pending row), and routing (6
