@@ -41,10 +41,11 @@ export FLOW_HOME
 # --------------------------------------------------------------------------
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on new content and never on a new date alone.
+# reruns on new content and never on a new date alone. Its lines run under
+# make -n too, so that a dry run lists only the stages that are stale.
 define stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+	+@mkdir -p $(STAMPS)
+	+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 

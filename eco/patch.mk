@@ -25,9 +25,9 @@ eco-inputs:
 # A stamp changes only when the hash of its inputs does, so the copies are
 # patched again on new content and never on a new date alone.
 define eco_stamp
-	@mkdir -p $(ECO_DIR)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	+@mkdir -p $(ECO_DIR)
+	+@sha256sum $(1) | sha256sum > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 $(ECO_DIR)/rtl.sha: eco-inputs

@@ -16,10 +16,10 @@ views: views-base views-eco
 # the layout files, the view scripts or the constraints changes.
 define revision_views
 $(WORK)/stamps/views_$(1).sha: $(2)/6_final.odb FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(addprefix $(2)/6_final.,odb gds v spef) flow/views.tcl flow/setup.tcl $(SDC_FILES) \
+	+@mkdir -p $$(@D)
+	+@sha256sum $(addprefix $(2)/6_final.,odb gds v spef) flow/views.tcl flow/setup.tcl $(SDC_FILES) \
 	    | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(@F): inputs changed"; fi
 
 # Copies
 $(WORK)/views/$(1)/depth_completion_$(1).gds: $(WORK)/stamps/views_$(1).sha
