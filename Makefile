@@ -25,9 +25,10 @@ DONT_USE_BASE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 DONT_USE_EARLY = $(DONT_USE_BASE) *_ASAP7_75t_SL
 DONT_USE_LATE  = $(DONT_USE_BASE)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(1) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
        RTL_DIR=$(RTL_DIR) $(OVERRIDES)
+ORFS = $(call orfs,flow/config.mk)
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -52,61 +53,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) flow/config.mk,$(DONT_USE_EARLY))
-
-$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call stamp,$< flow/floorplan.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl,$(OVERRIDES))
-
-$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
-
-$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$(DONT_USE_LATE))
-
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$< flow/grt_pre.tcl flow/supplies.tcl,)
-
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	$(call stamp,$< flow/final_pre.tcl,)
-
-$(STAMPS)/closure.sha: $(STAMPS)/final.sha FORCE
-	$(call stamp,$< flow/closure.tcl flow/hold_clocks.tcl flow/setup.tcl,)
-
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-place cts route final closure
-
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
-closure: $(CLOSURE_RESULTS)/6_final.odb
-
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
-
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-floorplan
-
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_EARLY)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-cts
-
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-route
-
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LATE)" do-finish do-gds
+# Base flow command and inputs, besides the stamp of the stage before
+STAGES_ORFS    = $(ORFS)
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) flow/config.mk
+CLOSURE_INPUTS = flow/closure.tcl flow/hold_clocks.tcl flow/setup.tcl
 
 # Timing closure on the routed database runs in two ECO rounds, each a
 # flow variant of its own, so that the base layout stays beside them. A
@@ -123,28 +77,101 @@ CLOSURE1_RESULTS = $(WORK)/results/asap7/depth_completion/closure1
 
 # One round: variant $(1), from the routed database in folder $(2), with
 # the settings $(3). OpenROAD reads its script as it runs, so a round runs a
-# copy of it.
+# copy of it. A speed grade passes the folder $(4) of its own final stage,
+# its flow command $(5) and the command $(6) that writes its copy.
 define closure_round
 	mkdir -p $(dir $@)
-	cp $(RESULTS)/6_final.sdc $(dir $@)6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(dir $@)6_final.sdc
-	cp flow/closure.tcl $(dir $@)closure.tcl
-	$(ORFS) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" CLOSURE_BASE_DIR=$(abspath $(2)) $(3) \
+	cp $(or $(4),$(RESULTS))/6_final.sdc $(dir $@)6_1_fill.sdc
+	cp $(or $(4),$(RESULTS))/6_final.sdc $(dir $@)6_final.sdc
+	$(or $(6),cp flow/closure.tcl $(dir $@)closure.tcl)
+	$(or $(5),$(ORFS)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE_LATE)" CLOSURE_BASE_DIR=$(abspath $(2)) $(3) \
 	    RUN_SCRIPT=$(dir $@)closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	test -s $@
 endef
 
-$(CLOSURE1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/closure.sha
-	$(call closure_round,closure1,$(RESULTS))
+# Stamps and stages of one flow: the base, or a speed grade whose
+# variables end in $(1), whose stamps and closure variants begin with $(2)
+# and whose targets end in $(3). A grade's STAGE_CHECK$(1) reads back the
+# SDC that each of its stages writes.
+define flow_stages
+$$(STAMPS)/$(2)synth.sha: FORCE
+	$$(call stamp,$$(SYNTH_INPUTS$(1)),$$(DONT_USE_EARLY))
 
-$(CLOSURE1_RESULTS)/6_final.odb: $(CLOSURE1_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=closure1 DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report
+$$(STAMPS)/$(2)floorplan.sha: $$(STAMPS)/$(2)synth.sha FORCE
+	$$(call stamp,$$< flow/floorplan.mk flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl,$$(OVERRIDES))
 
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE1_RESULTS)/6_final.odb
-	$(call closure_round,closure,$(CLOSURE1_RESULTS),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10)
+$$(STAMPS)/$(2)place.sha: $$(STAMPS)/$(2)floorplan.sha FORCE
+	$$(call stamp,$$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
 
-$(CLOSURE_RESULTS)/6_final.odb: $(CLOSURE_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=closure DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
+$$(STAMPS)/$(2)cts.sha: $$(STAMPS)/$(2)place.sha FORCE
+	$$(call stamp,$$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$$(DONT_USE_LATE))
+
+$$(STAMPS)/$(2)route.sha: $$(STAMPS)/$(2)cts.sha FORCE
+	$$(call stamp,$$< flow/grt_pre.tcl flow/supplies.tcl,)
+
+$$(STAMPS)/$(2)final.sha: $$(STAMPS)/$(2)route.sha FORCE
+	$$(call stamp,$$< flow/final_pre.tcl,)
+
+$$(STAMPS)/$(2)closure.sha: $$(STAMPS)/$(2)final.sha FORCE
+	$$(call stamp,$$< $$(CLOSURE_INPUTS$(1)),)
+
+.PHONY: synth$(3) floorplan$(3) place$(3) cts$(3) route$(3) final$(3) closure$(3)
+
+synth$(3): $$(RESULTS$(1))/1_synth.odb
+floorplan$(3): $$(RESULTS$(1))/2_floorplan.odb
+place$(3): $$(RESULTS$(1))/3_place.odb
+cts$(3): $$(RESULTS$(1))/4_cts.odb
+route$(3): $$(RESULTS$(1))/5_route.odb
+final$(3): $$(RESULTS$(1))/6_final.odb
+closure$(3): $$(CLOSURE_RESULTS$(1))/6_final.odb
+
+$$(RESULTS$(1))/1_synth.odb: $$(STAMPS)/$(2)synth.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_EARLY)" do-yosys-canonicalize do-yosys do-1_synth
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/1_synth.sdc)
+
+$$(RESULTS$(1))/2_floorplan.odb: $$(RESULTS$(1))/1_synth.odb $$(STAMPS)/$(2)floorplan.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_EARLY)" do-floorplan
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/2_floorplan.sdc)
+
+$$(RESULTS$(1))/3_3_place_gp.odb: $$(RESULTS$(1))/2_floorplan.odb $$(STAMPS)/$(2)place.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_EARLY)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$(RESULTS$(1))/3_place.odb: $$(RESULTS$(1))/3_3_place_gp.odb
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_EARLY)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/3_place.sdc)
+
+$$(RESULTS$(1))/4_cts.odb: $$(RESULTS$(1))/3_place.odb $$(STAMPS)/$(2)cts.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_LATE)" do-cts
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/4_cts.sdc)
+
+$$(RESULTS$(1))/5_route.odb: $$(RESULTS$(1))/4_cts.odb $$(STAMPS)/$(2)route.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_LATE)" do-route
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/5_route.sdc)
+
+$$(RESULTS$(1))/6_final.odb: $$(RESULTS$(1))/5_route.odb $$(STAMPS)/$(2)final.sha
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_LATE)" do-finish do-gds
+	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/6_final.sdc)
+
+$$(CLOSURE1_RESULTS$(1))/6_1_fill.odb: $$(RESULTS$(1))/6_final.odb $$(STAMPS)/$(2)closure.sha
+	$$(call closure_round,$(2)closure1,$$(RESULTS$(1)),,$$(RESULTS$(1)),$$(ORFS$(1)),$$(CLOSURE_COPY$(1)))
+
+$$(CLOSURE1_RESULTS$(1))/6_final.odb: $$(CLOSURE1_RESULTS$(1))/6_1_fill.odb
+	$$(ORFS$(1)) FLOW_VARIANT=$(2)closure1 DONT_USE_CELLS="$$(DONT_USE_LATE)" do-6_report
+	$$(call STAGE_CHECK$(1),$$(CLOSURE1_RESULTS$(1))/6_final.sdc)
+
+$$(CLOSURE_RESULTS$(1))/6_1_fill.odb: $$(CLOSURE1_RESULTS$(1))/6_final.odb
+	$$(call closure_round,$(2)closure,$$(CLOSURE1_RESULTS$(1)),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10,$$(RESULTS$(1)),$$(ORFS$(1)),$$(CLOSURE_COPY$(1)))
+
+$$(CLOSURE_RESULTS$(1))/6_final.odb: $$(CLOSURE_RESULTS$(1))/6_1_fill.odb
+	$$(ORFS$(1)) FLOW_VARIANT=$(2)closure DONT_USE_CELLS="$$(DONT_USE_LATE)" do-6_report do-gds
+	$$(call STAGE_CHECK$(1),$$(CLOSURE_RESULTS$(1))/6_final.sdc)
+endef
+
+$(eval $(call flow_stages,,,))
+
+# 1.0 GHz grade: variants 1ghz, 1ghz_closure1 and 1ghz_closure
+include flow/1ghz/grade.mk
+$(eval $(call flow_stages,_1GHZ,1ghz_,-1ghz))
 
 # --------------------------------------------------------------------------
 # Checks and reports
@@ -157,7 +184,7 @@ $(WORK)/ci_place.ok: $(RESULTS)/3_3_place_gp.odb $(SDC_FILES) flow/ci_checks.tcl
 	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(WORK)/ci_place.log
 	touch $@
 
-.PHONY: check-floorplan place-report picture final-picture power-sources
+.PHONY: ci-place check-floorplan place-report picture final-picture power-sources
 
 check-floorplan: $(RESULTS)/3_place.odb
 	ODB_FILE=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_floorplan.log
@@ -228,6 +255,18 @@ check-layout:
 
 clock-report:
 	python3 scripts/clock_report/run_clock_report.py $(FINAL_ODB) $(WORK)/clock_report
+
+# The grade's last round, with its own constraints and utilization bound
+FINAL_ODB_1GHZ ?= $(CLOSURE_RESULTS_1GHZ)/6_final.odb
+
+.PHONY: check-layout-1ghz clock-report-1ghz
+check-layout-1ghz:
+	UTILIZATION_LIMIT=$(UTILIZATION_LIMIT_1GHZ) ODB_FILE=$(FINAL_ODB_1GHZ) \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(WORK)/check_layout_1ghz.log
+
+clock-report-1ghz:
+	python3 scripts/clock_report/run_clock_report.py $(FINAL_ODB_1GHZ) $(WORK)/clock_report_1ghz \
+	    --sdc-prefix $(GRADE_SDC_PREFIX)
 
 include scripts/recursion_reserve/reserve.mk
 
@@ -320,3 +359,6 @@ signoff: $(SIGNOFF_INPUTS_BASE) $(SIGNOFF_INPUTS_ECO)
 # The same runs with the release bars, under which no item may be open
 release: $(SIGNOFF_INPUTS_BASE) $(SIGNOFF_INPUTS_ECO)
 	$(call both_signoffs,--release)
+
+# 1.0 GHz grade
+include flow/1ghz/signoff.mk

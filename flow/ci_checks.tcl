@@ -19,6 +19,10 @@ proc verdict {name problems} {
 # Constraints
 # --------------------------------------------------------------------------
 
+# SDC_PREFIX names another flow's constraints, such as a speed grade's
+set sdc_prefix constraints/depth_completion
+if {[info exists ::env(SDC_PREFIX)]} { set sdc_prefix $::env(SDC_PREFIX) }
+
 # Every warning while the SDC is read counts, so a pattern that matches
 # nothing fails here.
 set ::sdc_warnings 0
@@ -27,7 +31,7 @@ proc ::sta::sta_warn {id message} {
     incr ::sdc_warnings
     ::sta::sta_warn_plain $id $message
 }
-read_sdc constraints/depth_completion.flow.sdc
+read_sdc $sdc_prefix.flow.sdc
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_plain ::sta::sta_warn
 verdict "SDC read without warnings" $::sdc_warnings

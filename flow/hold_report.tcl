@@ -6,8 +6,11 @@ set ::env(CORNER_LIST) {slow fast}
 source flow/setup.tcl
 
 set block [ord::get_db_block]
+# SDC_PREFIX names another flow's constraints, such as a speed grade's
+set sdc_prefix constraints/depth_completion
+if {[info exists ::env(SDC_PREFIX)]} { set sdc_prefix $::env(SDC_PREFIX) }
 set ::clock_tree_built 1
-source constraints/depth_completion.flow.sdc
+source $sdc_prefix.flow.sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 set margin $::env(HOLD_MARGIN)

@@ -3,7 +3,11 @@
 # ==========================================================================
 
 source flow/setup.tcl
-read_sdc constraints/depth_completion.func.sdc
+
+# SDC_PREFIX names another flow's constraints, such as a speed grade's
+set sdc_prefix constraints/depth_completion
+if {[info exists ::env(SDC_PREFIX)]} { set sdc_prefix $::env(SDC_PREFIX) }
+read_sdc $sdc_prefix.func.sdc
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

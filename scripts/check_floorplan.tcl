@@ -23,7 +23,13 @@ set utilization_margin 2.0
 # The 52% holds for the final layout. A placed database has no clock tree,
 # hold buffers or late repair yet (11,312 um2 of cells and taps after
 # global placement in F13, 13,394 um2 routed in F12), so at placement only
-# the upper bound applies.
+# the upper bound applies. UTILIZATION_LIMIT moves that bound for a speed
+# grade, whose faster clock takes more repair on the same outline.
+set utilization_limit [expr {$target_utilization + $utilization_margin}]
+if {[info exists ::env(UTILIZATION_LIMIT)]} { set utilization_limit $::env(UTILIZATION_LIMIT) }
+if {![string is double -strict $utilization_limit] || $utilization_limit < $target_utilization} {
+    stop "UTILIZATION_LIMIT '$utilization_limit' is not a percentage of at least $target_utilization"
+}
 set utilization_stage final
 if {[info exists ::env(UTILIZATION_STAGE)]} { set utilization_stage $::env(UTILIZATION_STAGE) }
 if {$utilization_stage ni {final placed}} { stop "UTILIZATION_STAGE '$utilization_stage' is neither final nor placed" }
@@ -81,14 +87,16 @@ foreach inst [$block getInsts] {
 }
 if {![llength $macros] || $core_area <= $macro_area} { stop "no macros or no free core area" }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set lowest_utilization [expr {$target_utilization - $utilization_margin}]
 if {$utilization_stage eq "final"} {
-    report "utilization" [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-        [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, target %.0f +/- %.0f)" \
-            $utilization $cell_area [expr {$core_area - $macro_area}] $target_utilization $utilization_margin]
+    report "utilization" [expr {$utilization >= $lowest_utilization && $utilization <= $utilization_limit}] \
+        [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, target %.0f, %.0f to %.0f)" \
+            $utilization $cell_area [expr {$core_area - $macro_area}] $target_utilization \
+            $lowest_utilization $utilization_limit]
 } else {
-    report "utilization, placed" [expr {$utilization <= $target_utilization + $utilization_margin}] \
+    report "utilization, placed" [expr {$utilization <= $utilization_limit}] \
         [format "%.1f%% (cells and taps %.0f um2, free core %.0f um2, at most %.0f before the tree)" \
-            $utilization $cell_area [expr {$core_area - $macro_area}] [expr {$target_utilization + $utilization_margin}]]
+            $utilization $cell_area [expr {$core_area - $macro_area}] $utilization_limit]
 }
 
 # --------------------------------------------------------------------------

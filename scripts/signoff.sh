@@ -29,8 +29,13 @@ case $revision in
         config=signoff/depth_completion_eco.toml
         name=depth_completion-eco
         ;;
+    1ghz)
+        results=$work/results/asap7/depth_completion/1ghz_closure
+        config=signoff/depth_completion_1ghz.toml
+        name=depth_completion_1ghz
+        ;;
     *)
-        echo "signoff.sh: unknown revision '$revision' (base or eco)"
+        echo "signoff.sh: unknown revision '$revision' (base, eco or 1ghz)"
         exit 2
         ;;
 esac
@@ -43,6 +48,11 @@ source scripts/step.sh
 
 # Own checks on the final layout, alongside the sign-off run
 own_checks() {
+    if [ $revision = 1ghz ]; then
+        grade_checks
+        echo "$passed $failed" > $logs/own.count
+        return
+    fi
     if [ $revision = base ]; then
         step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
     else
@@ -64,6 +74,17 @@ own_checks() {
             openroad -no_init -no_splash -threads 2 -exit scripts/eco_compare/eco_compare.tcl
     fi
     echo "$passed $failed" > $logs/own.count
+}
+
+# The 1.0 GHz grade: the released RTL on its own layout and constraints.
+# UTILIZATION_LIMIT_1GHZ, when given, is the layout check's upper bound.
+grade_checks() {
+    step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
+    step clock_report python3 scripts/clock_report/run_clock_report.py $results/6_final.odb $logs/clock_report \
+        --sdc-prefix constraints/1ghz/depth_completion_1ghz
+    step layout env ${UTILIZATION_LIMIT_1GHZ:+UTILIZATION_LIMIT=$UTILIZATION_LIMIT_1GHZ} ODB_FILE=$results/6_final.odb \
+        openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
+    step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --out $logs/reset_xsim_run
 }
 own_checks > $logs/own.out 2>&1 &
 own=$!

@@ -75,8 +75,10 @@ proc ::sta::set_slew_limit_cell {cell min_max slew} {
     ::sta::report_set_slew_limit_cell $cell $min_max $slew
 }
 
+set sdc_prefix constraints/depth_completion
+if {[info exists ::env(SDC_PREFIX)] && $::env(SDC_PREFIX) ne ""} { set sdc_prefix $::env(SDC_PREFIX) }
 set ::clock_tree_built 1
-read_sdc constraints/depth_completion.$mode.sdc
+read_sdc $sdc_prefix.$mode.sdc
 if {$::env(EXTRA_SDC) ne ""} {
     read_sdc $::env(EXTRA_SDC)
 }

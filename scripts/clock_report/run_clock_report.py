@@ -19,6 +19,7 @@ REPO = os.path.dirname(os.path.dirname(HERE))
 CORNERS = ("slow", "fast", "typical")
 MODES = ("func", "shift")
 CLOCKS = ("core_clk", "HCLK")
+SDC_PREFIX = "constraints/depth_completion"
 MACROS = 12
 
 INSERTION_LIMIT = 350.0
@@ -45,7 +46,8 @@ def run_session(options, corner, mode):
         os.remove(record)
 
     env = dict(os.environ, FLOW_HOME=options.flow_home, ODB_FILE=options.database, CORNER=corner, MODE=mode,
-               WORK_FOLDER=folder, RECORD_FILE=record, EXTRA_SDC=options.extra_sdc or "")
+               WORK_FOLDER=folder, RECORD_FILE=record, EXTRA_SDC=options.extra_sdc or "",
+               SDC_PREFIX=options.sdc_prefix)
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                os.path.join(HERE, "clock_report.tcl")]
     start = time.monotonic()
@@ -242,6 +244,8 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--extra-sdc", help="constraints read after the mode's own SDC")
+    parser.add_argument("--sdc-prefix", default=SDC_PREFIX,
+                        help=f"mode SDCs PREFIX.MODE.sdc, from the project's root (default {SDC_PREFIX})")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds per openroad session")
     options = parser.parse_args()
 
@@ -257,6 +261,9 @@ def main():
         problems.append(f"database {options.database} not found")
     if options.extra_sdc and not os.path.isfile(options.extra_sdc):
         problems.append(f"constraints {options.extra_sdc} not found")
+    for mode in options.modes:
+        if not os.path.isfile(os.path.join(REPO, f"{options.sdc_prefix}.{mode}.sdc")):
+            problems.append(f"constraints {options.sdc_prefix}.{mode}.sdc not found")
     if shutil.which("openroad") is None:
         problems.append("openroad not found on PATH")
     if problems:
@@ -294,6 +301,7 @@ def main():
     summary = {
         "database": options.database,
         "extra_sdc": options.extra_sdc,
+        "sdc_prefix": options.sdc_prefix,
         "limits": {"insertion_ps": INSERTION_LIMIT, "skew_ps": SKEW_LIMIT},
         "sessions": [summary_session(corner, mode, session) for (corner, mode), session in sessions.items()],
         "results": [{"passed": ok, "text": text} for ok, text in results],

@@ -16,6 +16,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 REPO = os.path.dirname(os.path.dirname(HERE))
 
 RESERVE_PS = 5.0
+SDC_PREFIX = "constraints/depth_completion"
 
 LANES = ("0", "1", "2", "3")
 GROUPS = ("result_distance", "result_tag", "best_state", "best_edge", "write_data")
@@ -40,7 +41,7 @@ def run_session(options):
         os.remove(record)
 
     env = dict(os.environ, FLOW_HOME=options.flow_home, ODB_FILE=options.database, SPEF_FILE=options.spef,
-               RECORD_FILE=record)
+               RECORD_FILE=record, SDC_PREFIX=options.sdc_prefix)
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                os.path.join(HERE, "recursion_reserve.tcl")]
     start = time.monotonic()
@@ -189,6 +190,8 @@ def main():
     parser.add_argument("output", help="folder for the log, record and summary")
     parser.add_argument("--spef", help="parasitics of the database (default: beside it, .spef)")
     parser.add_argument("--reserve", type=float, default=RESERVE_PS, help="least slack allowed, in ps")
+    parser.add_argument("--sdc-prefix", default=SDC_PREFIX,
+                        help=f"func constraints PREFIX.func.sdc, from the project's root (default {SDC_PREFIX})")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the openroad session")
     options = parser.parse_args()
 
@@ -200,7 +203,8 @@ def main():
 
     lines = [f"database   {options.database}", f"parasitics {options.spef}"]
     problems = []
-    for what, path in (("database", options.database), ("parasitics", options.spef)):
+    constraints = os.path.join(REPO, f"{options.sdc_prefix}.func.sdc")
+    for what, path in (("database", options.database), ("parasitics", options.spef), ("constraints", constraints)):
         if not os.path.isfile(path):
             problems.append(f"{what} {path} not found")
     if shutil.which("openroad") is None:
@@ -214,7 +218,8 @@ def main():
             problems.append(str(problem))
 
     results = [(False, text) for text in problems]
-    summary = {"database": options.database, "spef": options.spef, "reserve_ps": options.reserve}
+    summary = {"database": options.database, "spef": options.spef, "sdc_prefix": options.sdc_prefix,
+               "reserve_ps": options.reserve}
     if session:
         by_lane, by_group = figures(session)
         lines.append(f"corner SS, mode func, {session['seconds']} s, "

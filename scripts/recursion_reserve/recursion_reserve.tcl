@@ -15,8 +15,10 @@ proc record {args} {
 set ::env(ONE_CORNER) slow
 source flow/setup.tcl
 
+set sdc_prefix constraints/depth_completion
+if {[info exists ::env(SDC_PREFIX)] && $::env(SDC_PREFIX) ne ""} { set sdc_prefix $::env(SDC_PREFIX) }
 set ::clock_tree_built 1
-read_sdc constraints/depth_completion.func.sdc
+read_sdc $sdc_prefix.func.sdc
 
 if {![file exists $::env(SPEF_FILE)]} {
     error "parasitics $::env(SPEF_FILE) not found"

@@ -1,0 +1,37 @@
+# ==========================================================================
+# grade.mk  Flow variants of the 1.0 GHz grade
+# ==========================================================================
+
+# Included by the top Makefile ahead of the grade's stage rules, which
+# take the variables that end in _1GHZ.
+GRADE_SDC_FILES  = $(sort $(wildcard constraints/1ghz/*.sdc))
+GRADE_SDC_PREFIX = constraints/1ghz/depth_completion_1ghz
+
+RESULTS_1GHZ          = $(WORK)/results/asap7/depth_completion/1ghz
+CLOSURE1_RESULTS_1GHZ = $(WORK)/results/asap7/depth_completion/1ghz_closure1
+CLOSURE_RESULTS_1GHZ  = $(WORK)/results/asap7/depth_completion/1ghz_closure
+
+ORFS_1GHZ        = $(call orfs,flow/1ghz/config.mk)
+STAGES_ORFS_1GHZ = $(ORFS_1GHZ) FLOW_VARIANT=1ghz
+
+# The released constraints are sourced by the grade's, so they are hashed
+# with them.
+SYNTH_INPUTS_1GHZ   = $(SYNTH_INPUTS) $(GRADE_SDC_FILES) flow/1ghz/config.mk flow/1ghz/check_period.py
+CLOSURE_INPUTS_1GHZ = $(CLOSURE_INPUTS) flow/1ghz/edit_copy.py
+
+# --------------------------------------------------------------------------
+# Checks on the way
+# --------------------------------------------------------------------------
+
+# Every SDC that a stage writes must carry the grade's period. On a miss
+# the stage's database is removed, so that the next run repeats the stage.
+STAGE_CHECK_1GHZ = python3 flow/1ghz/check_period.py func $(1) || { rm -f $@; exit 1; }
+
+# The released stamps hash flow/closure.tcl, so the round's run-time copy
+# is edited to read the grade's constraints and the script stays as it is.
+CLOSURE_COPY_1GHZ = python3 flow/1ghz/edit_copy.py flow/closure.tcl $(dir $@)closure.tcl \
+    'source constraints/depth_completion.flow.sdc' 'source $(GRADE_SDC_PREFIX).flow.sdc'
+
+# Upper bound on the final utilization in percent. It holds the released
+# value until the grade's trial global route fixes it.
+UTILIZATION_LIMIT_1GHZ = 54.0
