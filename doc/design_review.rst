@@ -176,3 +176,83 @@ the fix now in the specification and the test or run that covers it.
        other width sets GEOMETRY_ERROR.
      - bench run ``collisions`` (widths 36, 958, 972 and row count 0) and
        the 48-pixel cases
+
+2 Speed grade at 1.0 GHz
+========================
+
+The plan of the 1.0 GHz grade (specification, section 14) was worked
+through against the released files and figures. The faults found are
+listed below. A cover that names a run of the grade which has not been
+made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The flow settings, the closure rounds, the views, the clock report
+       and the recursion reserve read the base's SDC and its 1122 ps by
+       fixed path. At 1.000 ns a closure round that reads 1122 ps repairs
+       nothing, and the views ship a 1.122 ns clock.
+     - serious
+     - Every stage and check of the grade takes the grade's constraints,
+       and the grade's flow reads core_clk's period back from each SDC
+       that a stage writes and stops unless it is 1.000 ns.
+     - open: the grade's first placed run with the period read back
+   * - G2
+     - The stamps hash ``constraints/*.sdc`` and the shared flow scripts,
+       so a new SDC there, or 505, 450 and 1122 turned into variables,
+       reruns both released revisions, whose frozen list names F17's own
+       instances.
+     - serious
+     - The grade's files lie outside the released stamps' patterns, its
+       variants and stamps are its own, and the released scripts that are
+       hashed run as edited copies in the grade's variants.
+     - the 13 released stamps computed before and after the change
+       (equal), and ``make -n`` on the rebuilt F17-ECO4 build, which finds
+       both revisions current
+   * - G3
+     - The sign-off clock check holds port registers within 5% of the
+       period of the mean arrival: 56.1 ps at 1.122 ns, 50.0 ps at
+       1.000 ns. The released trees put their latest sinks 48.2 to 51.7 ps
+       above the mean.
+     - serious
+     - The port registers' leaves are balanced to the mean, and that
+       window is measured after the tree, before routing.
+     - open: the grade's clock report after its tree stage
+   * - G4
+     - The bench and the power workload take core_clk's period from the
+       design file (1.122 ns), so IR drop would be judged on about 11% too
+       little power.
+     - moderate
+     - The grade has a design file of its own at 1.000 ns
+       (``build/1ghz/design.json``, made from the released one).
+     - ``--only design,bench`` on that file (bench at ``+period_ns=1``);
+       open: the grade's power and IR groups
+   * - G5
+     - The port figures of the grade left out the 35 ps of uncertainty:
+       the time inside the block is 515 ps in and 565 ps out, not 550 and
+       600 ps.
+     - moderate
+     - Each class budget is derived as period, less outside delay, less
+       uncertainty (specification, section 14.2).
+     - the slack table by path class on the released base
+       (specification, section 14.3)
+   * - G6
+     - One flow variant cannot hold three stages, and ``closure/6_final.odb``
+       is the second revision's frozen start.
+     - minor
+     - Variants ``1ghz``, ``1ghz_closure1`` and ``1ghz_closure`` with
+       stamps of their own.
+     - the dry run of G2
+   * - G7
+     - A utilization bound set from the grade's own result cannot fail.
+     - minor
+     - The upper bound is fixed from a trial global route with no
+       overflow, before the first full run.
+     - open: the layout check's planted fault on the grade

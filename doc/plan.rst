@@ -88,8 +88,6 @@ macros' write pins and the output stage.
 4.2 Pipeline
 ------------
 
-The stages of a lane are listed below.
-
 The stages of a lane are listed below. The whole lane moves as one: each
 stage has a valid bit, its own enable and its own gated clock, and the
 enable of every stage is the lane's advance.
@@ -541,3 +539,118 @@ listed in the testbench's own README. Sign-off is the ``signoff`` command on
 the block's configuration. The project's own scripts cover the floorplan and
 scan targets, the scan shift simulation, the four-state reset simulation and
 the clock tree's insertion delay and skew at every corner.
+
+14 Speed grade at 1.0 GHz
+=========================
+
+14.1 Scope
+----------
+
+The 1.0 GHz grade runs the released function at a core_clk period of
+1.000 ns, for the SoC's faster bin. It keeps the released outline, pins,
+macro placement and power grid, so that its abstract takes the same place
+in the top floorplan, and it is built and signed off beside the two
+released revisions, which do not change. Its limits are those of sections
+9 and 10 with the values below, which differ from the released ones.
+
+==========================  ======================  ======================
+Limit                       Released revisions      1.0 GHz grade
+==========================  ======================  ======================
+core_clk period (func)      1.122 ns                1.000 ns
+Stream input delay          505 ps (45%)            450 ps (45%)
+Stream output delay         450 ps (40%)            400 ps (40%)
+Crossing bound              1122 ps                 1000 ps
+SRAM power for IR drop      2 mW each               2.25 mW each
+Die area                    43,290 um2              at most 43,291 um2
+==========================  ======================  ======================
+
+Every other limit, from HCLK and the shift mode to insertion delay, skew,
+slew, SLVT share, pin sides and layers, is the released one.
+
+14.2 Budgets by path class
+--------------------------
+
+Each class budget is the period less the outside delay and the setup
+uncertainty, as listed below. Setup time and the clock skew between launch
+and capture come out of that budget.
+
+=============================  =======================  =============
+Class                          Derivation               Budget at SS
+=============================  =======================  =============
+Register to register, core     1000 - 35                965 ps
+Stream input to register       1000 - 450 - 35          515 ps
+Register to stream output      1000 - 400 - 35          565 ps
+AHB-Lite, each way             2500 - 1250 - 75         1175 ps
+Clock crossings                bound                    1000 ps
+=============================  =======================  =============
+
+14.3 Released base at 1.000 ns
+------------------------------
+
+The routed base of run F17 was timed at SS with the grade's constraints
+(record *S0: released base at 1.000 ns by path class*). The worst setup
+slack of each class over the four lanes is given below, beside the
+released figure at 1.122 ns.
+
+=======================================  =============  ============  =============
+Class                                    At 1.122 ns    At 1.000 ns   Lanes failing
+=======================================  =============  ============  =============
+Input skid, advance to pop enable        +11.1 ps       -110.9 ps     2
+Stream inputs (``tuser`` to skid)        +16.1 ps       -50.9 ps      0, 1, 2, 3
+Cost stages (weights to weight pair)     +55.5 ps       -66.5 ps      0, 1, 2, 3
+Confidence (distance to slope)           +97.2 ps       -24.8 ps      0, 3
+Exchange FIFOs                           +115.4 ps      -6.6 ps       0 (west FIFO)
+Output skid                              +90.2 ps       +7.6 ps       none
+Recursion (result registers)             +143.0 ps      +21.0 ps      none
+Line-buffer writes (macro inputs)        +154.6 ps      +32.6 ps      none
+Line-buffer address registers            +176.3 ps      +54.3 ps      none
+Other lane registers                     +141.4 ps      +19.4 ps      none
+Best stage                               +233.6 ps      +111.6 ps     none
+Window stage                             +279.7 ps      +157.7 ps     none
+Stream outputs                           +287.7 ps      +215.7 ps     none
+Pass sequencer                           +303.7 ps      +181.7 ps     none
+Register file (HCLK)                     +374.3 ps      +374.3 ps     none
+Line-buffer reads (macro outputs)        +703.2 ps      +581.2 ps     none
+Crossings, HCLK to core_clk              +745.9 ps      +623.9 ps     none
+=======================================  =============  ============  =============
+
+The recursion keeps +21.0 ps, as its released reserve of 143.0 ps
+foretold, so the loop itself needs no change. The failing classes share
+two causes. First, their long nets are driven by small repair buffers
+(BUFx2 and BUFx3 with 8 to 30 loads and 80 to 160 ps each), because the
+released netlist was mapped and repaired against 1.122 ns. Second, the
+capture registers of the failing port and skid paths are clocked 23 to
+59 ps before the mean arrival that the port budgets count from (226 to
+262 ps against 285 ps at SS), which the closure rounds' tail moves left
+there within the 80 ps skew window. The stream inputs of lanes 0 and 3 miss
+as well as those of lanes 1 and 2, so the path across the die is not the
+first cause. Each ``tuser`` bit decides whether the beat is stored, and its
+enable reaches all 146 skid data flops of the lane through two buffer
+levels.
+
+14.4 Plan of the grade
+----------------------
+
+The grade is built in the order below. Each step is judged at placement or
+global route before the next, and a step that closes its class ends the
+list for that class.
+
+1. The grade is synthesized at 1.000 ns (``ABC_CLOCK_PERIOD_IN_PS``) and
+   repaired against the grade's constraints in every stage, which sizes
+   the buffer trees of the skid enables, the weights and the distance
+   fan-out for the period.
+2. The port registers' leaves (input and output skids of every lane) are
+   balanced to the mean arrival after the tree, and the window of 50 ps
+   (5% of the period) is measured then, before routing. Clocked at the
+   mean, the stream input paths gain up to 59 ps.
+3. The input skids of lanes 1 and 2 and the output skids of lanes 0 and 3
+   are placed by region at their pins if the stream classes still miss
+   after steps 1 and 2, with the nets across the die on M6 and M7.
+4. RTL changes come only where a report shows that placement and sizing
+   cannot close a class. Such a change is a patch on a copy of the frozen
+   RTL, as the second revision's, and passes the locked testbench,
+   equivalence and the reset simulation.
+
+The utilization bound of the grade's layout check is fixed from a trial
+global route with no overflow before the first full run, and section 10.1's
+outline stays as it is.

@@ -40,6 +40,7 @@ F17E2  ECO, open            3          +14.8     0         +6.2        0        
 G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
 F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
 F17E4  ECO, sign-off         3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
+S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -77,6 +78,8 @@ markers, 2 of them shorts), lvs (the 2 shorts) and slew (4 pins at SS,
 stage with new cells kept clear of the held clock wires and the last
 stage's slew split, with the figures of its sign-off run from a clean
 clone, which passed every group.
+S0 times F17's routed base at 1.000 ns with the 1.0 GHz grade's
+constraints and changes nothing; its WNS is the worst class's.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -109,3 +112,4 @@ Each run that decided something has a record of its own in this folder:
 * G1 to G5: *F17-ECO-ROUTE: routing trials of the clip revision on F17's base*
 * F17E3: *F17-ECO3: clip revision routed again around obstructed clock nets*
 * F17E4: *F17-ECO4: clip revision with its new cells clear of the clock wires*
+* S0: *S0: released base at 1.000 ns by path class*

@@ -35,3 +35,20 @@ CLOSURE_COPY_1GHZ = python3 flow/1ghz/edit_copy.py flow/closure.tcl $(dir $@)clo
 # Upper bound on the final utilization in percent. It holds the released
 # value until the grade's trial global route fixes it.
 UTILIZATION_LIMIT_1GHZ = 54.0
+
+# --------------------------------------------------------------------------
+# Slack by path class
+# --------------------------------------------------------------------------
+
+# Worst setup slack at SS by path class, on the released routed base with
+# the grade's constraints unless CLASS_ODB and CLASS_SDC name others
+CLASS_ODB    ?= $(CLOSURE_RESULTS)/6_final.odb
+CLASS_SDC    ?= $(GRADE_SDC_PREFIX).func.sdc
+CLASS_REPORT ?= $(WORK)/class_slack/$(notdir $(basename $(CLASS_SDC))).txt
+
+.PHONY: class-slack
+class-slack:
+	mkdir -p $(dir $(CLASS_REPORT))
+	ODB_FILE=$(CLASS_ODB) SPEF_FILE=$(basename $(CLASS_ODB)).spef CLASS_SDC=$(CLASS_SDC) REPORT_FILE=$(CLASS_REPORT) \
+	    $(OPENROAD) flow/class_slack.tcl 2>&1 | tee $(CLASS_REPORT:.txt=.log)
+	cat $(CLASS_REPORT)
