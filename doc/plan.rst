@@ -651,6 +651,16 @@ list for that class.
    RTL, as the second revision's, and passes the locked testbench,
    equivalence and the reset simulation.
 
-The utilization bound of the grade's layout check is fixed from a trial
-global route with no overflow before the first full run, and section 10.1's
-outline stays as it is.
+The utilization bound of the grade's layout check was fixed from a trial
+global route with no overflow, before the first full run (record *S1:
+grade through a trial global route*). The trial reached 52.6% of the free
+core against the base's 52.1% at the same stage, and F17's closure rounds
+added 0.3 points to the base. The bound therefore stays at the released
+54%, which leaves the grade's rounds 1.4 points, and section 10.1's outline
+stays as it is.
+
+The trial also showed that synthesis alone does not follow the period.
+With ``ABC_AREA = 1`` the netlist at 1.000 ns is the same, byte for byte,
+as the released one, so step 1 rests on repair. After repair at global
+route the flow's own estimate read +10.2 ps at 1.000 ns, against -68.2 ps
+on the tree stage before that repair.

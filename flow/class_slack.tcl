@@ -6,9 +6,15 @@ set ::env(ONE_CORNER) slow
 source flow/setup.tcl
 
 # The port budgets pick their reference register from the clock arrivals,
-# so the parasitics go in ahead of the constraints.
-if {![file exists $::env(SPEF_FILE)]} { error "parasitics $::env(SPEF_FILE) not found" }
-read_spef $::env(SPEF_FILE)
+# so the parasitics go in ahead of the constraints. A database that is not
+# routed yet is timed on the placement estimate (SPEF_FILE=placement).
+if {$::env(SPEF_FILE) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {[file exists $::env(SPEF_FILE)]} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    error "parasitics $::env(SPEF_FILE) not found"
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 

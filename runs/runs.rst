@@ -41,6 +41,7 @@ G1-G5  ECO routing trials   3          --        --        --          --       
 F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
 F17E4  ECO, sign-off         3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
 S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
+S1     global route (trial) 3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -79,7 +80,9 @@ stage with new cells kept clear of the held clock wires and the last
 stage's slew split, with the figures of its sign-off run from a clean
 clone, which passed every group.
 S0 times F17's routed base at 1.000 ns with the 1.0 GHz grade's
-constraints and changes nothing; its WNS is the worst class's.
+constraints and changes nothing; its WNS is the worst class's. S1 is the
+grade's first run through a trial global route, with the flow's own slack
+estimate at that stage.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -113,3 +116,4 @@ Each run that decided something has a record of its own in this folder:
 * F17E3: *F17-ECO3: clip revision routed again around obstructed clock nets*
 * F17E4: *F17-ECO4: clip revision with its new cells clear of the clock wires*
 * S0: *S0: released base at 1.000 ns by path class*
+* S1: *S1: grade through a trial global route*

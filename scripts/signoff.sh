@@ -85,6 +85,8 @@ grade_checks() {
     step layout env ${UTILIZATION_LIMIT_1GHZ:+UTILIZATION_LIMIT=$UTILIZATION_LIMIT_1GHZ} ODB_FILE=$results/6_final.odb \
         openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
     step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --out $logs/reset_xsim_run
+    step abstract_compare python3 scripts/abstract_compare/abstract_compare.py \
+        $work/results/asap7/depth_completion/closure/6_final.odb $results/6_final.odb --work $logs/abstract_compare
 }
 own_checks > $logs/own.out 2>&1 &
 own=$!

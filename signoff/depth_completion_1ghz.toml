@@ -183,5 +183,12 @@ build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closu
 command = "ODB_FILE=$work/results/asap7/depth_completion/1ghz_closure/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
 says    = "FAIL  macro orientation"
 
-# Abstract comparison: outline and pin shapes against the released base.
-# Its fault, one pin moved along its edge, is entered here with the check.
+# Abstract comparison: the pin of s_axis0_tuser moved four tracks along the
+# west edge. The base's final database is listed in needs, because no other
+# check of the grade reads it and a large build is copied only in part.
+[[fault]]
+name    = "pin_moved"
+needs   = ["$work/results/asap7/depth_completion/closure/6_final.odb"]
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb scripts/abstract_compare/move_pin.tcl MOVE_PORT=s_axis0_tuser MOVE_TRACKS=4"
+command = "python3 scripts/abstract_compare/abstract_compare.py $work/results/asap7/depth_completion/closure/6_final.odb $work/results/asap7/depth_completion/1ghz_closure/6_final.odb --work build/faults/abstract_compare"
+says    = "pin s_axis0_tuser:"

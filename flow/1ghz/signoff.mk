@@ -47,9 +47,10 @@ power-sources-check-1ghz: $(POWER_SOURCES_CHECK_1GHZ)
 # Sign-off
 # --------------------------------------------------------------------------
 
+# The released base's final database is the abstract comparison's reference
 SIGNOFF_INPUTS_1GHZ = $(GRADE_DESIGN) $(RESULTS_1GHZ)/1_2_yosys.v \
                       $(addprefix $(CLOSURE_RESULTS_1GHZ)/6_final.,odb gds spef) \
-                      views-1ghz power-sources-check-1ghz
+                      $(CLOSURE_RESULTS)/6_final.odb views-1ghz power-sources-check-1ghz
 
 signoff-1ghz: $(SIGNOFF_INPUTS_1GHZ)
 	UTILIZATION_LIMIT_1GHZ=$(UTILIZATION_LIMIT_1GHZ) WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh 1ghz
