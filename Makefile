@@ -224,6 +224,9 @@ reset-xsim:
 reset-xsim-netlist: $(RESULTS)/1_synth.odb
 	python3 scripts/reset_xsim/run_reset_xsim.py --netlist $(RESULTS)/1_2_yosys.v --netlist-only
 
+# Equivalence proofs of the mutants that the testbench leaves, outside CI
+include formal/mutants/mutants.mk
+
 # --------------------------------------------------------------------------
 # Scan shift simulation
 # --------------------------------------------------------------------------
