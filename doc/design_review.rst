@@ -203,7 +203,8 @@ made yet is marked open.
      - Every stage and check of the grade takes the grade's constraints,
        and the grade's flow reads core_clk's period back from each SDC
        that a stage writes and stops unless it is 1.000 ns.
-     - open: the grade's first placed run with the period read back
+     - run S1, whose synthesis, floorplan, placement and tree stages each
+       read 1000 ps back from the SDC that they wrote
    * - G2
      - The stamps hash ``constraints/*.sdc`` and the shared flow scripts,
        so a new SDC there, or 505, 450 and 1122 turned into variables,
@@ -224,7 +225,9 @@ made yet is marked open.
      - serious
      - The port registers' leaves are balanced to the mean, and that
        window is measured after the tree, before routing.
-     - open: the grade's clock report after its tree stage
+     - the port window after the grade's tree stage (run S1): -20.0 to
+       +43.5 ps at SS and -21.6 to +36.4 ps at FF; open: the same on the
+       grade's final layout
    * - G4
      - The bench and the power workload take core_clk's period from the
        design file (1.122 ns), so IR drop would be judged on about 11% too

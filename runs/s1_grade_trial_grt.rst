@@ -63,6 +63,23 @@ global route then resized 259 cells (241 of them to a faster threshold)
 and added 5 buffers, and the 215 endpoints that it started from were met
 on its estimate.
 
+The clock arrivals of the 831 registers on stream and scan port paths were
+read on the tree stage's database against the mean of all 12,799
+core_clk register clock pins (``make port-window``, clock wires estimated
+on M6 as the tree stage builds them). The window is 50 ps at 1.000 ns.
+
+==========  ==============  ==================  ==================
+Corner      Mean arrival    Earliest register   Latest register
+==========  ==============  ==================  ==================
+SS          290.7 ps        -20.0 ps            +43.5 ps
+FF          204.3 ps        -21.6 ps            +36.4 ps
+==========  ==============  ==================  ==================
+
+The base's tree stage reads -22.0 to +43.8 ps at SS in the same way, and
+its routed final layout -23.5 to +41.3 ps (mean 285.8 ps). With the
+platform's clock wire estimate instead of M6 the tree stage read a mean of
+408 ps and a window of -72 to +98 ps, so that estimate is not used.
+
 3 Diagnosis
 ===========
 
@@ -77,5 +94,6 @@ and repair at 1.000 ns met the flow's estimate at global route with
 =========
 
 The trial stopped at global route. Detailed routing, the closure rounds,
-the clock report of the tree (port registers against the mean arrival)
-and sign-off were not run, so nothing here is a sign-off figure.
+the clock report of the final layout and sign-off were not run, so nothing
+here is a sign-off figure. The port window above rests on the placement
+estimate of the tree stage, and no leaf was moved towards the mean.

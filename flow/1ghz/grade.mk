@@ -68,3 +68,23 @@ grt-1ghz: $(RESULTS_1GHZ)/5_1_grt.odb
 $(RESULTS_1GHZ)/5_1_grt.odb: $(RESULTS_1GHZ)/4_cts.odb
 	$(STAGES_ORFS_1GHZ) DONT_USE_CELLS="$(DONT_USE_LATE)" do-5_1_grt
 	test -s $@
+
+# --------------------------------------------------------------------------
+# Port register window
+# --------------------------------------------------------------------------
+
+# Clock arrival of every register on a stream or scan port path against the
+# mean of all core_clk registers, at one corner, on the tree stage's
+# placement estimate unless WINDOW_SPEF names an extraction
+WINDOW_ODB    ?= $(RESULTS_1GHZ)/4_cts.odb
+WINDOW_SPEF   ?= placement
+WINDOW_CORNER ?= slow
+WINDOW_REPORT ?= $(WORK)/port_window/$(notdir $(basename $(WINDOW_ODB)))_$(WINDOW_CORNER).txt
+
+.PHONY: port-window
+port-window:
+	mkdir -p $(dir $(WINDOW_REPORT))
+	WINDOW_CORNER=$(WINDOW_CORNER) ODB_FILE=$(WINDOW_ODB) SPEF_FILE=$(WINDOW_SPEF) \
+	    WINDOW_SDC=$(GRADE_SDC_PREFIX).func.sdc REPORT_FILE=$(WINDOW_REPORT) \
+	    $(OPENROAD) flow/port_window.tcl 2>&1 | tee $(WINDOW_REPORT:.txt=.log)
+	tail -3 $(WINDOW_REPORT)
