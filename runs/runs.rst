@@ -40,6 +40,7 @@ F17E2  ECO, open            3          +14.8     0         +6.2        0        
 G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
 F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
 F17E4  ECO, sign-off         3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
+R101   sign-off, empty      3          +11.1     0         +5.8        0        0        91,348      12,699 (F17 again; eco +10.8)
 S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
 S1     global route (trial) 3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
@@ -79,7 +80,8 @@ markers, 2 of them shorts), lvs (the 2 shorts) and slew (4 pins at SS,
 stage with new cells kept clear of the held clock wires and the last
 stage's slew split, with the figures of its sign-off run from a clean
 clone, which passed every group.
-S0 times F17's routed base at 1.000 ns with the 1.0 GHz grade's
+R101 rebuilds both revisions from an empty build folder and signs them
+off again with the figures of F17 and F17-ECO4. S0 times F17's routed base at 1.000 ns with the 1.0 GHz grade's
 constraints and changes nothing; its WNS is the worst class's. S1 is the
 grade's first run through a trial global route, with the flow's own slack
 estimate at that stage.
@@ -115,5 +117,6 @@ Each run that decided something has a record of its own in this folder:
 * G1 to G5: *F17-ECO-ROUTE: routing trials of the clip revision on F17's base*
 * F17E3: *F17-ECO3: clip revision routed again around obstructed clock nets*
 * F17E4: *F17-ECO4: clip revision with its new cells clear of the clock wires*
+* R101: *R101: both revisions signed off from an empty build*
 * S0: *S0: released base at 1.000 ns by path class*
 * S1: *S1: grade through a trial global route*

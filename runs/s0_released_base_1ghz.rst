@@ -10,7 +10,7 @@ S0: released base at 1.000 ns by path class
 =====
 
 The routed base of run F17, rebuilt from an empty build folder at commit
-b3fed65 (closure at +11.09 ps, as F17), was timed at SS in one OpenROAD
+543912d (closure at +11.09 ps, as F17), was timed at SS in one OpenROAD
 session with its own extraction, once with the released func constraints
 and once with the 1.0 GHz grade's (``make class-slack``, script
 ``flow/class_slack.tcl``, at commit caa6e8c plus the class-slack target).

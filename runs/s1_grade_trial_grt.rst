@@ -29,7 +29,7 @@ repair 16 minutes (3.0 GB at its peak).
 ========
 
 The figures are compared below with the base's at the same stages (F17,
-rebuilt at b3fed65).
+rebuilt from commit 543912d).
 
 ==================================  ===============  ===============
 Figure                              Base (F17)       Grade (S1)

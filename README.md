@@ -11,17 +11,25 @@ carries the ISP's clip flag gives saturated distance and no depth
 
 ![Routed base, run F17: lanes in colour, macros labelled, clock trunk in white](runs/f17_final.png)
 
-**Release 1.0 is declared at this commit: both revisions are signed off.**
-The base of run F17 and the second revision of run F17-ECO4 pass the
-sign-off command (SIGNOFF PASS),
-with every own check passing. `make signoff` on a clean clone of commit
-f61af77 found every stage of both revisions current and gave SIGNOFF PASS
-for both. Both also passed with the release bars, with the lock and the
-record compared: the base at commit 564ab83, and the second revision at
-commit fac8247 (SIGNOFF PASS, 31 groups passed). The base
-is frozen at its layout (macros, pins, power grid and clock tree), and the
-second revision is built on it by a scripted ECO with 220 changes of the
-250 allowed.
+**Release 1.0.1 is declared at this commit.** Both revisions stay signed
+off with the figures of release 1.0: the base of run F17 and the second
+revision of run F17-ECO4 pass the sign-off command (SIGNOFF PASS) with
+every own check passing. Release 1.0.1 changes no layout. It makes `make
+signoff` build every file that the two configurations read, splits the
+sign-off into stages that each fit well inside one working session, takes
+the two trial stages out of the flow, and proves the mutants that the
+testbench leaves. The 1.0 GHz speed grade is in progress and is not
+signed off (section *1.0 GHz grade*).
+
+Release 1.0.1 was shown from an empty build (record *R101: both revisions
+signed off from an empty build*). Both layouts were built into an empty
+build folder and came out as F17 and F17-ECO4 again. A clean clone of
+commit b71a8bf with an empty `build/eco`, the lock beside it and an empty
+HOME then ran `make signoff WORK=build/flow NUM_CORES=14`, which built the
+second revision's patched sources and views and gave SIGNOFF PASS for both
+revisions (29 and 30 groups), with every own check passing and
+`runs/signoff.csv` unchanged by `--record`. The release bars were not run
+again; the release runs of release 1.0 stand.
 
 The targets and the measured figures of both revisions are listed below.
 
@@ -31,6 +39,9 @@ The targets and the measured figures of both revisions are listed below.
 - Eco revision figures: run F17-ECO4. The layout comes from commit
   6af24cf's flow, with the last stage of commit f61af77. Its sign-off ran
   from a clean clone of commit f61af77, and the record is commit fac8247.
+- Pin sides, layers and SLVT share: the layout check on the layouts
+  rebuilt from an empty build from commit 543912d, which are F17's and
+  F17-ECO4's again (closure at +11.09 ps and the same ten swept gates as F17, and the second revision's last route ending at one marker, as F17-ECO4's).
 
 Records are in `runs/`, with the layout picture of each revision.
 
@@ -49,6 +60,9 @@ Records are in `runs/`, with the layout picture of each revision.
 | Size | about 50,000 cells, estimated | 91,348 placed | 91,547 placed | sign-off size |
 | Die area | at most 44,460 um2 | 43,290 um2 | 43,290 um2 | sign-off goals |
 | Utilization | 52% of the free core | 52.4% | 52.5% | layout check |
+| SLVT share | at most 35% of cells | 2.3% (2,066 of 91,348) | 2.3% (2,077 of 91,547) | layout check |
+| Pin sides | stream inputs west, outputs east, control, clocks and resets north | 669 ports: `s_axis*` west on M4, `m_axis*` east on M4, the rest north on M5 | the same 669 ports and sides | layout check |
+| Layers | M1 to M7 for signal, M8 and M9 for power | signal routing M2 to M7, no signal wire above M7; M8 and M9 carry the supply mesh alone | the same | layout check, sign-off routing |
 | Scan | 16 chains, flushed | 16 of 16 | 16 of 16 (851 to 856 flops, 35 new flops behind their listed flops) | scan shift |
 | Reset | no control output unknown after reset | 226 of 226 | 226 of 226 (patched RTL) | reset simulation |
 | Recursion reserve | the clip change's cost plus 5 ps at SS | 143.0 ps at least | -- | recursion reserve |
@@ -67,56 +81,77 @@ a core of 160.974 x 257.58 um and a die of 165.294 x 261.9 um.
 
 Closed at this commit:
 
-- The base (run F17): SIGNOFF PASS with the release bars (commit 564ab83)
-  and, with the lock compared, from a clean checkout (commit 19c66ca, where
-  `make signoff` found every stage current), every own check passing (scan
-  shift 16 of 16 chains, clock report, layout check, reset simulation 226
-  of 226, recursion reserve at least 143.0 ps), `runs/signoff.csv`
-  recorded, and the base declared frozen. Its clock meets the base's own
-  targets (334.0 ps at SS, skew at most 74.5 ps), and hold buffers are
-  5,576 after the tree and 23 after global routing (12,399 and 1,698 on
-  F14).
-- The base's one-page summary (`doc/summary_base.rst`) and hand-off views
-  of both revisions (`make views-base`, `make views-eco`, read back; the
-  second revision's views were written again for F17-ECO4 by that run's
-  `make signoff`).
-- The second revision (run F17-ECO4): SIGNOFF PASS from a clean clone of
-  commit f61af77 by `make signoff`, with no row in `signoff/pending`, and
-  every own check passing. Those checks are the ECO comparison (220 of 250
-  changes, every clock net's wire unchanged), the clock report, the scan
-  shift check through every chain with the new flops, the layout check
-  and the reset simulation. The layout has 0 routing markers, 0 DRC
-  markers and 0 shorts (F17-ECO3: 6, 0 and 2). Slew is at most 306.5 ps
-  (F17-ECO3: 325.3 ps). `runs/signoff.csv` is recorded. Its one-page
-  summary is `doc/summary_eco.rst`. Every own check has a planted fault.
-- The causes of F17-ECO3's open items (record *F17-ECO4: clip revision
-  with its new cells clear of the clock wires*):
-  - Its two shorts and one cluster of four markers were M2 scan-enable
-    rails of new flops on the tracks of held leaf clock wires. The ECO now
-    keeps its new cells clear of the clock wires (`flow/pin_clearance.tcl`).
-  - Its slew misses were on one scan-enable net that the round had added.
-    The last stage now splits nets over 95% of the limit on the round's
-    extraction (`flow/slew_split.tcl`).
+- Both revisions, as in release 1.0: the base (run F17) with SIGNOFF PASS
+  under the release bars (commit 564ab83) and from a clean checkout
+  (commit 19c66ca), and the second revision (run F17-ECO4) with SIGNOFF
+  PASS from a clean clone of commit f61af77 and under the release bars
+  (commit fac8247), every own check passing and `runs/signoff.csv`
+  recorded. Their one-page summaries are `doc/summary_base.rst` and
+  `doc/summary_eco.rst`.
+- Sign-off from an empty build: `make signoff` and `make release` now depend on
+  every file that the configurations read (the second revision's patched
+  RTL, testbench and design file, netlists, GDS, SPEF, the scan list of
+  the new flops, the views and the power feed points, which are written
+  again from the floorplan and compared with the committed file). Run
+  R101 built both layouts from an empty folder and signed both revisions
+  off from a clean clone of commit b71a8bf with an empty `build/eco`.
+- The trial stages `make eco-held` and `make eco-changed` and the five
+  scripts that only they used are removed. Their records stay in `runs/`
+  and name commit 543912d, where the scripts can be read.
+- The four mutants that the testbench leaves (28, 97, 99, 104) were put to
+  sequential equivalence proofs at the ports (`make prove-mutants`,
+  `formal/mutants`, testbench README section 5). With `scan_en` and
+  `test_mode` at 0, 28, 99 and 104 are proved equal (smtbmc with Yices,
+  and again with z3). With the test pins free, 104 and 99 change a port
+  after a one-cycle core reset in test mode, which the testbench never
+  drives: these stand as its weaknesses.
 
 Open:
 
-- The trial stages `make eco-held` and `make eco-changed` stopped with
-  DRT-1231 and are not part of the flow (records *F17-ECO2: clip revision
-  rebuilt with the function fixed* and *F17-ECO-ROUTE: routing trials of
-  the clip revision on F17's base*).
+- Mutant 97 is undecided in both modes at its time-out (no difference
+  within 42 and 58 steps), and mutant 28 with the test pins free (55
+  steps). An undecided proof is not a pass, so `make prove-mutants` exits
+  1. The bench cannot reach the two scan-mode differences, since it holds
+  both test pins at 0.
+- The comment at the end of the closure round's routing step in
+  `flow/closure.tcl` still names the removed trial stage. That file is
+  hashed by the released stamps, so it stays as it is until a change of
+  the released layout is due.
 - The last stage's router ended with 1 end-of-line keep-out marker on M3
-  against a held clock wire. The sign-off command's routing check found
-  none there. Those checks are the command's own, and the project runs no
-  second one.
+  against a held clock wire (F17-ECO4, and again on the rebuild). The
+  sign-off command's routing check found none there. Those checks are the
+  command's own, and the project runs no second one.
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
-- The base sign-off run's mutant draw leaves four survivors (28, 97, 99,
-  104). Each was traced to a change that no port shows in functional use,
-  and each, applied by hand to a copy of the RTL, gave the same outputs in
-  every cycle of the twelve runs and 60 more seeds, so no check was added
-  for them (testbench README, section 5). No proof was run, and scan mode
-  was not judged. The sign-off bars allow them (29 of 30 and 17 of 20
-  caught).
+
+## 1.0 GHz grade
+
+The grade runs the released function at core_clk 1.000 ns on the released
+outline, pins, macro placement and power grid (specification, section 14,
+limits in `signoff/depth_completion_1ghz.limits.toml`). It is not signed
+off, and no detailed route of it has been made. What has landed:
+
+- Constraints in `constraints/1ghz/` that set one period and derive the
+  stream budgets (450 and 400 ps) and the crossing bounds from it, flow
+  variants `1ghz`, `1ghz_closure1` and `1ghz_closure` with stamps of their
+  own, a design file at 1.000 ns for the bench and the power workload
+  (`build/1ghz/design.json`), the configuration
+  `signoff/depth_completion_1ghz.toml`, `make views-1ghz`, `make
+  signoff-1ghz` and `make release-1ghz`. Every stage of the grade reads
+  core_clk's period back from the SDC that it writes and stops unless it is
+  1000 ps. The 13 released stamps are unchanged by these files, and `make
+  -n signoff` on the rebuilt layouts lists no layout stage.
+- Run S0: the released base timed at 1.000 ns by path class (`make
+  class-slack`). The worst classes are lane 2's input skid (-110.9 ps),
+  the weight stage (-66.5 ps) and the stream inputs (-50.9 ps); the
+  recursion keeps +21.0 ps.
+- Run S1: the grade through a trial global route, with no overflow, 52.6%
+  utilization and +10.2 ps on the flow's estimate. The synthesized
+  netlist equals the released one, so the grade rests on repair. The
+  layout check's bound for the grade stays at 54%.
+- The abstract comparison (`scripts/abstract_compare`), the grade's own
+  check that outline and every pin shape equal the released base's, fails
+  on a pin moved by four tracks.
 
 ## Layout of the repository
 
@@ -127,12 +162,13 @@ Open:
 | `model/` | bit-exact reference model and its self-test |
 | `tests/cases/` | case files written by the model's generator |
 | `tests/faults/` | bad inputs that the sign-off configuration plants for each own check |
+| `formal/` | equivalence proofs of the mutants that the testbench leaves |
 | `eco/` | the second revision: RTL and testbench patches, the ECO script on the routed base, and its make rules |
 | `tb/` | self-checking top-level testbench and SRAM model |
-| `constraints/` | SDC by mode (`func`, `shift`) and by interface |
+| `constraints/` | SDC by mode (`func`, `shift`) and by interface, and the 1.0 GHz grade's in `constraints/1ghz/` |
 | `flow/` | flow settings and scripts on OpenROAD-flow-scripts |
 | `scripts/` | own checks (layout and floorplan, clock report, four-state reset simulation, scan shift simulation, recursion reserve, the ECO's change count), the summary generator, and the CI and sign-off steps |
-| `signoff/` | sign-off configuration of each revision, the specification's limits, generated bump feed points, and the list of open items |
+| `signoff/` | sign-off configuration of each revision and of the 1.0 GHz grade, the specification's limits, generated bump feed points, and the list of open items |
 | `runs/` | table of runs, a record of each deciding run, and the sign-off figures |
 
 ## Tools
@@ -160,7 +196,7 @@ change documents, run records and `runs/signoff.csv` only.
 
 Sign-off:
 
-    make signoff WORK=build/flow NUM_CORES=12
+    make signoff WORK=build/flow NUM_CORES=14
 
 builds the base to GDS (`make final`), closes its timing with the scripted
 ECO rounds on the routed database (`make closure`, section 10.6 of the
@@ -170,20 +206,38 @@ eco-layout`: the patched RTL is synthesized with the base's settings,
 its new cells clear of the clock wires, one closure round with the tree
 frozen and held repairs it on its extraction, and a last stage splits
 slow nets and routes every signal net again around the clock nets held
-as routing obstructions),
-writes the hand-off views of both (`make views`), then runs
-`scripts/signoff.sh base` and `scripts/signoff.sh eco` side by side on half
-the threads each: the sign-off command with `--record` on
+as routing obstructions), writes the hand-off views of both (`make
+views`), builds the second revision's patched RTL, patched testbench and
+design file (`make eco-rtl eco-tb`), writes the power feed points again
+from the floorplan and compares them with the committed file, and then
+runs `scripts/signoff.sh base` and `scripts/signoff.sh eco` side by side
+on half the threads each: the sign-off command with `--record` on
 `signoff/depth_completion.toml` and `signoff/depth_completion_eco.toml`,
 and beside each the project's own checks, which cover what the command
 does not measure. Every stage is redone only when the content of its
-inputs changes. From F14's placement the base takes about 2 h 10 min on 12
-threads (F16), the second revision about 2 h 10 min on 8 threads
-(F17-ECO4, from its eco_route stage), and each
-detailed route peaks at about 31 to 36 GB of memory, so no sign-off run
-should run beside one. `make release` runs both sign-offs again with the
-release bars (`--release`), which compare the figures with the record that
-the plain runs wrote. The own checks:
+inputs changes, and `make -n signoff` lists only the stages that are
+stale. `make release` runs both sign-offs again with the release bars
+(`--release`), which compare the figures with the record that the plain
+runs wrote.
+
+From an empty build the whole run is too long for one working session, so
+it is run in the stages below, each restarting from the databases that the
+one before saved. The times were measured on the rebuild from an empty folder that started
+from commit 543912d, whose layout files this commit keeps, on this
+machine (15 cores, 48 GB). Each detailed route peaks at about 31 to 36 GB,
+so no sign-off or second route should run beside one.
+
+| Stage | Command | Time | Threads |
+|---|---|---|---|
+| 1 | `make base-layout` (synthesis to the closure rounds' GDS, and the base's views) | 2 h 10 min, and 10 min for the views | 12 |
+| 2 | `make eco-layout` | 1 h 45 min | 12 |
+| 3 | `make signoff` (views of the second revision, its patched sources, both sign-offs) | 1 h 01 min | 14 |
+
+`make signoff-base` and `make signoff-eco` sign off one revision on every
+thread, and `make release-base` and `make release-eco` do the same with the
+release bars.
+
+The own checks:
 
 | Own check | Measures | Seen to fail on |
 |---|---|---|
@@ -193,6 +247,7 @@ the plain runs wrote. The own checks:
 | `scripts/check_floorplan.tcl` | utilization (52% on the final layout; at most 54% on a placed database, as CI runs it), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R180 or R90 |
 | `scripts/recursion_reserve` | setup slack at SS on the recursion, the best stage and the line-buffer write data, at least the second revision's cost plus 5 ps (base only) | a database with the smallest cells on the worst tag path of any lane |
 | `scripts/eco_compare` | the second revision against the base: at most 250 cells added, removed, moved or resized, macros, pins, special wires and clock nets kept, new flops on existing leaves and chains | a database with a moved macro and an added clock buffer |
+| `scripts/abstract_compare` | the 1.0 GHz grade against the released base: die and core outline and every pin shape equal | a database with one pin moved by four tracks |
 
 Each is also a `[[fault]]` entry of the sign-off configuration, which
 plants the bad input in a copy of the project and expects the check to fail.
@@ -201,13 +256,15 @@ Flow stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make closure` (the timing closure rounds, as
 flow variants beside the base), `make eco-rtl`, `make eco-tb`, `make
 eco-synth`, `make eco-trial` (the second revision up to global routing),
-`make eco-layout`, `make eco-held` (a trial of mending routing markers
-at the held clock tree), `make eco-changed` (a trial of routing only the
-nets that the change reaches), `make eco-compare`, `make views-base`, `make
-views-eco`,
+`make eco-layout`, `make eco-compare`, `make views-base`, `make views-eco`,
 with `make check-floorplan`, `make place-report`, `make picture`, `make
 final-picture`, `make power-sources`, `make clock-report`, `make
 recursion-reserve`, `make check-layout`, `make reset-xsim` and `make
-scan-shift`. `flow/hold_report.tcl` classes the hold buffers of a tree
-stage's database by endpoint and corner. Outputs go to `build/flow/` unless
-`WORK` is given.
+scan-shift`. The 1.0 GHz grade has the same stages with the suffix `-1ghz`
+(`make synth-1ghz` to `make closure-1ghz`, `make grt-1ghz` for its trial
+global route, `make views-1ghz`, `make check-layout-1ghz`, `make
+clock-report-1ghz`). `make class-slack` times a database by path class.
+`make prove-mutants` runs the mutant proofs outside CI (about an hour on
+three cores). `flow/hold_report.tcl` classes the hold buffers of a tree
+stage's database by endpoint and corner. Outputs go to `build/flow/`
+unless `WORK` is given.
