@@ -190,9 +190,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit f61af77 with an empty HOME it passed 7 of 7
-steps on 8 threads in 14 minutes, beside a sign-off run. Later commits
-change documents, run records and `runs/signoff.csv` only.
+On a clean clone of commit 6d56f7f with an empty HOME it passed 7 of 7
+steps on 8 threads in 15 minutes. The later commit changes the README
+only.
 
 Sign-off:
 
