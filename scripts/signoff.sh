@@ -86,7 +86,7 @@ grade_checks() {
         openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
     step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --out $logs/reset_xsim_run
     step abstract_compare python3 scripts/abstract_compare/abstract_compare.py \
-        $work/results/asap7/depth_completion/closure/6_final.odb $results/6_final.odb --work $logs/abstract_compare
+        flow/1ghz/released_abstract.txt $results/6_final.odb --work $logs/abstract_compare
 }
 own_checks > $logs/own.out 2>&1 &
 own=$!

@@ -184,11 +184,10 @@ command = "ODB_FILE=$work/results/asap7/depth_completion/1ghz_closure/6_final.od
 says    = "FAIL  macro orientation"
 
 # Abstract comparison: the pin of s_axis0_tuser moved four tracks along the
-# west edge. The base's final database is listed in needs, because no other
-# check of the grade reads it and a large build is copied only in part.
+# west edge. The released base's outline and pins are read from the
+# committed dump of its final database.
 [[fault]]
 name    = "pin_moved"
-needs   = ["$work/results/asap7/depth_completion/closure/6_final.odb"]
 build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb scripts/abstract_compare/move_pin.tcl MOVE_PORT=s_axis0_tuser MOVE_TRACKS=4"
-command = "python3 scripts/abstract_compare/abstract_compare.py $work/results/asap7/depth_completion/closure/6_final.odb $work/results/asap7/depth_completion/1ghz_closure/6_final.odb --work build/faults/abstract_compare"
+command = "python3 scripts/abstract_compare/abstract_compare.py flow/1ghz/released_abstract.txt $work/results/asap7/depth_completion/1ghz_closure/6_final.odb --work build/faults/abstract_compare"
 says    = "pin s_axis0_tuser:"

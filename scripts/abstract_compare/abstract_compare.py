@@ -76,6 +76,9 @@ def parse(label, path):
     closed = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
+            # A committed reference dump opens with comment lines
+            if line.startswith("#"):
+                continue
             fields = line.split()
             kind = fields[0] if fields else ""
             if closed is not None:
@@ -177,7 +180,7 @@ def compare(base, grade):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="released base database")
+    parser.add_argument("base", help="released base database, or its dump (.txt) written by abstract_dump.tcl")
     parser.add_argument("grade", help="speed grade's database")
     parser.add_argument("--work", help="folder for the dumps and session logs")
     parser.add_argument("--timeout", type=int, default=600, help="seconds per session")
@@ -195,10 +198,13 @@ def main():
     else:
         work = tempfile.mkdtemp(prefix="abstract_compare_")
 
-    # Dumps
+    # Dumps. A base given as a .txt file is a dump already, read as it is.
     layouts = []
     for label, database in (("base", options.base), ("grade", options.grade)):
-        layout = dump(label, database, work, options.timeout)
+        if label == "base" and database.endswith(".txt"):
+            layout = parse(label, database)
+        else:
+            layout = dump(label, database, work, options.timeout)
         print(f"{PREFIX} {label:<5}  {database}: {len(layout.ports)} ports, "
               f"{layout.shape_count()} pin shapes, {layout.size()}")
         layouts.append(layout)
