@@ -124,3 +124,16 @@ foreach key [lsort [array names worst]] {
 }
 puts $report end
 close $report
+
+# --------------------------------------------------------------------------
+# Worst paths in full
+# --------------------------------------------------------------------------
+
+# PATHS_FILE, when set, takes the five worst setup paths of each path group
+# in full, one for each endpoint, for the run records.
+if {[info exists ::env(PATHS_FILE)] && $::env(PATHS_FILE) ne ""} {
+    sta::redirect_file_begin $::env(PATHS_FILE)
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 1
+    sta::redirect_file_end
+}

@@ -27,3 +27,17 @@ depth_completion-eco,setup_slack_ns,0.010768
 depth_completion-eco,synth_cells,81508
 depth_completion-eco,timed_endpoints,61453
 depth_completion-eco,wire_length_um,594924
+depth_completion_1ghz,bench_lane_pixels_per_kcycle,1000
+depth_completion_1ghz,cell_area_um2,12755.8
+depth_completion_1ghz,core_area_um2,41463.7
+depth_completion_1ghz,die_area_um2,43290.5
+depth_completion_1ghz,excepted_endpoints,7620
+depth_completion_1ghz,exceptions,14
+depth_completion_1ghz,hold_slack_ns,0.00812
+depth_completion_1ghz,max_delays_ns,11
+depth_completion_1ghz,period_ns,1
+depth_completion_1ghz,power_mw,95.4101
+depth_completion_1ghz,setup_slack_ns,0.018234
+depth_completion_1ghz,synth_cells,81483
+depth_completion_1ghz,timed_endpoints,61363
+depth_completion_1ghz,wire_length_um,597222

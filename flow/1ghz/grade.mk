@@ -48,11 +48,12 @@ CLASS_ODB    ?= $(CLOSURE_RESULTS)/6_final.odb
 CLASS_SDC    ?= $(GRADE_SDC_PREFIX).func.sdc
 CLASS_SPEF   ?= $(basename $(CLASS_ODB)).spef
 CLASS_REPORT ?= $(WORK)/class_slack/$(notdir $(basename $(CLASS_SDC))).txt
+CLASS_PATHS  ?= $(CLASS_REPORT:.txt=_paths.txt)
 
 .PHONY: class-slack
 class-slack:
 	mkdir -p $(dir $(CLASS_REPORT))
-	ODB_FILE=$(CLASS_ODB) SPEF_FILE=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) REPORT_FILE=$(CLASS_REPORT) \
+	ODB_FILE=$(CLASS_ODB) SPEF_FILE=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) REPORT_FILE=$(CLASS_REPORT) PATHS_FILE=$(CLASS_PATHS) \
 	    $(OPENROAD) flow/class_slack.tcl 2>&1 | tee $(CLASS_REPORT:.txt=.log)
 	cat $(CLASS_REPORT)
 
@@ -88,3 +89,16 @@ port-window:
 	    WINDOW_SDC=$(GRADE_SDC_PREFIX).func.sdc REPORT_FILE=$(WINDOW_REPORT) \
 	    $(OPENROAD) flow/port_window.tcl 2>&1 | tee $(WINDOW_REPORT:.txt=.log)
 	tail -3 $(WINDOW_REPORT)
+
+# --------------------------------------------------------------------------
+# Layout picture
+# --------------------------------------------------------------------------
+
+# The grade's final layout, drawn as the base's by make final-picture
+.PHONY: final-picture-1ghz
+final-picture-1ghz: $(WORK)/final_1ghz.png
+
+$(WORK)/final_1ghz.png: $(CLOSURE_RESULTS_1GHZ)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
+	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture_1ghz.log
+	test -s $@

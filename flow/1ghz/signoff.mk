@@ -32,8 +32,9 @@ $(addprefix $(CLOSURE_RESULTS_1GHZ)/6_final.,gds spef v): $(CLOSURE_RESULTS_1GHZ
 	test -s $@
 
 # The grade shares the committed feed points, so its own floorplan must
-# give the same ones.
-POWER_SOURCES_CHECK_1GHZ = $(WORK)/power_sources/depth_completion_1ghz.power.toml
+# give the same ones. The file keeps the committed name, which its banner
+# carries.
+POWER_SOURCES_CHECK_1GHZ = $(WORK)/power_sources/1ghz/depth_completion.power.toml
 
 $(POWER_SOURCES_CHECK_1GHZ): $(RESULTS_1GHZ)/2_floorplan.odb flow/power_sources.tcl
 	mkdir -p $(@D)
