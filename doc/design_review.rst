@@ -226,8 +226,11 @@ made yet is marked open.
      - The port registers' leaves are balanced to the mean, and that
        window is measured after the tree, before routing.
      - the port window after the grade's tree stage (run S1): -20.0 to
-       +43.5 ps at SS and -21.6 to +36.4 ps at FF; open: the same on the
-       grade's final layout
+       +43.5 ps at SS and -21.6 to +36.4 ps at FF; the same on the grade's
+       final layout (run S2): -24.1 to +42.6 ps at SS and -22.7 to
+       +36.2 ps at FF, and the sign-off command's clock group passed (16
+       of 16). No leaf was moved towards the mean: the window was inside
+       50 ps as built.
    * - G4
      - The bench and the power workload take core_clk's period from the
        design file (1.122 ns), so IR drop would be judged on about 11% too
@@ -236,7 +239,9 @@ made yet is marked open.
      - The grade has a design file of its own at 1.000 ns
        (``build/1ghz/design.json``, made from the released one).
      - ``--only design,bench`` on that file (bench at ``+period_ns=1``);
-       open: the grade's power and IR groups
+       the grade's sign-off run S2, whose power group read 95.41 mW on the
+       workload at 1.000 ns (85.26 mW for the base at 1.122 ns) and whose
+       IR group passed with that power
    * - G5
      - The port figures of the grade left out the 35 ps of uncertainty:
        the time inside the block is 515 ps in and 565 ps out, not 550 and
@@ -258,4 +263,8 @@ made yet is marked open.
      - minor
      - The upper bound is fixed from a trial global route with no
        overflow, before the first full run.
-     - open: the layout check's planted fault on the grade
+     - the bound of 54% was fixed in the grade's flow settings from run
+       S1, before the grade's first detailed route; the layout check of
+       run S2 judged the final layout against it. The planted fault of the
+       layout check on the grade (a turned macro) fails as it should; no
+       fault plants a utilization over the bound.

@@ -241,3 +241,55 @@ delays name a ``-reference_pin``, the register clock pin nearest the mean
 clock arrival at every corner, so that the budgets count from the mean
 arrival as in section 4. The file is meant for timing the block alone with
 its netlist and SPEF. Times are in ps and capacitance in fF.
+
+9 1.0 GHz grade
+===============
+
+9.1 What differs
+----------------
+
+The 1.0 GHz grade is the base's function on a layout of its own, for the
+SoC's faster bin. Its outline, pins, macro placement and power grid are
+the base's, so its abstract takes the base's place in the top floorplan
+unchanged: the grade's final layout has the base's die and core and the
+same 671 ports with the same 701 pin shapes (the grade's abstract
+comparison in run S2). The register map, the stream rules and the scan
+chains are the base's. What the top must change is listed below.
+
+==============================  ======================  ======================
+Item                            Base                    1.0 GHz grade
+==============================  ======================  ======================
+``core_clk``                    891 MHz (1.122 ns)      1.0 GHz (1.000 ns)
+Stream input delay              505 ps                  450 ps
+Stream output delay             450 ps                  400 ps
+Scan chains 0 to 14, in / out   505 / 450 ps            450 / 400 ps
+``HCLK``, AHB-Lite budgets      400 MHz, 1.25 ns        the same
+Power on the workload (SS)      85.26 mW (run F17)      95.41 mW (run S2)
+==============================  ======================  ======================
+
+9.2 Clock balancing
+-------------------
+
+The insertion delay of the grade, in ps, from the project's clock report
+in the grade's sign-off run S2 (commit bafb866), is given below in the
+manner of section 2.2. The one-page summary of the grade carries the same
+figures.
+
+========  ===============================  ===============================
+Corner    ``core_clk`` min / mean / max    ``HCLK`` min / mean / max
+========  ===============================  ===============================
+SS        247.9 / 272.9 / 317.0            110.4 / 113.9 / 119.8
+TT        195.0 / 220.7 / 259.6            83.0 / 86.5 / 92.4
+FF        167.5 / 193.9 / 230.7            68.9 / 72.7 / 78.9
+========  ===============================  ===============================
+
+9.3 Views
+---------
+
+``make views-1ghz`` builds the grade's set into ``views/1ghz`` of the
+flow's work folder, as section 8 describes, with ``1ghz`` in place of
+``base`` in every name (``depth_completion_1ghz.lef``,
+``depth_completion_1ghz_slow.lib`` and so on). The timing models and the
+constraints are written with the grade's constraints, so they carry the
+1.000 ns period and the budgets of section 9.1. A top must take every view
+of the grade from this set and never mix it with the base's.

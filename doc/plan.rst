@@ -664,3 +664,32 @@ With ``ABC_AREA = 1`` the netlist at 1.000 ns is the same, byte for byte,
 as the released one, so step 1 rests on repair. After repair at global
 route the flow's own estimate read +10.2 ps at 1.000 ns, against -68.2 ps
 on the tree stage before that repair.
+
+14.5 Result
+-----------
+
+Step 1 of section 14.4 closed every class (record *S2: 1.0 GHz grade
+routed and signed off*). Repair at 1.000 ns in every stage sized the buffer
+trees of the skid enables, the weights and the distance fan-out, and the
+grade's final layout after its two closure rounds met each class at SS
+with the margins below, against the budgets of section 14.2.
+
+=======================================  =============  ============
+Class                                    Released base  Grade
+                                         at 1.000 ns    (run S2)
+=======================================  =============  ============
+Input skid, advance to pop enable        -110.9 ps      +37.0 ps
+Stream inputs                            -50.9 ps       +25.3 ps
+Cost stages (weights to weight pair)     -66.5 ps       +25.7 ps
+Confidence (distance to slope)           -24.8 ps       +18.2 ps
+Exchange FIFOs                           -6.6 ps        +44.2 ps
+Recursion (result registers)             +21.0 ps       +103.3 ps
+=======================================  =============  ============
+
+The port registers' window of step 2 was measured after the tree (run S1)
+and again on the final layout, at -24.1 to +42.6 ps at SS, inside 50 ps,
+so no leaf was moved. Steps 3 and 4 were not needed: the skid registers
+are placed as in the base, and the grade runs the released RTL with no
+patch, and its only exceptions are the released ones, with the crossing
+bounds set to one core period. The final utilization is 52.6%
+against the bound of 54% fixed in section 14.4.

@@ -43,6 +43,7 @@ F17E4  ECO, sign-off         3          +10.8     0         +6.5        0       
 R101   sign-off, empty      3          +11.1     0         +5.8        0        0        91,348      12,699 (F17 again; eco +10.8)
 S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
 S1     global route (trial) 3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
+S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -84,7 +85,9 @@ R101 rebuilds both revisions from an empty build folder and signs them
 off again with the figures of F17 and F17-ECO4. S0 times F17's routed base at 1.000 ns with the 1.0 GHz grade's
 constraints and changes nothing; its WNS is the worst class's. S1 is the
 grade's first run through a trial global route, with the flow's own slack
-estimate at that stage.
+estimate at that stage. S2 takes the grade on from S1's tree stage through
+detailed route and two closure rounds to sign-off at 1.000 ns, with the
+figures of its release run at commit bafb866.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -120,3 +123,4 @@ Each run that decided something has a record of its own in this folder:
 * R101: *R101: both revisions signed off from an empty build*
 * S0: *S0: released base at 1.000 ns by path class*
 * S1: *S1: grade through a trial global route*
+* S2: *S2: 1.0 GHz grade routed and signed off*

@@ -11,17 +11,16 @@ carries the ISP's clip flag gives saturated distance and no depth
 
 ![Routed base, run F17: lanes in colour, macros labelled, clock trunk in white](runs/f17_final.png)
 
-**Release 1.0.1 is declared at this commit.** Both revisions stay signed
-off with the figures of release 1.0: the base of run F17 and the second
-revision of run F17-ECO4 pass the sign-off command (SIGNOFF PASS) with
-every own check passing. Release 1.0.1 changes no layout. It makes `make
-signoff` build every file that the two configurations read, splits the
-sign-off into stages that each fit well inside one working session, takes
-the two trial stages out of the flow, and proves the mutants that the
-testbench leaves. The 1.0 GHz speed grade is in progress and is not
-signed off (section *1.0 GHz grade*).
+**Release 1.1 is declared at this commit.** It adds the 1.0 GHz speed
+grade: the base's function on the released outline, pins, macro placement
+and power grid at core_clk 1.000 ns, signed off in run S2 with SIGNOFF
+PASS (29 groups, and 30 under the release bars at commit bafb866) and
+every own check passing, setup +18.2 ps at SS and hold +8.1 ps at FF
+(section *1.0 GHz grade*). The two released revisions are unchanged: their
+layouts, stamps, records and figures are those of releases 1.0 and 1.0.1,
+and `make -n signoff` on their build lists no layout stage.
 
-Release 1.0.1 was shown from an empty build (record *R101: both revisions
+Release 1.0.1 (both revisions from an empty build) was shown from an empty build (record *R101: both revisions
 signed off from an empty build*). Both layouts were built into an empty
 build folder and came out as F17 and F17-ECO4 again. A clean clone of
 commit b71a8bf with an empty `build/eco`, the lock beside it and an empty
@@ -43,30 +42,41 @@ The targets and the measured figures of both revisions are listed below.
   rebuilt from an empty build from commit 543912d, which are F17's and
   F17-ECO4's again (closure at +11.09 ps and the same ten swept gates as F17, and the second revision's last route ending at one marker, as F17-ECO4's).
 
-Records are in `runs/`, with the layout picture of each revision.
+- 1.0 GHz grade figures: run S2. The layout comes from the grade's flow
+  files of commit caa6e8c and later, which no later commit changes for
+  its stages; its sign-off ran on the files of commit bafb866, and its
+  release run (same figures) at commit bafb866.
 
-| Target | Specification | Base (F17) | Eco revision (F17-ECO4) | Source |
-|---|---|---|---|---|
-| Core clock | 891 MHz (1.122 ns) at SS | setup +11.1 ps (func) | +10.8 ps (func) | sign-off slack |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | sign-off slack |
-| Shift mode | 100 MHz | +745.9 ps setup | +746.7 ps setup | sign-off slack |
-| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.7 SS, 252.3 FF, 280.9 TT | clock report |
-| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 79.0 SS, 73.3 FF, 73.8 TT | clock report |
-| Pin slew | 320 ps | worst 313.5 ps | worst 302.9 ps at SS, 306.5 ps at FF | sign-off electrical |
-| Function | final netlist equals its RTL | 13,186 of 13,186 registers | 13,221 of 13,221 registers against the patched synthesis; the patched RTL proved except 2 holding-register points, which rest on 64 random runs; 24 of 24 gate-level runs | sign-off equivalence |
-| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.92% | VDD 2.20%, VSS 1.93% | sign-off ir |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | sign-off |
-| Power | -- | 85.26 mW at SS on the workload | 85.98 mW at SS on the workload | sign-off power |
-| Size | about 50,000 cells, estimated | 91,348 placed | 91,547 placed | sign-off size |
-| Die area | at most 44,460 um2 | 43,290 um2 | 43,290 um2 | sign-off goals |
-| Utilization | 52% of the free core | 52.4% | 52.5% | layout check |
-| SLVT share | at most 35% of cells | 2.3% (2,066 of 91,348) | 2.3% (2,077 of 91,547) | layout check |
-| Pin sides | stream inputs west, outputs east, control, clocks and resets north | 669 ports: `s_axis*` west on M4, `m_axis*` east on M4, the rest north on M5 | the same 669 ports and sides | layout check |
-| Layers | M1 to M7 for signal, M8 and M9 for power | signal routing M2 to M7, no signal wire above M7; M8 and M9 carry the supply mesh alone | the same | layout check, sign-off routing |
-| Scan | 16 chains, flushed | 16 of 16 | 16 of 16 (851 to 856 flops, 35 new flops behind their listed flops) | scan shift |
-| Reset | no control output unknown after reset | 226 of 226 | 226 of 226 (patched RTL) | reset simulation |
-| Recursion reserve | the clip change's cost plus 5 ps at SS | 143.0 ps at least | -- | recursion reserve |
-| Second revision | at most 250 cells added, removed, moved or resized; macros, pins, grid and clock tree kept | -- | 220 (209 added, 10 removed, 1 resized); macros, pins, special nets and 4,533 clock nets unchanged, 35 leaf nets routed again for new flops | ECO comparison, sign-off frozen |
+Records are in `runs/`, with the layout picture of each revision and of
+the grade (`runs/s2_final.png`).
+
+The grade's own limits, where they differ from the specification column,
+are given in its column (specification, section 14.1).
+
+| Target | Specification | Base (F17) | Eco revision (F17-ECO4) | 1.0 GHz grade (S2) | Source |
+|---|---|---|---|---|---|
+| Core clock | 891 MHz (1.122 ns) at SS; the grade 1.0 GHz (1.000 ns) | setup +11.1 ps (func) | +10.8 ps (func) | +18.2 ps (func) at 1.000 ns | sign-off slack |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | sign-off slack |
+| Shift mode | 100 MHz | +745.9 ps setup | +746.7 ps setup | +596.2 ps setup (crossing bound of 1000 ps) | sign-off slack |
+| Insertion delay | at most 350 ps, every corner (340 ps on the base, kept for the ECO) | 334.0 SS, 248.5 FF, 276.7 TT | 338.7 SS, 252.3 FF, 280.9 TT | 317.0 SS, 230.7 FF, 259.6 TT | clock report |
+| Skew | within 80 ps, every corner (75 ps on the base) | 74.5 SS, 69.4 FF, 69.8 TT | 79.0 SS, 73.3 FF, 73.8 TT | 69.1 SS, 63.3 FF, 64.6 TT | clock report |
+| Port registers | within 5% of the period of the mean arrival (50 ps for the grade) | -- | -- | -24.1 to +42.6 ps at SS, -22.7 to +36.2 ps at FF | port window, sign-off clocks |
+| Pin slew | 320 ps | worst 313.5 ps | worst 302.9 ps at SS, 306.5 ps at FF | worst 305.4 ps at SS | sign-off electrical |
+| Function | final netlist equals its RTL | 13,186 of 13,186 registers | 13,221 of 13,221 registers against the patched synthesis; the patched RTL proved except 2 holding-register points, which rest on 64 random runs; 24 of 24 gate-level runs | 13,186 of 13,186 registers against its synthesis; against the RTL, 2 holding-register points (`holding[32]`, `[33]`) rest on 64 random runs of 20,000 cycles; 24 of 24 gate-level runs | sign-off equivalence |
+| Static IR drop | 3% per rail (the grade with 2.25 mW per SRAM) | VDD 2.17%, VSS 1.92% | VDD 2.20%, VSS 1.93% | VDD 2.36%, VSS 2.23% | sign-off ir |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | sign-off |
+| Power | -- | 85.26 mW at SS on the workload | 85.98 mW at SS on the workload | 95.41 mW at SS on the workload at 1.000 ns | sign-off power |
+| Throughput | at least 990 pixels per lane per 1000 cycles | 1000 | 1000 | 1000 | sign-off bench |
+| Size | about 50,000 cells, estimated | 91,348 placed | 91,547 placed | 91,800 placed | sign-off size |
+| Die area | at most 44,460 um2; the grade at most 43,291 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2, outline and 701 pin shapes equal to the base's | sign-off goals, abstract comparison |
+| Utilization | 52% of the free core; the grade at most 54% | 52.4% | 52.5% | 52.6% | layout check |
+| SLVT share | at most 35% of cells | 2.3% (2,066 of 91,348) | 2.3% (2,077 of 91,547) | 4.3% (3,974 of 91,800) | layout check |
+| Pin sides | stream inputs west, outputs east, control, clocks and resets north | 669 ports: `s_axis*` west on M4, `m_axis*` east on M4, the rest north on M5 | the same 669 ports and sides | the same | layout check |
+| Layers | M1 to M7 for signal, M8 and M9 for power | signal routing M2 to M7, no signal wire above M7; M8 and M9 carry the supply mesh alone | the same | the same | layout check, sign-off routing |
+| Scan | 16 chains, flushed | 16 of 16 | 16 of 16 (851 to 856 flops, 35 new flops behind their listed flops) | 16 of 16 | scan shift |
+| Reset | no control output unknown after reset | 226 of 226 | 226 of 226 (patched RTL) | 226 of 226 | reset simulation |
+| Recursion reserve | the clip change's cost plus 5 ps at SS | 143.0 ps at least | -- | -- | recursion reserve |
+| Second revision | at most 250 cells added, removed, moved or resized; macros, pins, grid and clock tree kept | -- | 220 (209 added, 10 removed, 1 resized); macros, pins, special nets and 4,533 clock nets unchanged, 35 leaf nets routed again for new flops | -- | ECO comparison, sign-off frozen |
 
 ## RTL freeze
 
@@ -81,6 +91,12 @@ a core of 160.974 x 257.58 um and a die of 165.294 x 261.9 um.
 
 Closed at this commit:
 
+- The 1.0 GHz grade (release 1.1, run S2): SIGNOFF PASS from `make
+  signoff-1ghz` (29 groups) and from `make release-1ghz` at commit bafb866
+  (30 groups, the lock and the record compared, 5 of 5 planted faults
+  failing), with its 6 own checks passing, `runs/signoff.csv` recorded,
+  its one-page summary `doc/summary_1ghz.rst` and its views from `make
+  views-1ghz`.
 - Both revisions, as in release 1.0: the base (run F17) with SIGNOFF PASS
   under the release bars (commit 564ab83) and from a clean checkout
   (commit 19c66ca), and the second revision (run F17-ECO4) with SIGNOFF
@@ -123,35 +139,63 @@ Open:
   command's own, and the project runs no second one.
 - The cell count is about twice the 50,000 estimate with the smallest
   accepted number of upper candidates. Function was not trimmed.
+- The sign-off command's exception audit counts 14 exceptions on the
+  grade against the base's 11, because it reads the three bounds that the
+  grade's budgets file replaces as well as their replacements. OpenSTA
+  keeps one of each, so only the recorded figure is affected.
+- The grade's stages were run across two sessions on one build, not from
+  an empty build in one sequence; the stage times above come from runs S1
+  and S2.
 
 ## 1.0 GHz grade
 
 The grade runs the released function at core_clk 1.000 ns on the released
 outline, pins, macro placement and power grid (specification, section 14,
-limits in `signoff/depth_completion_1ghz.limits.toml`). It is not signed
-off, and no detailed route of it has been made. What has landed:
+limits in `signoff/depth_completion_1ghz.limits.toml`), so that its
+abstract takes the base's place in the top floorplan. It is signed off
+(run S2, record *S2: 1.0 GHz grade routed and signed off*, figures in the
+target table). The top's side of it is in the integration notes, section 9.
 
-- Constraints in `constraints/1ghz/` that set one period and derive the
-  stream budgets (450 and 400 ps) and the crossing bounds from it, flow
-  variants `1ghz`, `1ghz_closure1` and `1ghz_closure` with stamps of their
-  own, a design file at 1.000 ns for the bench and the power workload
-  (`build/1ghz/design.json`), the configuration
-  `signoff/depth_completion_1ghz.toml`, `make views-1ghz`, `make
-  signoff-1ghz` and `make release-1ghz`. Every stage of the grade reads
-  core_clk's period back from the SDC that it writes and stops unless it is
-  1000 ps. The 13 released stamps are unchanged by these files, and `make
-  -n signoff` on the rebuilt layouts lists no layout stage.
-- Run S0: the released base timed at 1.000 ns by path class (`make
-  class-slack`). The worst classes are lane 2's input skid (-110.9 ps),
-  the weight stage (-66.5 ps) and the stream inputs (-50.9 ps); the
-  recursion keeps +21.0 ps.
-- Run S1: the grade through a trial global route, with no overflow, 52.6%
-  utilization and +10.2 ps on the flow's estimate. The synthesized
-  netlist equals the released one, so the grade rests on repair. The
-  layout check's bound for the grade stays at 54%.
-- The abstract comparison (`scripts/abstract_compare`), the grade's own
-  check that outline and every pin shape equal the released base's, fails
-  on a pin moved by four tracks.
+- Constraints in `constraints/1ghz/` set one period and derive the stream
+  budgets (450 and 400 ps) and the crossing bounds from it. The grade's
+  flow variants `1ghz`, `1ghz_closure1` and `1ghz_closure` have stamps of
+  their own, the bench and the power workload read a design file at
+  1.000 ns (`build/1ghz/design.json`), and every stage reads core_clk's
+  period back from the SDC that it writes and stops unless it is 1000 ps.
+  The released stamps do not hash any of these files.
+- Run S0 timed the released base at 1.000 ns by path class (`make
+  class-slack`): lane 2's input skid -110.9 ps, the weight stage
+  -66.5 ps, the stream inputs -50.9 ps, the recursion +21.0 ps. Run S1 took
+  the grade through a trial global route (no overflow, 52.6%) and fixed the
+  layout check's bound at 54% before the first detailed route.
+- Run S2 routed the grade with 0 violations, ran its two closure rounds
+  and signed it off. Repair at 1.000 ns in every stage closed every class:
+  the worst is the confidence stage at +18.2 ps, the weight stage from
+  `config_core` closes by repair at +25.7 ps, and the stream inputs at
+  +25.3 ps. The grade needed no RTL patch, no floorplan change and no
+  timing exception beyond the released ones. The port registers lie
+  within -24.1 to +42.6 ps of the mean clock arrival at SS, inside the
+  50 ps window, without moving a leaf.
+- The abstract comparison (`scripts/abstract_compare`) finds the grade's
+  outline and all 701 pin shapes equal to the released base's, read from
+  a committed dump of the base (`flow/1ghz/released_abstract.txt`,
+  written by `make abstract-reference`), so the grade signs off without
+  the base's layout.
+
+From an empty build the grade takes the stages below on this machine;
+each fits inside one working session, and only one detailed route runs at
+a time.
+
+| Stage | Command | Time | Threads |
+|---|---|---|---|
+| 1 | `make cts-1ghz` (synthesis to the tree) | 26 min | 3 (beside another run) |
+| 2 | `make route-1ghz` | 38 min | 14 |
+| 3 | `make final-1ghz` | 11 min | 14 |
+| 4 | `make closure-1ghz` | 1 h 12 min | 12 |
+| 5 | `make signoff-1ghz` (design file, views, feed points, sign-off) | 33 min | 14 |
+
+`make release-1ghz` runs the grade's sign-off again with the release bars
+(37 min on 14 threads).
 
 ## Layout of the repository
 
@@ -247,7 +291,7 @@ The own checks:
 | `scripts/check_floorplan.tcl` | utilization (52% on the final layout; at most 54% on a placed database, as CI runs it), SLVT share (35%), pin sides, signal layers, macro placement and scan chain structure | a macro turned to R180 or R90 |
 | `scripts/recursion_reserve` | setup slack at SS on the recursion, the best stage and the line-buffer write data, at least the second revision's cost plus 5 ps (base only) | a database with the smallest cells on the worst tag path of any lane |
 | `scripts/eco_compare` | the second revision against the base: at most 250 cells added, removed, moved or resized, macros, pins, special wires and clock nets kept, new flops on existing leaves and chains | a database with a moved macro and an added clock buffer |
-| `scripts/abstract_compare` | the 1.0 GHz grade against the released base: die and core outline and every pin shape equal | a database with one pin moved by four tracks |
+| `scripts/abstract_compare` | the 1.0 GHz grade against the released base, read from its committed dump: die and core outline and every pin shape equal | a database with one pin moved by four tracks, and an edited or cut dump |
 
 Each is also a `[[fault]]` entry of the sign-off configuration, which
 plants the bad input in a copy of the project and expects the check to fail.
