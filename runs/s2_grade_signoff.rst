@@ -245,11 +245,32 @@ three bounds that the grade's budgets file replaces are read twice (the
 grade's constraints, section 14.2 of the specification). OpenSTA keeps one
 of each; only the recorded figure is affected.
 
+A clean clone of commit eff25da, whose build folder was the same build
+with the grade's design file, views and feed-point file removed, then ran
+``make signoff-1ghz WORK=build/flow NUM_CORES=7`` with an empty HOME. It
+wrote the design file, the views (read-back check passed) and the feed
+points again, found every layout stage of the grade current, and gave the
+same verdict in 46 minutes, with ``runs/signoff.csv`` unchanged by
+``--record``:
+
+::
+
+    SIGNOFF PASS depth_completion_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    6 passed, 0 failed
+
+The grade's one-page summary, ``doc/summary_1ghz.rst``, was written from
+the release run's report, the grade's global-route log and the release
+run's clock report::
+
+    python3 scripts/summary/make_summary.py --revision 1ghz --run S2 bafb866 \
+        --signoff build/signoff/depth_completion_1ghz/report.json \
+        --global-route build/flow/logs/asap7/depth_completion/1ghz/5_1_grt.log \
+        --clock-report build/signoff/own_1ghz/clock_report/clock_report.json \
+        --output doc/summary_1ghz.rst
+
 7 Not run
 =========
 
-- No clean clone has run ``make signoff-1ghz`` in this record; both runs
-  used the project checkout and its build.
 - The grade was not built from an empty build folder in one go; its stages
   ran across two sessions on the same build, each stage on its own
   stamped inputs.

@@ -92,9 +92,12 @@ a core of 160.974 x 257.58 um and a die of 165.294 x 261.9 um.
 Closed at this commit:
 
 - The 1.0 GHz grade (release 1.1, run S2): SIGNOFF PASS from `make
-  signoff-1ghz` (29 groups) and from `make release-1ghz` at commit bafb866
+  signoff-1ghz` (29 groups), from `make release-1ghz` at commit bafb866
   (30 groups, the lock and the record compared, 5 of 5 planted faults
-  failing), with its 6 own checks passing, `runs/signoff.csv` recorded,
+  failing) and from `make signoff-1ghz` on a clean clone of commit eff25da
+  with an empty HOME (29 groups, 46 minutes on 7 threads, which wrote the
+  grade's design file, views and feed points again), with its 6 own
+  checks passing, `runs/signoff.csv` recorded,
   its one-page summary `doc/summary_1ghz.rst` and its views from `make
   views-1ghz`.
 - Both revisions, as in release 1.0: the base (run F17) with SIGNOFF PASS
@@ -234,9 +237,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit 6d56f7f with an empty HOME it passed 7 of 7
-steps on 8 threads in 15 minutes. The later commit changes the README
-only.
+On a clean clone of commit eff25da with an empty HOME it passed 7 of 7
+steps on 8 threads in 15 minutes. The later commit changes the README and
+the run record only.
 
 Sign-off:
 
