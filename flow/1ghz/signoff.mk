@@ -82,3 +82,16 @@ signoff-1ghz: $(SIGNOFF_INPUTS_1GHZ)
 
 release-1ghz: $(SIGNOFF_INPUTS_1GHZ)
 	UTILIZATION_LIMIT_1GHZ=$(UTILIZATION_LIMIT_1GHZ) WORK=$(WORK) NUM_CORES=$(NUM_CORES) scripts/signoff.sh 1ghz --release
+
+# --------------------------------------------------------------------------
+# Everything
+# --------------------------------------------------------------------------
+
+# Every signed-off result from the committed files: both released
+# revisions, then the grade, one after the other, since each detailed
+# route needs most of the machine's memory. From an empty build this takes
+# longer than one working session; the stage targets restart where the
+# last one stopped.
+.PHONY: signoff-all
+signoff-all: signoff
+	$(MAKE) --no-print-directory signoff-1ghz WORK=$(WORK) NUM_CORES=$(NUM_CORES)

@@ -198,7 +198,10 @@ a time.
 | 5 | `make signoff-1ghz` (design file, views, feed points, sign-off) | 33 min | 14 |
 
 `make release-1ghz` runs the grade's sign-off again with the release bars
-(37 min on 14 threads).
+(37 min on 14 threads). `make signoff-all` rebuilds and signs off every
+result from the committed files: `make signoff` for both revisions, then
+`make signoff-1ghz`. From an empty build that is longer than one working
+session, and each stage target above restarts where the last one stopped.
 
 ## Layout of the repository
 
