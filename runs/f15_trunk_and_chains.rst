@@ -2,9 +2,9 @@
 .. f15_trunk_and_chains.rst  Clock trunk on M6 and M7, chains by leaf stage
 .. ==========================================================================
 
-==================================================
+===================================================
 F15: clock trunk on M6 and M7, chains by leaf stage
-==================================================
+===================================================
 
 1 Run
 =====

@@ -39,10 +39,10 @@ F17E   ECO, failed          3          +17.0     0         +6.3        0        
 F17E2  ECO, open            3          +14.8     0         +6.2        0        137      91,540      12,726 (core 161 x 258)
 G1-G5  ECO routing trials   3          --        --        --          --       --       --          -- (none routed clean)
 F17E3  ECO, failed          3          +11.7     0         +5.9        0        0        91,540      12,726 (core 161 x 258)
-F17E4  ECO, sign-off         3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
+F17E4  ECO, sign-off        3          +10.8     0         +6.5        0        0        91,547      12,727 (core 161 x 258)
 R101   sign-off, empty      3          +11.1     0         +5.8        0        0        91,348      12,699 (F17 again; eco +10.8)
 S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
-S1     global route (trial) 3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
+S1     global route, trial  3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
 S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 

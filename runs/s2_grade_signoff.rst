@@ -21,8 +21,9 @@ Stage                                            Time        Threads  Peak memor
 ``make route-1ghz`` (global and detailed route)  38 min      14       32.7 GB
 ``make final-1ghz`` (extraction, report, GDS)    11 min      14       3.4 GB
 ``make closure-1ghz`` (two closure rounds)       1 h 12 min  12       about 32 GB
-``make signoff-1ghz`` (views, sign-off)          33 min      14       --
-``make release-1ghz``                            37 min      14       --
+``make signoff-1ghz``: design file and views     5 min       14       --
+``make signoff-1ghz``: sign-off and own checks   31 min      14       --
+``make release-1ghz``                            31 min      14       --
 ===============================================  ==========  =======  ===========
 
 The closure rounds run the released ``flow/closure.tcl`` as an edited copy
@@ -40,20 +41,20 @@ release run ran at commit bafb866 with the record committed.
 2 Stages
 ========
 
-=======================================  ============  ==============  ==============
-Figure                                   Route, final  Closure round 1 Closure round 2
-=======================================  ============  ==============  ==============
-Worst setup at SS, flow report           +18.42 ps     +18.13 ps       +17.44 ps
-Hold at FF, closure round's read         --            -5.9 ps before  +4.9 ps before
-                                                       repair, +5.1    repair, +10.1
-                                                       after           after
-Pin slew misses, round's read            --            185 before,     65 before,
-                                                       0 after         0 after
-core_clk arrival spread at SS            --            83.7 to 69.5 ps 68.9 ps
-Cells added or resized                   --            47              88
-Detailed route violations                0             0               0
-Standard-cell utilization (flow)         52.57%        --              52.63%
-=======================================  ============  ==============  ==============
+=======================================  ============  ================  ================
+Figure                                   Route, final  Closure round 1   Closure round 2
+=======================================  ============  ================  ================
+Worst setup at SS, flow report           +18.42 ps     +18.13 ps         +17.44 ps
+Hold at FF, closure round's read         --            -5.9 ps before    +4.9 ps before
+                                                       repair, +5.1      repair, +10.1
+                                                       after             after
+Pin slew misses, round's read            --            185 before,       65 before,
+                                                       0 after           0 after
+core_clk arrival spread at SS            --            83.7 to 69.5 ps   68.9 ps
+Cells added or resized                   --            47                88
+Detailed route violations                0             0                 0
+Standard-cell utilization (flow)         52.57%        --                52.63%
+=======================================  ============  ================  ================
 
 The first round moved 7 and then 3 leaf stages, put 5 delay buffers ahead
 of early leaf stages and moved 4 late stages to earlier leaf nets; the

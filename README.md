@@ -195,10 +195,10 @@ a time.
 | 2 | `make route-1ghz` | 38 min | 14 |
 | 3 | `make final-1ghz` | 11 min | 14 |
 | 4 | `make closure-1ghz` | 1 h 12 min | 12 |
-| 5 | `make signoff-1ghz` (design file, views, feed points, sign-off) | 33 min | 14 |
+| 5 | `make signoff-1ghz` (design file, views, feed points, sign-off) | 36 min | 14 |
 
 `make release-1ghz` runs the grade's sign-off again with the release bars
-(37 min on 14 threads). `make signoff-all` rebuilds and signs off every
+(31 min on 14 threads). `make signoff-all` rebuilds and signs off every
 result from the committed files: `make signoff` for both revisions, then
 `make signoff-1ghz`. From an empty build that is longer than one working
 session, and each stage target above restarts where the last one stopped.
