@@ -240,9 +240,9 @@ signoff/depth_completion.toml --only lock,design,bench,mutants,coverage`,
 takes the flow through global placement with its constraint, macro and
 supply checks, runs `signoff run --early` on the placed database, and runs
 the floorplan and scan check. It ends with a line `N passed, M failed`.
-On a clean clone of commit eff25da with an empty HOME it passed 7 of 7
-steps on 8 threads in 15 minutes. The later commit changes the README and
-the run record only.
+On a clean clone of commit 316b790 with an empty HOME it passed 7 of 7
+steps on 8 threads in 13 minutes. The later commit changes the README
+only.
 
 Sign-off:
 
