@@ -89,12 +89,16 @@ def main():
                         help="hold both resets for the minimum lengths of the specification at the start")
     parser.add_argument("--ports", help="regular expression of the output ports to compare, by default all")
     parser.add_argument("--lemmas", help="JSON of a lemma module whose ports name miter nets")
+    parser.add_argument("--free-rams", action="store_true",
+                        help="give the shared RAMs free read data, which only widens a proof")
+    parser.add_argument("--overlay-model", default="fakeram_overlay",
+                        help="model of a RAM kept apart; any other than the default shows its parted words")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     gold = json.load(open(args.gold))["modules"][args.top]
-    ram_model = "fakeram_formal"
+    ram_model = "fakeram_free" if args.free_rams else "fakeram_formal"
     gate = json.load(open(args.gate))["modules"][args.top]
 
     highest = 0
@@ -279,11 +283,16 @@ def main():
                                    "garbage": garbage[name], "gold_rd": twin["rd_out"], "gate_rd": pins["rd_out"]}
                     directions = {p: "input" for p in connections}
                     directions.update({"gold_rd": "output", "gate_rd": "output"})
+                    if args.overlay_model != "fakeram_overlay":
+                        parted = net.bits(256)
+                        connections["parted"] = parted
+                        directions["parted"] = "output"
+                        netnames["overlay_parted"] = {"hide_name": 0, "bits": parted, "attributes": {}}
                     for side, source in (("gold", twin), ("gate", pins)):
                         for pin, short in (("ce_in", "ce"), ("we_in", "we"), ("addr_in", "addr"), ("wd_in", "wd")):
                             connections[f"{side}_{short}"] = source[pin]
                             directions[f"{side}_{short}"] = "input"
-                    net.add("fakeram_overlay", connections, directions, name=f"overlay.{name}")
+                    net.add(args.overlay_model, connections, directions, name=f"overlay.{name}")
                 continue
             if label == "gate" and name not in args.own_ram:
                 continue

@@ -40,6 +40,22 @@ $(foreach lane,$(MUTANT_LANES),$(eval mutant28_tied_lane$(lane) = $(MUTANT_POWER
 mutant99_free_long   = $(MUTANT_POWER_ON) --mutant 99 --mode free --kind search --engine "smtbmc yices" --depth 200 --timeout 2700 \
                        --lemmas guide.v
 
+# Mutant 97 with SRAMs without contents, the parted words of its own SRAM
+# shown to the lemmas. Bubbles may carry different upper candidates, so the
+# even word of lane 2 and the candidates of its stages up to the pick stage
+# are kept apart. The base and lane 2 invariants of exchange.v are assumed,
+# as mutant99_tied_lane2 proves them.
+MUTANT97_APART = u_lane2.u_line_buffer.even_word u_lane2.pick_low u_lane2.pick_high \
+                 $(foreach index,1 2 3 4,u_lane2.window_upper[$(index)]) \
+                 $(foreach index,0 1 2,$(foreach register,delta_luma delta_blue delta_red delta_base delta_tag \
+                   weight_pair weight_tag cost_upper,u_lane2.$(register)[$(index)]))
+
+mutant97_tied_lemmas = $(MUTANT_POWER_ON) --mutant 97 --mode tied --kind prove --engine "smtbmc yices" --depth 1 \
+                       --timeout 1800 --abstract-rams --lemmas line_buffer.v \
+                       $(foreach register,$(MUTANT97_APART),--keep-apart '$(register)') \
+                       --define ASSUME_BASE --define ASSUME_LANES --define WITHOUT_FIFOS --define WITHOUT_STATUS \
+                       $(call mutant_without,2)
+
 mutant104_tied_short = --mutant 104 --mode tied --kind prove  --engine "smtbmc yices" --depth 3  --timeout 900 --lemmas mutant104.v
 mutant104_free_short = --mutant 104 --mode free --kind search --engine "smtbmc yices" --depth 40 --timeout 900
 mutant99_free_short  = --mutant 99  --mode free --kind search --engine "smtbmc yices" --depth 40 --timeout 900
@@ -47,7 +63,8 @@ mutant99_free_short  = --mutant 99  --mode free --kind search --engine "smtbmc y
 MUTANT_LANE_RUNS = $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane) mutant28_tied_lane$(lane))
 MUTANT_RUNS      = mutant104_tied mutant104_free $(MUTANT_LANE_RUNS) mutant99_tied mutant99_free \
                    mutant28_tied mutant28_free mutant97_tied mutant97_free reach_tied \
-                   mutant104_tied_short mutant104_free_short mutant99_free_short mutant99_free_long
+                   mutant104_tied_short mutant104_free_short mutant99_free_short mutant99_free_long \
+                   mutant97_tied_lemmas
 
 # --------------------------------------------------------------------------
 # Targets
@@ -65,6 +82,7 @@ $(MUTANT_RUNS):
 # The final runs of 99 and 28 assume what the lane runs prove
 mutant99_tied: $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane))
 mutant28_tied: $(foreach lane,$(MUTANT_LANES),mutant28_tied_lane$(lane))
+mutant97_tied_lemmas: mutant99_tied_lane2
 
 prove-mutants: $(MUTANT_RUNS)
 	@$(MUTANT_SUMMARY) $(MUTANT_RUNS) > $(MUTANT_PROOF)/summary.txt; status=$$?; \
@@ -79,5 +97,5 @@ prove-mutant99: mutant99_tied mutant99_free mutant99_free_short mutant99_free_lo
 prove-mutant28: mutant28_tied mutant28_free
 	@$(MUTANT_SUMMARY) $(foreach lane,$(MUTANT_LANES),mutant28_tied_lane$(lane)) $^
 
-prove-mutant97: mutant97_tied mutant97_free
-	@$(MUTANT_SUMMARY) $^
+prove-mutant97: mutant97_tied mutant97_free mutant97_tied_lemmas
+	@$(MUTANT_SUMMARY) mutant99_tied_lane2 $^

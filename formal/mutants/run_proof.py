@@ -44,11 +44,12 @@ def run(command, log, cwd=None, timeout=None):
         return subprocess.run(command, cwd=cwd, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
 
 
-def flatten(source, out, log):
+def flatten(source, out, log, memories=True):
     files = " ".join(str(source / f"{name}.sv") for name in RTL_FILES)
+    flags = "" if memories else " --no-implicit-memories"
     script = "\n".join([
         f"read_verilog -sv -lib {HERE / 'models/boxes.v'}",
-        f"read_slang --top depth_completion --ignore-timing --ignore-assertions {files}",
+        f"read_slang --top depth_completion --ignore-timing --ignore-assertions{flags} {files}",
         "hierarchy -top depth_completion",
         "proc",
         "flatten",
@@ -205,7 +206,14 @@ def progress(log_text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mutant", type=int, required=True, choices=sorted(MUTANTS))
+    parser.add_argument("--mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("--gate-rtl", help="RTL folder of the gate copy in place of a mutant, every register and SRAM shared")
+    parser.add_argument("--no-implicit-memories", action="store_true",
+                        help="read unpacked arrays as registers in both copies")
+    parser.add_argument("--keep-apart", action="append", default=[],
+                        help="gate register kept apart on top of those of the mutant")
+    parser.add_argument("--abstract-rams", action="store_true",
+                        help="SRAMs without contents, and the parted words of one kept apart shown to the lemmas")
     parser.add_argument("--mode", choices=["tied", "free"], required=True)
     parser.add_argument("--kind", choices=["prove", "search", "cover"], default="prove")
     parser.add_argument("--engine", default="smtbmc yices")
@@ -220,9 +228,13 @@ def main():
     parser.add_argument("--name", help="run name, by default from mutant, mode and kind")
     parser.add_argument("--build", default=str(ROOT / "build/mutant_proof"))
     args = parser.parse_args()
+    if (args.mutant is None) == (args.gate_rtl is None):
+        parser.error("give exactly one of --mutant and --gate-rtl")
+    if args.gate_rtl and args.kind == "search":
+        parser.error("a search needs a mutant")
 
     build = Path(args.build).absolute()
-    name = args.name or f"mutant{args.mutant}_{args.mode}_{args.kind}"
+    name = args.name or f"{'gate' if args.gate_rtl else f'mutant{args.mutant}'}_{args.mode}_{args.kind}"
     work = build / "runs" / name
     if work.exists():
         shutil.rmtree(work)
@@ -231,7 +243,7 @@ def main():
     (build / "traces").mkdir(parents=True, exist_ok=True)
     started = time.time()
 
-    result = {"run": name, "mutant": args.mutant, "mode": args.mode, "kind": args.kind,
+    result = {"run": name, "mutant": args.mutant, "gate_rtl": args.gate_rtl, "mode": args.mode, "kind": args.kind,
               "engine": args.engine, "depth": args.depth, "timeout_s": args.timeout,
               "lemmas": args.lemmas, "power_on": args.power_on}
 
@@ -245,9 +257,10 @@ def main():
 
     # Flat netlists of both copies
     gold_rtl = rtl_copy(work, None)
-    gate_rtl = rtl_copy(work, args.mutant)
-    flatten(gold_rtl, work / "gold.json", work / "gold.log")
-    flatten(gate_rtl, work / "gate.json", work / "gate.log")
+    gate_rtl = Path(args.gate_rtl).absolute() if args.gate_rtl else rtl_copy(work, args.mutant)
+    memories = not args.no_implicit_memories
+    flatten(gold_rtl, work / "gold.json", work / "gold.log", memories)
+    flatten(gate_rtl, work / "gate.json", work / "gate.log", memories)
 
     # Miter
     command = [sys.executable, str(HERE / "build_miter.py"), "--gold", str(work / "gold.json"),
@@ -261,11 +274,16 @@ def main():
         command += ["--assume-shared", "--ports", search["ports"]]
         for prefix in search["own_prefix"]:
             command += ["--own-prefix", prefix]
-    else:
+    elif args.mutant is not None:
         for register in MUTANTS[args.mutant]["own"]:
             command += ["--own", register]
         for ram in MUTANTS[args.mutant]["own_ram"]:
             command += ["--own-ram", ram]
+    for register in args.keep_apart:
+        command += ["--own", register]
+    if args.abstract_rams:
+        command += ["--free-rams", "--overlay-model", "fakeram_overlay_abstract"]
+        reads.append(str(HERE / "models/fakeram_abstract.v"))
     defines = " ".join(f"-D{d}" for d in args.define)
     if args.lemmas:
         lemma = HERE / "lemmas" / args.lemmas
