@@ -60,6 +60,7 @@ FORCE:
 # Base flow command and inputs, besides the stamp of the stage before
 STAGES_ORFS    = $(ORFS)
 SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FILES) flow/config.mk
+CTS_INPUTS     = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 CLOSURE_INPUTS = flow/closure.tcl flow/hold_clocks.tcl flow/setup.tcl
 
 # Timing closure on the routed database runs in two ECO rounds, each a
@@ -104,7 +105,7 @@ $$(STAMPS)/$(2)place.sha: $$(STAMPS)/$(2)floorplan.sha FORCE
 	$$(call stamp,$$< flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl,)
 
 $$(STAMPS)/$(2)cts.sha: $$(STAMPS)/$(2)place.sha FORCE
-	$$(call stamp,$$< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl,$$(DONT_USE_LATE))
+	$$(call stamp,$$< $$(CTS_INPUTS$(1)),$$(DONT_USE_LATE))
 
 $$(STAMPS)/$(2)route.sha: $$(STAMPS)/$(2)cts.sha FORCE
 	$$(call stamp,$$< flow/grt_pre.tcl flow/supplies.tcl,)
@@ -171,7 +172,12 @@ $(eval $(call flow_stages,,,))
 
 # 1.0 GHz grade: variants 1ghz, 1ghz_closure1 and 1ghz_closure
 include flow/1ghz/grade.mk
+CTS_INPUTS_1GHZ = $(CTS_INPUTS)
 $(eval $(call flow_stages,_1GHZ,1ghz_,-1ghz))
+
+# Low-power derivative: variants lp, lp_closure1 and lp_closure
+include lp/lp.mk
+$(eval $(call flow_stages,_LP,lp_,-lp))
 
 # --------------------------------------------------------------------------
 # Checks and reports
@@ -226,6 +232,9 @@ reset-xsim-netlist: $(RESULTS)/1_synth.odb
 
 # Equivalence proofs of the mutants that the testbench leaves, outside CI
 include formal/mutants/mutants.mk
+
+# Equivalence of the low-power derivative's RTL patch with the frozen RTL
+include formal/lp/lp_proof.mk
 
 # --------------------------------------------------------------------------
 # Scan shift simulation
@@ -365,3 +374,6 @@ release: $(SIGNOFF_INPUTS_BASE) $(SIGNOFF_INPUTS_ECO)
 
 # 1.0 GHz grade
 include flow/1ghz/signoff.mk
+
+# Low-power derivative
+include lp/signoff.mk

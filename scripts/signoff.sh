@@ -34,8 +34,13 @@ case $revision in
         config=signoff/depth_completion_1ghz.toml
         name=depth_completion_1ghz
         ;;
+    lp)
+        results=$work/results/asap7/depth_completion/lp_closure
+        config=signoff/depth_completion_lp.toml
+        name=depth_completion_lp
+        ;;
     *)
-        echo "signoff.sh: unknown revision '$revision' (base, eco or 1ghz)"
+        echo "signoff.sh: unknown revision '$revision' (base, eco, 1ghz or lp)"
         exit 2
         ;;
 esac
@@ -50,6 +55,11 @@ source scripts/step.sh
 own_checks() {
     if [ $revision = 1ghz ]; then
         grade_checks
+        echo "$passed $failed" > $logs/own.count
+        return
+    fi
+    if [ $revision = lp ]; then
+        derivative_checks
         echo "$passed $failed" > $logs/own.count
         return
     fi
@@ -87,6 +97,22 @@ grade_checks() {
     step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --out $logs/reset_xsim_run
     step abstract_compare python3 scripts/abstract_compare/abstract_compare.py \
         flow/1ghz/released_abstract.txt $results/6_final.odb --work $logs/abstract_compare
+}
+# The low-power derivative: the patched RTL on its own layout, with the
+# released targets. UTILIZATION_LIMIT_LP, when given, is the layout
+# check's upper bound.
+derivative_checks() {
+    step scan_shift python3 scripts/scan_shift/scan_shift.py $results/6_final.odb build/scan_shift/$revision
+    step clock_report python3 scripts/clock_report/run_clock_report.py $results/6_final.odb $logs/clock_report
+    step layout env ${UTILIZATION_LIMIT_LP:+UTILIZATION_LIMIT=$UTILIZATION_LIMIT_LP} ODB_FILE=$results/6_final.odb \
+        openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl
+    step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --rtl-dir build/lp/rtl \
+        --out $logs/reset_xsim_run
+    step recursion_reserve python3 scripts/recursion_reserve/recursion_reserve.py $results/6_final.odb \
+        $logs/recursion_reserve
+    step abstract_compare python3 scripts/abstract_compare/abstract_compare.py \
+        flow/1ghz/released_abstract.txt $results/6_final.odb --work $logs/abstract_compare
+    step equivalence make --no-print-directory prove-lp
 }
 own_checks > $logs/own.out 2>&1 &
 own=$!

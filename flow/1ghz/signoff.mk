@@ -88,10 +88,11 @@ release-1ghz: $(SIGNOFF_INPUTS_1GHZ)
 # --------------------------------------------------------------------------
 
 # Every signed-off result from the committed files: both released
-# revisions, then the grade, one after the other, since each detailed
-# route needs most of the machine's memory. From an empty build this takes
-# longer than one working session; the stage targets restart where the
-# last one stopped.
+# revisions, then the grade and the low-power derivative, one after the
+# other, since each detailed route needs most of the machine's memory.
+# From an empty build this takes longer than one working session; the
+# stage targets restart where the last one stopped.
 .PHONY: signoff-all
 signoff-all: signoff
 	$(MAKE) --no-print-directory signoff-1ghz WORK=$(WORK) NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory signoff-lp WORK=$(WORK) NUM_CORES=$(NUM_CORES)
