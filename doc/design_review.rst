@@ -268,3 +268,158 @@ made yet is marked open.
        run S2 judged the final layout against it. The planted fault of the
        layout check on the grade (a turned macro) fails as it should; no
        fault plants a utilization over the bound.
+
+3 Low-power derivative
+======================
+
+The plan of the low-power derivative (specification, section 15) was
+worked through against the base's figures and files (L1 to L4), and read
+again against the requirements alone (L5 to L12). The faults found are
+listed below. A cover that names a run of the derivative which has not
+been made yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A clock step judged after the tree stage is judged on a network
+       that the closure rounds change by about a fifth. The routed base
+       reached them with core_clk spread over 88.8 ps at SS and 80.4 ps at
+       FF and hold at -28.9 ps at FF, and its rounds added 936 delay
+       buffers and 142 hold buffers. The flow's own estimate (171.7 mW
+       against the signed 85.26 mW) judges nothing.
+     - serious
+     - A clock step is judged after the closure rounds, with the sign-off
+       command's power check on the routed extraction, the delay and hold
+       buffers of the rounds counted against it. A logic step may be
+       judged at the tree stage once that estimate has been compared with
+       the sign-off figure on the base.
+     - the early estimate on the base against its sign-off figure, and a
+       before-and-after table for each step (specification, section 15.5)
+   * - L2
+     - ``leaf_group 8`` is in the shared tree hook and the skew and
+       insertion targets in the shared closure script, and every
+       variant's tree stamp hashes those files by name, so any edit lists
+       the tree, route, final and closure stages of the base, the second
+       revision and the grade under ``make -n``.
+     - serious
+     - The derivative has its own copies of the tree hook and the closure
+       script (``lp/cts_post.tcl``, ``lp/closure.tcl``), and its stamps
+       hash those.
+     - ``make -n`` on the released builds after the derivative's files
+       landed
+   * - L3
+     - The fixed outline caps the area that can go. The free core is
+       41,463.7 - 12 x 16.72 x 84 = 24,609.9 um2, and the layout check
+       holds the final utilization to 50 to 54%, so cells and taps must
+       stay at or above 12,305 um2, about 590 um2 below the base.
+     - moderate
+     - The band is a budget of the plan, area is tracked after each
+       step, and savings that keep area come first.
+     - the layout check on each layout of the derivative
+   * - L4
+     - A leaf of 16 registers arrives about 10 ps later at SS and 7 ps
+       later at FF than one of 8, so the base's worst FF hold path
+       (+5.8 ps, lane 1 cost to pick guide) would go to about -1.2 ps if
+       its capture leaf were merged. FF skew has no room, and the macro
+       clock taps stay as released.
+     - moderate
+     - Hold buffers are not counted as a saving, and leaves merge only
+       where every captured path keeps its FF hold margin.
+     - hold at FF and the hold-buffer count in each step's table
+   * - L5
+     - Step 1's saving is predicted on the tree stage, before the closure
+       rounds, which upsize any clock driver whose slew reaches 55 ps at
+       TT and add delay buffers where the spread grows (936 in the base).
+       Weaker drivers make both more likely, and the tree-stage arrivals
+       (515.9 ps at the latest) are 166 ps above the routed ones, so they
+       cannot show a change in insertion delay.
+     - serious
+     - Each cluster driver is sized to its load (BUFx8, or BUFx12f where
+       its slew then passes 40 ps at SS), insertion delay, skew and slew
+       are judged only by the clock report after the closure rounds at
+       every corner, and the run's table counts what the rounds give back.
+     - open: the derivative's first run, its clock report and table
+   * - L6
+     - The macro clocks run about 40 ps ahead of the registers, since the
+       macro inputs need 50 ps of hold. If the registers' arrivals moved
+       and the taps did not, that lead would shrink and the macro inputs
+       would lose hold at FF.
+     - serious
+     - The taps are chosen after the resize, against the register
+       arrivals that it leaves, as in the base's tree hook, so the lead is
+       kept.
+     - open: hold at FF at the macro inputs in the derivative's sign-off,
+       and the macro clock pins in its clock report
+   * - L7
+     - The port register window (5% of the period, 56.1 ps) is not a goal
+       of the closure rounds, which aim at a 70 ps spread and a 335 ps
+       latest arrival, so a changed tree could move a port register out
+       of it.
+     - moderate
+     - The window is measured after the tree at SS and FF with the
+       released constraints (``make port-window-lp``) and judged on the
+       final layout by the sign-off command's clock group.
+     - open: the derivative's tree stage and sign-off
+   * - L8
+     - The gate wrapper opens its gate in reset (``ENA = enable | reset``),
+       which the plan did not reconcile with line-buffer gates that stay
+       shut, and a gate on ``config_core`` that opened in reset would load
+       the holding bus, which HRESETn does not reset.
+     - moderate
+     - The plan states each gate's reset input: tied low for the line
+       buffer, the core reset for ``config_core``, whose block keeps its
+       reset and take enable, so it loads zero in reset as before.
+     - ``make prove-lp`` (proved, 86 s), which compares every register's
+       next value with the frozen RTL's in every state, reset included,
+       and the four-state reset simulation of the patched RTL
+   * - L9
+     - The number of gate clones, the leaf stages per leaf net and the
+       timing of the new gates' enables are not budgeted: the 126- and
+       120-bit groups need at least 248 clones, more where a group is
+       split over leaf nets.
+     - moderate
+     - The tree hook logs the clones that it builds, every register still
+       sees exactly one leaf stage, and the sign-off command's gating
+       checks time every enable.
+     - open: the derivative's tree log and sign-off slack
+   * - L10
+     - The power figure can be an artefact: gated clock nets that the
+       activity does not reach, or a cell model that charges no clock-pin
+       power while its enable is low. The SRAMs take 64% of the total on
+       the kit's model, and the breakdown was first taken before the
+       closure rounds (85.12 mW) while the goal counts from 85.26 mW.
+     - serious
+     - The command's power check needs the activity of 95% of the pins,
+       clock pins included, and simulates the final netlist on the
+       workload. Each record gives the power outside the SRAMs beside the
+       total, reads the gated nets' toggle rates from the instance table,
+       and compares with the signed base after its closure rounds. The
+       figure is stated as the command's estimate at SS.
+     - open: the derivative's sign-off power and its record
+   * - L11
+     - An enable multiplexer replaced by a clock gate defeats a
+       combinational equivalence check, and the plan did not say against
+       which RTL the derivative is signed off, nor what fails at 80.01 mW.
+     - moderate
+     - A sequential proof of the patched RTL against the frozen RTL at the
+       ports (``make prove-lp``), a sign-off configuration of its own with
+       the patched RTL in its design file, and the locked limits included
+       unchanged, whose goal fails above 80.0 mW.
+     - ``make prove-lp`` (proved) and ``make prove-lp-bad`` (a gate on the
+       wrong enable gives a counterexample); the locked bench on the
+       patched RTL (16 of 16)
+   * - L12
+     - Steps 1 and 2 bring cells and taps to about 12,420 um2 against the
+       floor of 12,305 um2, and the placed saving may be larger than the
+       synthesized one. No cell may be added to reach a size.
+     - minor
+     - The layout check judges the band after the closure rounds on every
+       attempt, and an attempt below 50% is rejected.
+     - open: the layout check of each layout of the derivative

@@ -693,3 +693,269 @@ are placed as in the base, and the grade runs the released RTL with no
 patch, and its only exceptions are the released ones, with the crossing
 bounds set to one core period. The final utilization is 52.6%
 against the bound of 54% fixed in section 14.4.
+
+15 Low-power derivative
+=======================
+
+15.1 Scope
+----------
+
+The low-power derivative is the released engine for a phone with a tighter
+thermal budget. It keeps the base's function, clocks, modes, ports and port
+budgets, outline, pins, macro placement and orientation, power grid and
+macro clock taps, and every target of sections 9 and 10. Its own limit is
+power: at most 80.0 mW at SS on the released workload, 6% below the base's
+85.26 mW (run F17), with each SRAM counted at its Liberty power plus 2 mW.
+
+The derivative is built beside the released revisions and the 1.0 GHz
+grade, which do not change. Its RTL is the frozen RTL with one patch
+applied by make, and its synthesis, layout variants (``lp``,
+``lp_closure1``, ``lp_closure``) and stamps are its own. It runs its own
+copies of the tree hook and of the closure script, so the shared flow
+files stay byte for byte as released. The budgets below bound every step.
+
+=====================================  ==================================================
+Budget                                 Limit
+=====================================  ==================================================
+Power at SS, released workload         at most 80.0 mW
+Setup and hold                         met at SS and FF, both modes
+Insertion delay                        at most 350 ps at every corner
+Skew                                   within 80 ps at every corner
+Port registers                         within 56.1 ps (5%) of the mean clock arrival
+Clock-pin slew at TT                   at most 60 ps
+SLVT share                             at most 35% of cells
+Static IR drop                         at most 3% per rail
+Utilization of the free core           50 to 54% (cells and taps 12,305 to 13,289 um2)
+Die area                               at most 43,291 um2 (the released outline)
+=====================================  ==================================================
+
+The free core is 41,463.7 - 12 x 16.72 x 84 = 24,609.9 um2, so the layout
+check's band of 52% +/- 2 points allows cells and taps between 12,305 and
+13,289 um2, against 12,894.9 um2 in the base. About 590 um2 may go, and
+savings that keep area come first.
+
+15.2 Power of the released base
+-------------------------------
+
+The base was rebuilt from an empty build (run L0), and its power at SS on
+the workload was taken by the sign-off command's power check on its routed
+database before the closure rounds (85.12 mW, against 85.26 mW after them
+in run F17). It is given below by group. ``make power-breakdown`` classes
+every instance of the check's instance table.
+
+==================================  ========
+Group                               mW
+==================================  ========
+Clock network                       18.28
+Registers (sequential)              8.19
+Logic (combinational)               3.75
+SRAMs, with 2 mW each added         54.90
+Internal                            49.79
+Switching                           8.76
+Leakage                             2.58
+Total                               85.12
+==================================  ========
+
+The same power is given below by class. The SRAMs are counted with the
+2 mW that the power check adds to each.
+
+==============================================  ======  ========
+Class                                           Cells   mW
+==============================================  ======  ========
+SRAMs (Liberty, and 2 mW each added)            12      54.90
+Tree buffers, core_clk, levels 1 to 4           12      0.32
+Tree buffers, core_clk, levels 5 to 8           496     10.82
+Leaf clock gates, SLVT                          2,082   4.17
+Leaf clock gates, LVT and RVT                   382     0.35
+Leaf buffers                                    609     2.32
+Macro clock taps                                12      0.13
+Tree buffers, HCLK                              20      0.18
+Registers, lane stages                          9,085   6.01
+Registers, line-buffer read capture             1,968   1.62
+Registers, line buffer, other                   168     0.17
+Registers, configuration crossing               387     0.24
+Registers, register file                        206     0.08
+Registers, exchange FIFOs                       1,314   0.02
+Registers, other                                58      0.05
+Logic, lane stages                              51,576  2.43
+Logic, line buffer                              9,754   0.76
+Logic, register file, FIFOs and crossing        5,281   0.04
+Logic, top level (repair buffers)               3,314   0.41
+Hold buffers                                    3,529   0.12
+==============================================  ======  ========
+
+The core_clk network is given below by tree level and threshold voltage.
+Level 1 is the buffer at the clock pin, and the leaf stages that the tree
+hook adds sit at levels 7 and 8, below the builder's cluster drivers.
+
+=====  ======================================  ====  ======  ========
+Level  Cells                                   Vt    Cells   mW
+=====  ======================================  ====  ======  ========
+1-4    trunk buffers                           SLVT  12      0.32
+5      cluster drivers (second level)          SLVT  62      1.43
+6      cluster drivers (first level)           SLVT  330     7.34
+6      macro clock taps                        SLVT  12      0.13
+7      cluster drivers                         SLVT  101     2.04
+8      tree buffers below the clusters         SLVT  3       0.01
+7, 8   leaf clock gates                        SLVT  2,082   4.17
+7      leaf clock gates                        LVT   280     0.26
+7      leaf clock gates                        RVT   102     0.09
+7, 8   leaf buffers                            SLVT  578     2.26
+7      leaf buffers                            LVT   21      0.04
+7      leaf buffers                            RVT   10      0.02
+=====  ======================================  ====  ======  ========
+
+Leakage is given below by threshold voltage.
+
+=====  =======  ========
+Vt     Cells    mW
+=====  =======  ========
+SLVT   6,544    0.74
+LVT    37,633   0.17
+RVT    155,064  0.11 (with taps, fill and decap)
+SRAM   12       1.55
+=====  =======  ========
+
+The SRAMs take 54.9 mW. Their model charges every clock edge, with or
+without an access, and a compiled memory would not, so gating their clocks
+would show a saving that silicon would not give. The macro clocks stay as
+released, and the saving must come from the remaining 30.4 mW.
+
+Three findings set the plan. First, the builder drives every cluster of
+its two clustering levels with a BUFx24 (or BUFx16f), and these 493
+drivers take most of the tree's power. BUFx24's internal power per edge is
+about three times BUFx8's, and a cluster spans at most 50 um. Second, the
+line buffer's 1,968 read-capture registers load once in four or six
+cycles but see every edge, behind 246 leaf buffers. Third, leakage is
+small at SS (2.6 mW, 1.5 mW of it in the SRAMs), so threshold swaps in the
+logic save little, and the hold buffers take 0.1 mW.
+
+15.3 Steps
+----------
+
+The steps below are planned, largest saving first. Each prediction is
+derived from the base's figures of section 15.2. The tree's comes from the
+clock power of the base's tree-stage database on clock activity alone
+(``make tree-estimate``), as built and with the cluster drivers resized:
+19.0 mW as built and 12.8 mW with every driver in BUFx8.
+
+====  ==========================================  ========  ===============  ============  ==================
+Step  Change                                      Kind      Predicted        Area          Judged
+====  ==========================================  ========  ===============  ============  ==================
+1     Cluster drivers in BUFx8 instead of BUFx24  clock     4.5 to 6 mW      -130 um2      after the closure
+      and BUFx16f (own tree hook)                                                          rounds
+2     Read-capture registers of the line buffer   logic     1.4 to 2.0 mW    -345 um2      after the closure
+      and ``config_core`` behind clock gates      and                                      rounds
+      (RTL patch, existing gate wrapper)          clock
+3     Leaf stages from SLVT to LVT where the      clock     up to 0.5 mW     0             after the closure
+      clock arrivals allow                                                                 rounds
+====  ==========================================  ========  ===============  ============  ==================
+
+Together steps 1 and 2 would take the base's 85.26 mW to about 79 mW,
+before whatever the closure rounds add, and its cells and taps to about
+12,420 um2 (50.5%), inside the band but near its floor. Step 1's area is
+0.26 um2 for each BUFx24 (0.437 against 0.175 um2 for BUFx8). Step 2's
+is the 387 um2 of enable multiplexers that synthesis drops, less about
+42 um2 for the gate clones (0.262 um2 each) that take the place of 246
+leaf buffers.
+
+Step 1 keeps the trunk above the clusters as built. Each cluster driver
+is sized to its load: it moves to BUFx8, and back up to BUFx12f where its
+output slew on the tree stage's estimate then passes 40 ps at SS (103 of
+the base tree's 493 drivers). The tree-stage arrivals are 166 ps above the
+routed ones and cannot show a change in insertion delay of a few tens of
+ps, so insertion delay, skew and clock-pin slew are judged by the clock
+report after the closure rounds, at SS, FF and TT. The macro clock taps
+are chosen after the resize, against the register arrivals that it
+leaves, so each macro keeps its clock about 40 ps ahead of the registers.
+Hold at the macro inputs is judged at SS and FF by the sign-off command.
+What the closure rounds give back (clock cells resized, moved or added) is
+counted in the run's table.
+
+Step 2 takes over the load enables of the frozen RTL one for one: 16
+gates in the line buffers, each in front of one capture group of one lane
+(even and odd state words, guide banks 0 and 1), and one in front of
+``config_core``. The line-buffer gates have their reset input tied low, so
+they stay shut in reset as their enables were, and their enables are the
+pending flags of the cycle after each read. The gate of ``config_core``
+has the core reset as its reset input, and the register keeps its reset
+and its take enable inside the gated block, so it loads zero in reset and
+the holding register only on a take, as before. Every gate takes the scan
+enable as the released gates do. The tree hook logs the number of gate
+clones that it builds, and the sign-off command times every gate's enable
+(gating checks). The
+weighted duty of the capture groups in the workload is
+(252 / 6 + 240 / 8) / 492 = 0.146, so about 85% of their 1.6 mW goes,
+with part of the leaf nets' switching. The tree hook puts a clone of each
+gate in front of every group of at most eight registers, as for the
+released gates. Synthesis of the patched RTL gives 387 um2 less area than
+the base's and 4,248 fewer cells, most of it enable multiplexers.
+
+The HCLK registers (the register file's configuration and the crossing's
+holding register) are not gated. Together they take under 0.3 mW, and
+the tree hook builds leaf stages for core_clk alone, so gating them would
+need a second leaf build for 0.2 mW.
+
+Step 3 is held back until steps 1 and 2 are judged. The leaf clock gates
+and buffers are SLVT for insertion delay, and their leakage is 0.5 mW at
+SS. Larger leaf groups are not planned: a leaf of 16 registers arrives
+about 10 ps later at SS and 7 ps later at FF than one of 8, and the base's
+worst FF hold path (+5.8 ps) would miss if its leaf were merged.
+
+15.4 Verification
+-----------------
+
+The patched RTL must pass the locked testbench unchanged, on the RTL and
+on its netlists, and ``make prove-lp`` proves it sequentially equivalent
+to the frozen RTL at the ports with the test pins low (every register and
+SRAM shared, induction of depth 1). The derivative's sign-off
+configuration names a design file with the patched RTL, so the command's
+bench, mutant, coverage, gate-level and equivalence groups run on it, and
+it includes the locked limits unchanged, so its goals group fails above
+80.0 mW. The own checks run on the derivative's layout: scan shift through
+every rebuilt chain, the four-state reset simulation of the patched RTL,
+the clock report, the layout check, the recursion reserve, the abstract
+comparison with the released base and the equivalence proof. The port
+register window is measured after the tree at SS and FF (``make
+port-window-lp``), and judged on the final layout by the sign-off
+command's clock group.
+
+15.5 Judging
+------------
+
+Clock power and skew are set after routing, by the closure rounds, which
+in the base added 936 delay buffers ahead of early leaf stages and 142
+hold buffers. A step that changes the clock network is therefore judged
+after the closure rounds, with the sign-off command's power check on the
+routed extraction, and the delay and hold buffers that the rounds add are
+counted against it. Hold buffers are never counted as a saving.
+
+The power check needs a routed extraction, and the project has no
+estimate with the workload's activity before routing, so every step is
+judged after the closure rounds. The tree-stage figures of section 15.3
+predict, and judge nothing. The flow's own estimate (171.7 mW for the
+base, without the workload) is not used.
+
+The power check simulates the final netlist on the workload and needs the
+activity of 95% of its pins, clock pins included, so a gate counts only
+where it stops edges in that workload. The SRAMs are charged by the kit's
+model in both the base and the derivative, with the same accesses, so
+the saving is read on the power outside the SRAMs as well (30.4 mW in the
+base), which each record gives beside the total. The figure is the
+command's at SS, the corner of the specification's limit.
+
+Each run that decides something is recorded with a before-and-after table
+against the signed base: power by group, skew and insertion delay at every
+corner, worst hold at FF, the numbers of clock cells, delay buffers and
+hold buffers, and the cell area and utilization. The layout check judges
+the utilization band on every attempt, and an attempt that falls below
+50% is rejected, since no cell is added to reach a size.
+
+15.6 Attempts
+-------------
+
+The first attempt carries steps 1 and 2 together, since each is founded
+on its own and the instance table separates their classes. Each later
+attempt follows from the breakdown of the attempt before. If the power
+goal is still missed after three different, well-founded attempts, it
+stays open with its best figure and its cause, and the rest is released.

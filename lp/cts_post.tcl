@@ -40,16 +40,26 @@ utl::info FLW 957 "$swapped clock cells moved to SLVT"
 # The builder drives every cluster of both clustering levels with a BUFx24
 # or BUFx16f, which took 11.9 of the base tree's 19.0 mW at the tree stage
 # (clock activity alone, placement estimate). A cluster spans at most 50 um,
-# so BUFx8 drives it with the same clock-pin slew. The trunk above the
-# clusters keeps its buffers.
-set resized 0
+# so most take a BUFx8. A driver whose output slew then passes 40 ps at SS
+# moves back up to BUFx12f. The trunk above the clusters keeps its buffers.
+set resized {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf* [$inst getName]]} continue
     if {![regexp {^BUFx(24|16f)_ASAP7_75t_SL$} [[$inst getMaster] getName]]} continue
     $inst swapMaster [$db findMaster BUFx8_ASAP7_75t_SL]
-    incr resized
+    lappend resized $inst
 }
-utl::info FLW 958 "$resized cluster drivers moved to BUFx8"
+estimate_parasitics -placement
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+set restored 0
+foreach inst $resized {
+    set slew [get_property [get_pins [$inst getName]/Y] slew_max_rise]
+    if {$slew * $to_ps > 40.0} {
+        $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+        incr restored
+    }
+}
+utl::info FLW 958 "[llength $resized] cluster drivers moved to BUFx8, $restored of them back to BUFx12f"
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------

@@ -88,6 +88,15 @@ $(WORK)/final_lp.png: $(CLOSURE_RESULTS_LP)/6_final.odb flow/picture.tcl
 	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture_lp.log
 	test -s $@
 
+# Port register window on the derivative's tree stage, with the released
+# constraints (56.1 ps, 5% of the period)
+LP_WINDOW_ODB ?= $(RESULTS_LP)/4_cts.odb
+
+.PHONY: port-window-lp
+port-window-lp:
+	$(MAKE) --no-print-directory port-window WINDOW_ODB=$(LP_WINDOW_ODB) GRADE_SDC_PREFIX=constraints/depth_completion \
+	    WINDOW_REPORT=$(WORK)/port_window/lp_$(notdir $(basename $(LP_WINDOW_ODB)))_$(or $(WINDOW_CORNER),slow).txt
+
 # --------------------------------------------------------------------------
 # Power analysis
 # --------------------------------------------------------------------------
