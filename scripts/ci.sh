@@ -31,6 +31,13 @@ step reset_xsim python3 scripts/reset_xsim/run_reset_xsim.py --jobs 4
 step function signoff run signoff/depth_completion.toml -j $threads \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
+# Low-power derivative: the locked bench on the patched RTL, and the
+# patch's equivalence with the frozen RTL
+step lp_rtl make --no-print-directory lp-rtl
+step lp_function signoff run signoff/depth_completion_lp.toml -j $threads \
+    --only lock,design,bench --out build/signoff/ci-lp-function
+step lp_proof make --no-print-directory prove-lp
+
 # Flow through global placement, then its constraint and macro checks
 step place make ci-place WORK=$work/flow NUM_CORES=$threads
 
@@ -43,7 +50,7 @@ floorplan() {
 }
 step floorplan floorplan
 
-cat $work/function.log $work/early.log 2>/dev/null | grep -E "^(PASS|FAIL|SIGNOFF)" || true
+cat $work/function.log $work/lp_function.log $work/early.log 2>/dev/null | grep -E "^(PASS|FAIL|SIGNOFF)" || true
 grep -E "^(PASS|FAIL)" $work/floorplan.log 2>/dev/null || true
 echo "$passed passed, $failed failed"
 test $failed -eq 0
