@@ -44,6 +44,8 @@ R101   sign-off, empty      3          +11.1     0         +5.8        0        
 S0     timing at 1.000 ns   3          -110.9    --        --          --       --       --          -- (released base, read only)
 S1     global route, trial  3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
 S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
+L0     closure, power       3          +11.1     0         +10.0       0        0        --          -- (F17 again)
+L1     tree stage           3          --        --        --          --       --       --          11,219 (low-power, tree stage)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -88,6 +90,13 @@ grade's first run through a trial global route, with the flow's own slack
 estimate at that stage. S2 takes the grade on from S1's tree stage through
 detailed route and two closure rounds to sign-off at 1.000 ns, with the
 figures of its release run at commit bafb866.
+L0 rebuilds the base from an empty build folder through its closure rounds
+and takes its power by class with the sign-off command's power check; its
+slack is the flow's final report and its hold the second closure round's
+read after repair. L1 is the
+low-power derivative's first attempt, with the cluster drivers resized and
+the capture registers gated, at its tree stage, with its area at that stage
+without the macros.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO
@@ -124,3 +133,8 @@ Each run that decided something has a record of its own in this folder:
 * S0: *S0: released base at 1.000 ns by path class*
 * S1: *S1: grade through a trial global route*
 * S2: *S2: 1.0 GHz grade routed and signed off*
+* L0: *L0: base rebuilt and its power broken down*
+* L1: *L1: low-power derivative, first attempt*
+
+The releases, with the commits of their figures, are listed in the
+*Release record*.
