@@ -738,22 +738,23 @@ savings that keep area come first.
 -------------------------------
 
 The base was rebuilt from an empty build (run L0), and its power at SS on
-the workload was taken by the sign-off command's power check on its routed
-database before the closure rounds (85.12 mW, against 85.26 mW after them
-in run F17). It is given below by group. ``make power-breakdown`` classes
-every instance of the check's instance table.
+the workload was taken by the sign-off command's power check on the
+signed database, after the closure rounds: 85.26 mW, as in run F17. On
+the routed database before the rounds the check read 85.12 mW. The signed
+figure is given below by group. ``make power-breakdown`` classes every
+instance of the check's instance table.
 
 ==================================  ========
 Group                               mW
 ==================================  ========
-Clock network                       18.28
-Registers (sequential)              8.19
-Logic (combinational)               3.75
+Clock network                       18.41
+Registers (sequential)              8.18
+Logic (combinational)               3.77
 SRAMs, with 2 mW each added         54.90
-Internal                            49.79
-Switching                           8.76
-Leakage                             2.58
-Total                               85.12
+Internal                            49.93
+Switching                           8.94
+Leakage                             2.39
+Total                               85.26
 ==================================  ========
 
 The same power is given below by class. The SRAMs are counted with the
@@ -764,45 +765,48 @@ Class                                           Cells   mW
 ==============================================  ======  ========
 SRAMs (Liberty, and 2 mW each added)            12      54.90
 Tree buffers, core_clk, levels 1 to 4           12      0.32
-Tree buffers, core_clk, levels 5 to 8           496     10.82
-Leaf clock gates, SLVT                          2,082   4.17
-Leaf clock gates, LVT and RVT                   382     0.35
-Leaf buffers                                    609     2.32
+Tree buffers, core_clk, levels 5 to 8           496     10.41
+Delay buffers of the closure rounds             936     1.28
+Leaf clock gates, SLVT                          1,181   2.62
+Leaf clock gates, LVT and RVT                   1,283   1.36
+Leaf buffers                                    609     2.11
 Macro clock taps                                12      0.13
 Tree buffers, HCLK                              20      0.18
-Registers, lane stages                          9,085   6.01
+Registers, lane stages                          9,085   6.00
 Registers, line-buffer read capture             1,968   1.62
 Registers, line buffer, other                   168     0.17
 Registers, configuration crossing               387     0.24
 Registers, register file                        206     0.08
 Registers, exchange FIFOs                       1,314   0.02
 Registers, other                                58      0.05
-Logic, lane stages                              51,576  2.43
+Logic, lane stages                              51,612  2.43
 Logic, line buffer                              9,754   0.76
-Logic, register file, FIFOs and crossing        5,281   0.04
-Logic, top level (repair buffers)               3,314   0.41
-Hold buffers                                    3,529   0.12
+Logic, register file, FIFOs and crossing        5,292   0.04
+Logic, top level (repair buffers)               3,323   0.41
+Hold buffers                                    3,632   0.13
 ==============================================  ======  ========
 
 The core_clk network is given below by tree level and threshold voltage.
 Level 1 is the buffer at the clock pin, and the leaf stages that the tree
-hook adds sit at levels 7 and 8, below the builder's cluster drivers.
+hook adds sit at levels 7 and 8, below the builder's cluster drivers. The
+closure rounds' delay buffers sit at level 7, ahead of early leaf stages.
 
 =====  ======================================  ====  ======  ========
 Level  Cells                                   Vt    Cells   mW
 =====  ======================================  ====  ======  ========
 1-4    trunk buffers                           SLVT  12      0.32
 5      cluster drivers (second level)          SLVT  62      1.43
-6      cluster drivers (first level)           SLVT  330     7.34
-6      macro clock taps                        SLVT  12      0.13
+6      cluster drivers (first level)           SLVT  330     6.93
+6      macro clock taps                        all   12      0.13
 7      cluster drivers                         SLVT  101     2.04
+7      delay buffers of the closure rounds     RVT   936     1.28
 8      tree buffers below the clusters         SLVT  3       0.01
-7, 8   leaf clock gates                        SLVT  2,082   4.17
-7      leaf clock gates                        LVT   280     0.26
-7      leaf clock gates                        RVT   102     0.09
-7, 8   leaf buffers                            SLVT  578     2.26
-7      leaf buffers                            LVT   21      0.04
-7      leaf buffers                            RVT   10      0.02
+7, 8   leaf clock gates                        SLVT  1,181   2.62
+7      leaf clock gates                        LVT   200     0.28
+7, 8   leaf clock gates                        RVT   1,083   1.08
+7, 8   leaf buffers                            SLVT  311     1.32
+7      leaf buffers                            LVT   40      0.12
+7, 8   leaf buffers                            RVT   258     0.67
 =====  ======================================  ====  ======  ========
 
 Leakage is given below by threshold voltage.
@@ -810,9 +814,9 @@ Leakage is given below by threshold voltage.
 =====  =======  ========
 Vt     Cells    mW
 =====  =======  ========
-SLVT   6,544    0.74
-LVT    37,633   0.17
-RVT    155,064  0.11 (with taps, fill and decap)
+SLVT   4,214    0.56
+LVT    37,534   0.17
+RVT    158,363  0.12 (with taps, fill and decap)
 SRAM   12       1.55
 =====  =======  ========
 
@@ -827,8 +831,10 @@ drivers take most of the tree's power. BUFx24's internal power per edge is
 about three times BUFx8's, and a cluster spans at most 50 um. Second, the
 line buffer's 1,968 read-capture registers load once in four or six
 cycles but see every edge, behind 246 leaf buffers. Third, leakage is
-small at SS (2.6 mW, 1.5 mW of it in the SRAMs), so threshold swaps in the
-logic save little, and the hold buffers take 0.1 mW.
+small at SS (2.4 mW, 1.5 mW of it in the SRAMs), so threshold swaps in the
+logic save little, and the hold buffers take 0.1 mW. The closure rounds'
+delay buffers (1.3 mW) come on top of the tree as built, and a derivative
+whose arrivals are spread less needs fewer of them.
 
 15.3 Steps
 ----------

@@ -61,24 +61,32 @@ signoff/depth_completion.toml --only power``, an output folder of its own)
 ran twice: on the fill stage's database before the closure rounds, and on
 the closure rounds' final database, which is the signed base.
 
-The check on the fill stage's database gave the figures below. The run
-on the closure rounds' database was not taken in this session, because
-the rounds ended at its close. The signed figure of the base stays F17's
-85.26 mW, against which the derivative's goal is set.
+The two checks gave the figures below. The second is the signed base's
+power, and equals F17's 85.26 mW, against which the derivative's goal is
+set.
 
-==================================  ===========================
-Group                               Fill stage, before closure
-==================================  ===========================
-Total                               85.12 mW
-Clock network                       18.28 mW
-Registers (sequential)              8.19 mW
-Logic (combinational)               3.75 mW
-SRAMs, with 2 mW each added         54.90 mW
-Internal                            49.79 mW
-Switching                           8.76 mW
-Leakage                             2.58 mW
-Workload                            58,795 ns, 5,004.9 nJ
-==================================  ===========================
+==================================  ==========================  ==========================
+Group                               Fill stage, before closure  After the closure rounds
+==================================  ==========================  ==========================
+Total                               85.12 mW                    85.26 mW
+Clock network                       18.28 mW                    18.41 mW
+Registers (sequential)              8.19 mW                     8.18 mW
+Logic (combinational)               3.75 mW                     3.77 mW
+SRAMs, with 2 mW each added         54.90 mW                    54.90 mW
+Outside the SRAMs                   30.22 mW                    30.36 mW
+Internal                            49.79 mW                    49.93 mW
+Switching                           8.76 mW                     8.94 mW
+Leakage                             2.58 mW                     2.39 mW
+Workload                            58,795 ns, 5,004.9 nJ       58,795 ns, 5,012.8 nJ
+==================================  ==========================  ==========================
+
+The run after the closure rounds (output folder
+``build/signoff/l0-base-power``, 714 s on 3 threads) was taken at the
+start of the session that followed the rebuild, from the same database.
+The closure rounds' 936 delay buffers ahead of early leaf stages take
+1.28 mW of the clock network, and their 142 hold buffers and resized
+cells the rest of the difference; the leaf stages that the rounds moved
+to RVT leak less, which is why leakage falls.
 
 The check's notes say that the activity comes from a run without cell
 delays, so glitch power is left out, and that the SRAMs' power is only
@@ -98,7 +106,8 @@ the platform's clock wire model, well above the routed ones.
 4 Not run
 =========
 
-Only the power group of the sign-off command ran on the rebuilt base. The
+Only the power group of the sign-off command ran on the rebuilt base,
+twice. The
 other groups, the own checks and the release bars were not run again; the
 sign-off and release runs of F17 stand. The 1.0 GHz grade's rebuild from
 an empty build in one sequence was not started: with the base rebuilt

@@ -220,7 +220,8 @@ def source(run):
 # What the page calls each build that it summarises
 SUBJECTS = {"base": ("base revision summary", "the base revision"),
             "eco": ("eco revision summary", "the eco revision"),
-            "1ghz": ("1.0 GHz grade summary", "the 1.0 GHz grade")}
+            "1ghz": ("1.0 GHz grade summary", "the 1.0 GHz grade"),
+            "lp": ("low-power derivative summary", "the low-power derivative")}
 
 
 def page(options, signoff, route, clocks):
@@ -270,7 +271,28 @@ def page(options, signoff, route, clocks):
         out += [f"* {line}" for line in failures] + [""]
     else:
         out += [paragraph(text), ""]
+    if options.revision == "lp":
+        out += power(options, signoff)
     return "\n".join(out)
+
+
+# The derivative's goal is its power, so its page gives the command's
+# figures by group. The other pages stay as they were generated.
+POWER_GROUPS = (("Total", "power_mw"), ("Clock network", "clock_power_mw"),
+                ("Registers (sequential)", "sequential_power_mw"),
+                ("Logic (combinational)", "combinational_power_mw"),
+                ("SRAMs, with the added power of each", "macro_power_mw"),
+                ("Internal", "internal_power_mw"), ("Switching", "switching_power_mw"),
+                ("Leakage", "leakage_power_mw"))
+
+
+def power(options, signoff):
+    rows = [(name, f"{figure(signoff, key):.2f}") for name, key in POWER_GROUPS]
+    outside = figure(signoff, "power_mw") - figure(signoff, "macro_power_mw")
+    rows.insert(5, ("Outside the SRAMs", f"{outside:.2f}"))
+    text = (f"The sign-off command's power at SS on the released workload in "
+            f"{source(options.signoff_run)} is given below by group, in mW.")
+    return [section(6, "Power"), paragraph(text), "", table(("Group", "mW"), rows), ""]
 
 
 def main():
