@@ -345,7 +345,10 @@ been made yet is marked open.
        its slew then passes 40 ps at SS), insertion delay, skew and slew
        are judged only by the clock report after the closure rounds at
        every corner, and the run's table counts what the rounds give back.
-     - open: the derivative's first run, its clock report and table
+     - run L1: the rounds added 2 delay buffers (the base's 936), the
+       clock report passed at SS, FF and TT (skew 69.1, 60.9 and 63.6 ps),
+       and its record gives the table; open until the derivative is
+       signed off
    * - L6
      - The macro clocks run about 40 ps ahead of the registers, since the
        macro inputs need 50 ps of hold. If the registers' arrivals moved
@@ -355,8 +358,10 @@ been made yet is marked open.
      - The taps are chosen after the resize, against the register
        arrivals that it leaves, as in the base's tree hook, so the lead is
        kept.
-     - open: hold at FF at the macro inputs in the derivative's sign-off,
-       and the macro clock pins in its clock report
+     - run L1: the sign-off command's slack check passed on the final
+       layout (hold +10.5 ps at FF) and the clock report found the 12
+       macro clock pins clocked at every corner; open until the
+       derivative is signed off
    * - L7
      - The port register window (5% of the period, 56.1 ps) is not a goal
        of the closure rounds, which aim at a 70 ps spread and a 335 ps
@@ -366,7 +371,10 @@ been made yet is marked open.
      - The window is measured after the tree at SS and FF with the
        released constraints (``make port-window-lp``) and judged on the
        final layout by the sign-off command's clock group.
-     - open: the derivative's tree stage and sign-off
+     - run L1: inside the window after the tree, and the sign-off
+       command's clocks check passed on the first closure round's layout
+       (port registers within 34.6 ps); not yet judged on the final
+       layout
    * - L8
      - The gate wrapper opens its gate in reset (``ENA = enable | reset``),
        which the plan did not reconcile with line-buffer gates that stay
@@ -388,7 +396,8 @@ been made yet is marked open.
      - The tree hook logs the clones that it builds, every register still
        sees exactly one leaf stage, and the sign-off command's gating
        checks time every enable.
-     - open: the derivative's tree log and sign-off slack
+     - run L1: the slack check passed on the final layout (42 of 42);
+       open until the derivative is signed off
    * - L10
      - The power figure can be an artefact: gated clock nets that the
        activity does not reach, or a cell model that charges no clock-pin
@@ -402,7 +411,9 @@ been made yet is marked open.
        total, reads the gated nets' toggle rates from the instance table,
        and compares with the signed base after its closure rounds. The
        figure is stated as the command's estimate at SS.
-     - open: the derivative's sign-off power and its record
+     - run L1: 77.44 mW on the final layout, 22.59 mW outside the SRAMs
+       against the signed base's 30.36 mW, with the capture registers'
+       power falling from 1.62 to 0.54 mW
    * - L11
      - An enable multiplexer replaced by a clock gate defeats a
        combinational equivalence check, and the plan did not say against
@@ -422,4 +433,4 @@ been made yet is marked open.
      - minor
      - The layout check judges the band after the closure rounds on every
        attempt, and an attempt below 50% is rejected.
-     - open: the layout check of each layout of the derivative
+     - run L1: 50.6% (cells and taps 12,441 um2) on the final layout

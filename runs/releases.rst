@@ -417,7 +417,11 @@ release 1.0.1.
 =============
 
 Release 1.2 is in progress for the low-power derivative (specification,
-section 15), and its figures are pending.
+section 15). Its first attempt (run L1) reached 77.44 mW on its final
+layout, under the goal of 80.0 mW, in the sign-off command's power check,
+and passed its slack check, but failed its electrical check on 9
+clock-gate enable pins at SS and 4 at FF (327.5 ps at worst against
+320 ps). No sign-off run and no release run have been made.
 
 6 Sign-off flow
 ===============

@@ -45,7 +45,7 @@ S0     timing at 1.000 ns   3          -110.9    --        --          --       
 S1     global route, trial  3          +10.2     0         --          0        --       91,665      12,938 with taps (grade, 1.000 ns)
 S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
 L0     closure, power       3          +11.1     0         +10.0       0        0        --          -- (F17 again)
-L1     tree stage           3          --        --        --          --       --       --          11,219 (low-power, tree stage)
+L1     closure, partial     3          +34.0     0         +10.5       0        --        86,916      12,441 with taps (low-power; slew fails)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -95,8 +95,9 @@ and takes its power by class with the sign-off command's power check; its
 slack is the flow's final report and its hold the second closure round's
 read after repair. L1 is the
 low-power derivative's first attempt, with the cluster drivers resized and
-the capture registers gated, at its tree stage, with its area at that stage
-without the macros.
+the capture registers gated, through both closure rounds; its figures are
+the sign-off command's slack, electrical and power checks alone on its
+final layout (77.44 mW), and its cells and area the layout check's.
 
 RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
 every later run use that RTL, and a functional change goes through the ECO

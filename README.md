@@ -15,33 +15,38 @@ A 1.0 GHz grade runs the base's function on the same outline.
 The targets and the measured figures are listed below, with their sources
 in the *Release record*, section 8. "Grade" marks the grade's own limits.
 
-| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (pending) |
+| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | pending (note) |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | pending |
-| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | pending |
-| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | pending |
-| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | pending |
-| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | pending |
-| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | pending |
-| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | pending |
-| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | pending |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | pending |
-| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | pending (note) |
-| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | pending |
-| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | pending |
-| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | pending (note) |
-| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | pending |
-| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | pending |
-| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | pending |
-| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | pending |
-| Scan | 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | pending |
-| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | pending |
-| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | pending |
-| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | pending |
+| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | +34.0 ps (b) |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | +10.5 ps (FF) (b) |
+| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | +743.9 ps (b) |
+| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | 316.4 / 222.8 / 255.4 ps (c) |
+| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | 69.1 / 60.9 / 63.6 ps (c) |
+| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | not measured on the final layout |
+| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | 327.5 ps: fails, 9 pins at SS, 4 at FF (b) |
+| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | not run (d) |
+| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | not run |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | not run (0 router violations) |
+| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | 77.44 mW (b) |
+| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | 1000 (patched RTL) |
+| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | 86,916 |
+| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 |
+| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | 50.6% |
+| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | 3.6% |
+| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | 669 ports |
+| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 |
+| Scan | 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (tree stage) |
+| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | 226 of 226 (patched RTL) |
+| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | not run |
+| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | -- |
 
 (a) Against the RTL, two holding-register points of the clip revision and
 of the grade rest on 64 random runs.
+(b) The sign-off command's slack, electrical and power checks alone, on
+the derivative's final layout of run L1; no sign-off run.
+(c) The project's clock report on the same layout.
+(d) The patched RTL is proved equal to the frozen RTL (`make prove-lp`);
+the netlist against RTL check of the sign-off command was not run.
 
 The low-power derivative's specification (section 15) keeps the base's
 core clock of 891 MHz (1.122 ns) and the released outline (die area at
@@ -55,10 +60,11 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Release 1.2, in progress. The low-power derivative is specified (specification, section 15) from the base's power breakdown (run L0, the base rebuilt from an empty build). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the locked testbench. Its first attempt (run L1) has passed the tree stage, and its power is not judged yet.
+- Release 1.2, in progress. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the locked testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
+- The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
 - Mutant 97 is proved equal with the test pins tied (`mutant97_tied_lemmas`), but undecided with them free, as is mutant 28 with the test pins free, so `make prove-mutants` still exits 1.
@@ -79,9 +85,9 @@ groups, the flow through global placement with its checks, the early
 sign-off and the floorplan and scan check, and ends with a line `N passed,
 M failed`. It also runs the locked testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
-d8d80c7 with an empty HOME it passed 10 of 10 steps on 8 threads in 32
-minutes, beside a 12-thread layout run. The commits after it change
-documents and records only.
+6c662e8 with an empty HOME it passed 10 of 10 steps on 8 threads in 51
+minutes, at low priority beside a 12-thread layout run. The commits after
+it change documents and records only.
 
 The sign-off targets are listed below.
 
