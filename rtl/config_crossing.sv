@@ -191,39 +191,49 @@ module config_crossing (
   // so that no late edge can be counted against the new frame.
   assign take = request_seen & ~taken_core & ~frame_core & ~done_ack_seen & errors_quiet;
 
-  always_ff @(posedge core_clk) begin
+  // The levels that HCLK samples clear as soon as the core reset rises, so
+  // a reset edge inside their setup window cannot leave them metastable
+  // while the HCLK side, which is not in reset, samples them.
+  always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      ready_core       <= 1'b0;
-      taken_core       <= 1'b0;
-      frame_core       <= 1'b0;
-      frame_start_core <= 1'b0;
-      draining         <= 1'b0;
-      drain_count      <= '0;
-      done_core        <= 1'b0;
+      ready_core <= 1'b0;
+      taken_core <= 1'b0;
+      frame_core <= 1'b0;
+      done_core  <= 1'b0;
     end else begin
-      ready_core       <= 1'b1;
-      taken_core       <= take | (taken_core & request_seen);
-      frame_start_core <= take;
+      ready_core <= 1'b1;
+      taken_core <= take | (taken_core & request_seen);
 
       if (take)
         frame_core <= 1'b1;
       else if (done_core && done_ack_seen)
         frame_core <= 1'b0;
 
+      if (draining && errors_settled && drain_count == 2'd0)
+        done_core <= 1'b1;
+      else if (!draining && done_core && done_ack_seen)
+        done_core <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      frame_start_core <= 1'b0;
+      draining         <= 1'b0;
+      drain_count      <= '0;
+    end else begin
+      frame_start_core <= take;
+
       if (frame_core && !frame_start_core && !draining && !done_core && !frame_busy_core) begin
         draining    <= 1'b1;
         drain_count <= DRAIN_CYCLES;
       end else if (draining) begin
-        if (!errors_settled) begin
+        if (!errors_settled)
           drain_count <= DRAIN_CYCLES;
-        end else if (drain_count != 2'd0) begin
+        else if (drain_count != 2'd0)
           drain_count <= drain_count - 2'd1;
-        end else begin
-          draining  <= 1'b0;
-          done_core <= 1'b1;
-        end
-      end else if (done_core && done_ack_seen) begin
-        done_core <= 1'b0;
+        else
+          draining <= 1'b0;
       end
     end
   end
@@ -246,14 +256,21 @@ module config_crossing (
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       exchange_pending <= 1'b0;
-      exchange_core    <= 1'b0;
       framing_pending  <= 1'b0;
-      framing_core     <= 1'b0;
     end else begin
       exchange_pending <= (exchange_pending | exchange_error_core) & ~exchange_launch;
-      exchange_core    <= exchange_launch | (exchange_core & ~exchange_ack_seen);
       framing_pending  <= (framing_pending | framing_error_core) & ~framing_launch;
-      framing_core     <= framing_launch | (framing_core & ~framing_ack_seen);
+    end
+  end
+
+  // HCLK samples these two levels, so they clear at once like the ones above
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      exchange_core <= 1'b0;
+      framing_core  <= 1'b0;
+    end else begin
+      exchange_core <= exchange_launch | (exchange_core & ~exchange_ack_seen);
+      framing_core  <= framing_launch | (framing_core & ~framing_ack_seen);
     end
   end
 

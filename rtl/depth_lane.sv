@@ -277,6 +277,8 @@ module depth_lane #(
   logic        beat_taken;
   logic        beat_user;
   logic        beat_last;
+  logic        reset_seen;
+  logic        held_beat;
 
   // The count follows the stored beats one cycle late, so that no input
   // pin reaches the counters. The port still closes on the last beat,
@@ -285,8 +287,19 @@ module depth_lane #(
   assign port_row_last = (port_row == row_last);
   assign port_next_end = port_row_last & (beat_taken ? (port_col == col_next_to_last) : port_col_last);
 
+  // A beat offered at the first clk edge of a core reset and offered from
+  // then on without a handshake is one that the DMA held across the reset.
+  // It belongs to no frame, so it is taken and dropped whatever its tuser.
+  always_ff @(posedge clk) begin
+    reset_seen <= rst;
+    if (rst)
+      held_beat <= s_tvalid & (held_beat | ~reset_seen);
+    else
+      held_beat <= held_beat & s_tvalid & ~s_tready;
+  end
+
   // Beats ahead of tuser are taken and dropped
-  assign port_keep  = (port_state == PORT_TAKE) | s_tuser;
+  assign port_keep  = ~held_beat & ((port_state == PORT_TAKE) | s_tuser);
   assign port_store = s_tvalid & s_tready & port_keep;
 
   always_comb begin

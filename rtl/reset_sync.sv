@@ -12,7 +12,8 @@ module reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // These two flops are the only asynchronous-reset flops in the design.
+  // The two stages take the pin asynchronously. rst_sync rises at once and
+  // falls on the second clk edge after the pin rises.
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       first_stage  <= 1'b1;

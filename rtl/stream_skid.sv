@@ -30,17 +30,26 @@ module stream_skid #(
   // The spare entry fills only when the output register is held
   assign spare_valid_next = spare_valid ? ~give : (take & out_valid & ~give);
 
-  always_ff @(posedge clk) begin
+  // The ready and valid registers drive the stream ports, so they clear as
+  // soon as the reset rises, which reset_sync does at once, and stay clear
+  // until reset_sync releases it in step with clk. A reset that rises inside
+  // their setup window then cannot leave a port metastable or live.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-      in_ready    <= 1'b0;
+      out_valid <= 1'b0;
+      in_ready  <= 1'b0;
     end else begin
       if (out_load)
         out_valid <= spare_valid | take;
-      spare_valid <= spare_valid_next;
-      in_ready    <= accept & ~spare_valid_next;
+      in_ready <= accept & ~spare_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      spare_valid <= 1'b0;
+    else
+      spare_valid <= spare_valid_next;
   end
 
   // Data registers
