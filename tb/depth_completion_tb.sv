@@ -355,10 +355,12 @@ module depth_completion_tb;
   // ==========================================================
   // Generated strip
   // ==========================================================
-  // Strips too tall for a case file are generated. Every pixel is a seed,
-  // so its result on passes 1 to 5 is its own label and depth at distance
-  // 0, whatever the guide, weights and steps.
-  bit generated_strip = 1'b0;
+  // Strips too tall for a case file, or of a width that no case has, are
+  // generated. Every pixel is a seed, so its result on passes 1 to 5 is its
+  // own label and depth at distance 0, whatever the guide, weights and
+  // steps. On pass 6 it leaves with confidence P0, held in generated_point.
+  bit         generated_strip = 1'b0;
+  logic [7:0] generated_point;
 
   function automatic logic [41:0] generated_state(input int lane, input int index);
     int row;
@@ -367,6 +369,15 @@ module depth_completion_tb;
     row    = index / strip_width;
     column = index % strip_width;
     return {2'(lane), 8'(column), 6'(row >> 6), 12'(row), 14'd0};
+  endfunction
+
+  function automatic logic [47:0] generated_output(input int pass, input int lane, input int index);
+    logic [41:0] state;
+
+    state = generated_state(lane, index);
+    if (pass == PASSES)
+      return {12'd0, generated_point, state[25:14], state[41:26]};
+    return {6'd0, state};
   endfunction
 
   // The prior distance is random on pass 1, where a seed must enter at 0
@@ -392,6 +403,7 @@ module depth_completion_tb;
   int          final_delivered;
   realtime     frame_end_time;
   longint      core_cycle;
+  realtime     core_edge_time;
   longint      last_progress_cycle;
   int          core_reset_edges;
   bit          core_judging = 1'b0;
@@ -417,6 +429,7 @@ module depth_completion_tb;
   int          flow_length    [2][LANES];
   longint      hold_until     [2][LANES];
   bit          prefetch;
+  bit          prefetch_frame;
 
   // Triggered stalls
   int          stall_total;
@@ -531,7 +544,7 @@ module depth_completion_tb;
 
     index         = output_count[lane];
     if (generated_strip)
-      expected = {6'd0, generated_state(lane, index)};
+      expected = generated_output(current_pass, lane, index);
     else
       expected = output_words[word_slot(current_pass, lane, index)];
     expected_user = (index == 0);
@@ -613,6 +626,7 @@ module depth_completion_tb;
 
   always @(posedge core_clk) begin : stream_check
     core_cycle++;
+    core_edge_time = $realtime;
 
     if (arm_request) begin
       clear_frame_state();
@@ -625,11 +639,20 @@ module depth_completion_tb;
     if (!core_rst_n) begin
       core_reset_edges++;
       if (core_reset_edges == 1) begin
-        // A handshake on this edge completes on the bus, but the core is
-        // already in reset, so the beat is gone without a check.
-        for (int lane = 0; lane < LANES; lane++)
+        // The ports must be shut on this edge already. A handshake here
+        // still completes on the bus, so the beat is gone.
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (core_judging && s_tready[lane] && s_tvalid[lane])
+            error($sformatf("s_axis%0d took a beat at the first core_clk edge of a core reset", lane));
+          else if (core_judging && s_tready[lane])
+            error($sformatf("s_axis%0d_tready high at the first core_clk edge of a core reset", lane));
+          if (core_judging && m_tvalid[lane] && m_tready[lane])
+            error($sformatf("m_axis%0d gave a beat at the first core_clk edge of a core reset", lane));
+          else if (core_judging && m_tvalid[lane])
+            error($sformatf("m_axis%0d_tvalid high at the first core_clk edge of a core reset", lane));
           if (s_tvalid[lane] && s_tready[lane])
             offer_taken[lane] = 1;
+        end
         abort_streams();
       end else begin
         // At power-up core_rst_n may be low without a falling edge, so the
@@ -648,6 +671,26 @@ module depth_completion_tb;
       core_reset_edges = 0;
       if (core_judging)
         check_stream_edge();
+    end
+  end
+
+  // ==========================================================
+  // Stream ports at the fall of core_rst_n
+  // ==========================================================
+  // Every edge of core_rst_n lies at least 15 ps from both clocks' edges
+  // (clear_of_edges), so the check below comes before the next clock edge.
+  localparam realtime FALL_CHECK_DELAY = 0.005;
+
+  realtime core_fall_phase;
+
+  always @(negedge core_rst_n) begin : reset_fall_check
+    core_fall_phase = $realtime - core_edge_time;
+    #(FALL_CHECK_DELAY);
+    for (int lane = 0; lane < LANES && core_judging; lane++) begin
+      if (s_tready[lane])
+        error($sformatf("s_axis%0d_tready high %0.0f ps after core_rst_n fell", lane, FALL_CHECK_DELAY * 1000.0));
+      if (m_tvalid[lane])
+        error($sformatf("m_axis%0d_tvalid high %0.0f ps after core_rst_n fell", lane, FALL_CHECK_DELAY * 1000.0));
     end
   end
 
@@ -716,6 +759,9 @@ module depth_completion_tb;
       index = input_count[lane];
     end else if (prefetch && current_pass < PASSES) begin
       pass  = current_pass + 1;
+      index = 0;
+    end else if (prefetch_frame) begin
+      pass  = 1;
       index = 0;
     end else
       return;
@@ -789,6 +835,7 @@ module depth_completion_tb;
   task automatic clear_stimulus();
     set_all_flow(FLOW_FULL, 0, FLOW_FULL, 0);
     prefetch           = 1;
+    prefetch_frame     = 0;
     stall_total        = 0;
     flip_total         = 0;
     measure_throughput = 0;
@@ -1950,13 +1997,14 @@ module depth_completion_tb;
 
   // Core reset with checks of the 16-cycle status window, the kept
   // registers and a START as soon as CORE_READY returns
-  task automatic core_reset_in_frame(input realtime length, input string what, input bit restart = 1'b1);
+  task automatic core_reset_in_frame(input realtime length, input string what, input bit restart = 1'b1,
+                                     input realtime delay = 0.3);
     logic [31:0] value;
     realtime     fall;
     int          cycles;
 
     // Reads start in the first HCLK cycle after the fall
-    fall = $realtime + 0.3;
+    fall = $realtime + delay;
     core_reset_at(fall, length);
     while ($realtime < fall)
       bus_idle();
@@ -1970,6 +2018,104 @@ module depth_completion_tb;
     if (restart)
       arm_frame();
     wait_core_ready(what, restart);
+  endtask
+
+  // core_rst_n falls at PHASE_STEPS points of the core_clk period, in each
+  // pass in turn, with every input valid and every output ready. Each reset
+  // ends the frame that the one before it restarted.
+  localparam int PHASE_STEPS = 12;
+
+  task automatic core_reset_phases();
+    logic [LANES-1:0] ready_before;
+    logic [LANES-1:0] valid_before;
+    realtime          offset;
+    string            what;
+    int               pass;
+    int               cycles;
+
+    clear_stimulus();
+    configure_case("boundary");
+    arm_frame();
+    start_frame(32'h0);
+
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      pass   = 1 + step % PASSES;
+      offset = core_period * (step + 0.5) / PHASE_STEPS;
+      what   = $sformatf("core_rst_n at step %0d of %0d across core_clk, pass %0d", step, PHASE_STEPS, pass);
+
+      // Every lane inside the pass
+      cycles = 0;
+      while (!(frame_running && current_pass == pass && input_count[LANES-1] > strip_width) && cycles < 20000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (cycles == 20000)
+        fatal($sformatf("%s: s_axis%0d never reached row 1", what, LANES - 1));
+
+      // Ports as the edge left them, then the fall
+      @(posedge core_clk);
+      #(FALL_CHECK_DELAY);
+      ready_before = s_tready;
+      valid_before = m_tvalid;
+      if (ready_before == '0 || valid_before == '0)
+        error($sformatf("%s: streams idle before the fall (tready %b, tvalid %b)", what, ready_before, valid_before));
+      core_reset_in_frame(core_reset_minimum(), what, 1'b1, offset - FALL_CHECK_DELAY);
+      note($sformatf("%s: fell %0.0f ps after the edge, tready %b and tvalid %b before", what,
+                     core_fall_phase * 1000.0, ready_before, valid_before));
+    end
+
+    wait_frame_outputs("frame after the phase steps");
+    close_frame(0, "frame after the phase steps");
+  endtask
+
+  // Lane `lane` has taken all of pass `pass` and offers pixel (0, 0) of the
+  // next pass, or of the next frame after pass 6, while its tready is low.
+  // core_rst_n falls, every lane's DMA keeps its beat, and software starts a
+  // new frame once CORE_READY reads 1. Each held beat must be dropped, so
+  // that the frame's own pixel (0, 0) is its first.
+  task automatic held_user_beat(input int pass, input int lane);
+    logic [LANES-1:0] user_held;
+    string            what;
+    int               cycles;
+
+    what = $sformatf("s_axis%0d pixel (0, 0) held across a core reset after pass %0d", lane, pass);
+    clear_stimulus();
+    prefetch_frame = 1;
+    arm_frame();
+    start_frame(32'h0);
+
+    cycles = 0;
+    while (!(current_pass == pass && input_count[lane] == pixel_count && s_tvalid[lane] && s_tuser[lane] &&
+             !s_tready[lane]) && cycles < 20000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (cycles == 20000)
+      fatal($sformatf("%s: the beat was never offered", what));
+
+    for (int other = 0; other < LANES; other++) begin
+      hold_across_reset[other] = 1;
+      user_held[other]         = s_tvalid[other] && s_tuser[other];
+    end
+    core_reset_at($realtime + 0.3, core_reset_minimum());
+    wait_core_reset_done();
+    busy_watch     = 0;
+    prefetch_frame = 0;
+
+    // Software clears ABORTED once the core is ready, then programs and starts
+    wait_core_ready(what, 0);
+    expect_status(CORE_READY | ABORTED, {what, ", after the reset"});
+    bus_write(STATUS_ADDR, ABORTED);
+    if (generated_strip)
+      bus_write(GEOMETRY_ADDR, {4'h0, 12'(row_count), 6'h0, 10'(strip_width)});
+    else
+      write_config();
+    arm_frame();
+    start_frame(32'h0);
+    wait_frame_outputs(what);
+    close_frame(0, what);
+    note($sformatf("%s: beats with tuser held on lanes %b", what, user_held));
+    clear_stimulus();
   endtask
 
   task automatic test_core_reset();
@@ -2066,6 +2212,26 @@ module depth_completion_tb;
     if (cycles == 200)
       error("2049-row strip: no beat of pass 2 taken");
     core_reset_in_frame(core_reset_minimum(), "2049-row strip in pass 2", 1'b0);
+    generated_strip = 0;
+
+    // Resets across the core_clk period with every stream live
+    core_reset_phases();
+
+    // A beat with tuser held across a reset, after each pass
+    configure_case("small");
+    for (int pass = 1; pass <= PASSES; pass++)
+      held_user_beat(pass, (pass - 1) % LANES);
+
+    // The same on a 60 x 3 strip, lane 0 after passes 2 to 6
+    generated_strip = 1;
+    loaded_case     = "";
+    strip_width     = 60;
+    row_count       = 3;
+    pixel_count     = strip_width * row_count;
+    generated_point = shadow[8][7:0];
+    bus_write(GEOMETRY_ADDR, {4'h0, 12'(row_count), 6'h0, 10'(strip_width)});
+    for (int pass = 2; pass <= PASSES; pass++)
+      held_user_beat(pass, 0);
     generated_strip = 0;
   endtask
 
@@ -2500,6 +2666,7 @@ module depth_completion_tb;
     frames_checked     = 0;
     frames_aborted     = 0;
     core_cycle         = 0;
+    core_edge_time     = 0.0;
     core_reset_edges   = 0;
     core_judging       = 0;
     bus_judging        = 0;
