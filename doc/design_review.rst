@@ -161,11 +161,15 @@ the fix now in the specification and the test or run that covers it.
    * - S3
      - After a core reset the DMA still offers the beat that it held, and the
        engine takes it as pixel (0, 0), so every later frame is one pixel
-       late.
+       late. If the held beat is pixel (0, 0) of the next pass, its
+       ``tuser`` is set, so dropping beats until ``tuser`` does not help.
      - serious
-     - ``tuser`` marks pixel (0, 0) of every pass, each lane drops beats
-       until it, and a misplaced ``tuser`` or ``tlast`` sets FRAMING_ERROR.
-     - bench runs ``core_reset`` (stale beat held across a core reset) and
+     - ``tuser`` marks pixel (0, 0) of every pass, and each lane drops beats
+       until it. A beat offered at the first core_clk edge of a core reset
+       and held until the port opens is dropped whatever its ``tuser``. A
+       misplaced ``tuser`` or ``tlast`` sets FRAMING_ERROR.
+     - bench runs ``core_reset`` (pixel (0, 0) of the next pass or frame
+       held across a core reset on each lane, and a mid-row beat) and
        ``collisions`` (misplaced ``tuser`` and ``tlast``)
    * - S4
      - Strip widths that are not multiples of 12, or below the read-to-write
@@ -176,6 +180,19 @@ the fix now in the specification and the test or run that covers it.
        other width sets GEOMETRY_ERROR.
      - bench run ``collisions`` (widths 36, 958, 972 and row count 0) and
        the 48-pixel cases
+   * - S5
+     - ``core_rst_n`` falls 300 ps after a core_clk edge. The ready and valid
+       registers take the synchronized reset at the next edge only, so the
+       DMA hands over a beat and the ISP takes one while the core is in
+       reset, and a fall inside their setup window can leave a port or a
+       status level that HCLK samples metastable.
+     - serious
+     - The ready and valid registers of the stream skid buffers and the six
+       status levels into HCLK take the core reset asynchronously, and are
+       kept out of the scan chains.
+     - every bench run (ports checked 5 ps after each fall and on the first
+       edge of the reset), and ``core_reset`` (falls at 12 phases of
+       core_clk with the streams live)
 
 2 Speed grade at 1.0 GHz
 ========================

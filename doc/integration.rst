@@ -74,8 +74,11 @@ views carry neither, so they read lower than the table.
 
 ``HRESETn`` must be released in step with HCLK, as AHB-Lite assumes. It is a
 synchronous reset inside the block and is timed as an HCLK input.
-``core_rst_n`` may be asserted and released at any time. Both clocks must
-run during either reset, and each reset must stay low for at least the
+``core_rst_n`` may be asserted and released at any time. Every
+``s_axis*_tready`` and ``m_axis*_tvalid`` falls to 0 as soon as
+``core_rst_n`` is low, without waiting for a ``core_clk`` edge, and stays 0
+until the core reset is released in step with ``core_clk``. Both clocks
+must run during either reset, and each reset must stay low for at least the
 time given below.
 
 ==============  ======================  =========================================
@@ -83,9 +86,9 @@ Reset           Minimum low time        What must clear
 ==============  ======================  =========================================
 ``HRESETn``     16 HCLK cycles (40 ns)  register file, start handshake on the
                                         HCLK side
-``core_rst_n``  40 ns (36 core_clk      core reset synchronizer, every gated
-                and 16 HCLK cycles)     stage, start and status handshakes on
-                                        both sides
+``core_rst_n``  the longer of 36        core reset synchronizer, every gated
+                core_clk cycles and     stage, start and status handshakes on
+                16 HCLK cycles          both sides
 ==============  ======================  =========================================
 
 3 Stream connection
@@ -94,9 +97,14 @@ Reset           Minimum low time        What must clear
 Each lane has its own input and output AXI4-Stream. The DMA must serve the
 four inputs independently, because lane ``n`` waits for lane ``n`` - 1 at
 each row start and a lane's pipeline drains only with further input of the
-same pass. For a backward pass the DMA gives lane ``n`` strip 3 - ``n`` with
-rows and columns reversed, and it builds the input words of passes 2 to 6
-from the output words of the pass before.
+same pass. The four outputs must be served independently too. A consumer
+that takes them in the frame's raster order needs a buffer of
+3 x ``STRIP_WIDTH`` pixels per lane. For a backward pass the DMA gives lane
+``n`` strip 3 - ``n`` with rows and columns reversed, and it builds the
+input words of passes 2 to 6 from the output words of the pass before. A
+beat that the DMA holds across a core reset is dropped at the next pass
+start whatever its ``tuser`` (*Depth completion engine: interface*, section
+3.3), so it cannot shift the next frame.
 
 The output word does not carry the clip flag (input bit 73). With the eco
 revision the DMA must set the flag in the input word of every pass from the
@@ -139,9 +147,13 @@ macro at 2 mW, and the top's drop adds to it.
 
 Scan is full with 16 chains. Chains 0 to 14 hold core_clk flops and chain 15
 the HCLK flops. The reset and clock-crossing synchronizers are kept out of
-the chains. In shift mode ``scan_en`` and ``test_mode`` are both 1 and both
-clocks run at 100 MHz. ``test_mode`` also bypasses the core reset
-synchronizer, so that the tester controls the core reset directly.
+the chains, and so are the 22 core_clk flops that take the core reset
+asynchronously (the ready and valid registers of the eight stream skid
+buffers and the six status levels that the HCLK side samples), because
+ASAP7's scan flops have no asynchronous reset. In shift mode ``scan_en``
+and ``test_mode`` are both 1 and both clocks run at 100 MHz. ``test_mode``
+also bypasses the core reset synchronizer, so that the tester controls the
+core reset directly.
 
 7 Clip enable
 =============

@@ -149,25 +149,34 @@ lane takes and gives its pixels in raster order, row by row, left to right.
 * ``tlast`` is 1 on the last pixel of every row (column ``STRIP_WIDTH`` - 1)
   and 0 on every other pixel, at both the input and the output.
 * At the start of every pass each lane accepts and drops input beats until it
-  takes one with ``tuser`` set, which is then pixel (0, 0). Dropped beats are
-  not reported.
+  takes one with ``tuser`` set, which is then pixel (0, 0). A beat that the
+  DMA offers at the first ``core_clk`` edge of a core reset and keeps offering
+  without a handshake until the port opens is taken and dropped at the next
+  pass start as well, whatever its ``tuser``, so that a beat held across a
+  core reset cannot shift the next frame. Dropped beats are not reported.
 * After pixel (0, 0) the lane places every beat by its own row and column
   count. A beat whose ``tuser`` or ``tlast`` disagrees with that count sets
   ``FRAMING_ERROR`` and is processed at its counted place.
-* An input's ``tready`` is 0 outside a frame, during a core reset, and between
-  the end of a lane's part of one pass and the start of the next pass.
+* Every input ``tready`` and output ``tvalid`` is 0 from the moment
+  ``core_rst_n`` is low until the core reset ends (section 7.1). An input's
+  ``tready`` is also 0 outside a frame and between the end of a lane's part
+  of one pass and the start of the next pass.
 * An output holds ``tdata``, ``tlast`` and ``tuser`` stable while ``tvalid``
   is 1 and ``tready`` is 0, as AXI4-Stream requires.
 * A ``tuser`` at any pixel but (0, 0), and a ``tlast`` on pixel (0, 0) of a
   strip wider than one pixel, set FRAMING_ERROR.
 
-A lane's pipeline moves only when a new pixel comes in, so a pixel's output
-can wait for up to 10 later input beats of the same lane and pass. Only the
-end of a pass drains without further input. The DMA must therefore keep
-each lane's input flowing and must not make it wait on that pass's output.
-Lane ``n`` starts row r only after lane ``n`` - 1 has taken the first pixels
-of row r + 1 (or has ended its pass), so the four inputs must be served
-independently.
+A lane's pipeline moves only when a new pixel comes in. At most 11 later
+input beats of the same lane and pass are taken while a pixel is not yet
+valid at its output. Only the end of a pass drains without further input,
+and with free outputs the last pixels of a pass leave within 64 core_clk
+cycles of the pass's last input beat on any lane. The DMA must therefore
+keep each lane's input flowing and must not make it wait on that pass's
+output. Lane ``n`` takes at most three beats of row r before lane ``n`` - 1
+has taken the first pixels of row r + 1 (or has ended its pass), so the four
+inputs must be served independently. The four outputs must be served
+independently too. A consumer that takes them in the frame's raster order
+needs a buffer of 3 x ``STRIP_WIDTH`` pixels per lane.
 
 3.4 Passes and directions
 -------------------------
@@ -179,10 +188,14 @@ backward and passes 2, 4 and 6 are forward, so pass 6 leaves in raster order.
 
 The next pass starts once every lane has delivered the last pixel of the
 current pass at its output. Input ``tready`` of the next pass rises no
-earlier than the edge after that, so beats that the DMA offers early wait. A
-frame ends when every lane has delivered the last pixel of pass 6. BUSY falls
-and DONE rises on the same HCLK edge, so the first STATUS read that shows
-BUSY 0 also shows DONE.
+earlier than the edge after that pixel and within 16 core_clk cycles of it,
+so beats that the DMA offers early wait. A frame ends when every lane has
+delivered the last pixel of pass 6. BUSY falls and DONE rises on the same
+HCLK edge, so the first STATUS read that shows BUSY 0 also shows DONE.
+
+DONE, BUSY, FRAMING_ERROR, EXCHANGE_ERROR and CORE_READY change within 32
+HCLK cycles of their event (the last output pixel of pass 6, the misplaced
+beat, the pass end, the rise of ``core_rst_n``).
 
 4 Computed values
 =================
@@ -271,6 +284,9 @@ Offset    Name             Access  Reset        Contents
 0x03C     ID               RO      0x44430100   block identification
 ========  ===============  ======  ===========  =====================================
 
+CORE_READY is not reset by ``HRESETn``, and shows the core's reset state at
+all times. The reset value of STATUS holds for its other bits.
+
 5.2 Fields
 ----------
 
@@ -325,8 +341,9 @@ halfword writes change only the bytes that ``HADDR[1:0]`` and ``HSIZE``
 select, and a size above a word is taken as a word. The whole 12-bit address
 is decoded, so no register has an alias. Reads return the whole word, and
 HRDATA is 0 outside read data phases. A read that directly follows a write to
-the same register returns the written value. A W1C bit that hardware sets in
-the same cycle as a write of 1 clears it stays set.
+the same register returns the value that the write left in the register. A
+W1C bit that hardware sets in the same cycle as a write of 1 clears it stays
+set.
 
 6 Frames and collisions
 =======================
@@ -345,45 +362,79 @@ A write of 1 to START is taken as follows.
 * If BUSY is 0 and CORE_READY is 1 but GEOMETRY is illegal, nothing starts
   and GEOMETRY_ERROR is set.
 
-BUSY returns to 0 when the frame ends or is aborted. DONE is set when a frame
-started after the last ``HRESETn`` ends.
+START_IGNORED and GEOMETRY_ERROR read 1 from the transfer after the START
+write on. BUSY returns to 0 when the frame ends or is aborted. DONE is set
+when a frame started after the last ``HRESETn`` ends.
 
 6.2 Collisions
 --------------
 
 The outcome of each case in which two requests meet is given below.
 
-==================================================  ===========================================================
-Case                                                Outcome
-==================================================  ===========================================================
-write to a configuration register while BUSY        the register reads the new value at once; the running frame
-                                                    keeps its copy, and the value applies from the next START
-write to a configuration register in the cycle      as above: it applies from the next START
-after START
-START while BUSY                                    ignored, START_IGNORED set
-START while CORE_READY is 0                         ignored, START_IGNORED set
-START with an illegal GEOMETRY                      refused, GEOMETRY_ERROR set
-W1C write in the cycle in which hardware sets the   the bit stays set
-same bit
-``core_rst_n`` low during a frame                   the frame stops, the streams drop ``tready`` and ``tvalid``,
-                                                    BUSY clears and ABORTED is set within 16 HCLK cycles;
-                                                    DONE is not set
-``HRESETn`` low during a frame                      every register takes its reset value; the core finishes the
-                                                    frame with its copy, BUSY reads 1 until it ends, and neither
-                                                    its DONE nor its errors are reported
-``HRESETn`` low within 4 HCLK cycles after START    the frame runs with the whole copy taken at START, or does
-                                                    not start; either may happen, never a mix of old and new
-both resets together                                every register and the core take their reset state; no
-                                                    status bit is set
-AHB-Lite transfer while ``HRESETn`` is low          ignored, with ``HREADYOUT`` 1 and OKAY; ``HRDATA`` is 0 when
-                                                    both phases fall inside the reset
-AHB-Lite transfer while ``core_rst_n`` is low       served normally; CORE_READY reads 0
-input beat offered after a core reset               dropped at the next pass start unless it carries ``tuser``
-``core_rst_n`` falling within 2 core_clk cycles      START_IGNORED or ABORTED, never both
-before the core takes a START
-``core_rst_n`` after the last output pixel but       DONE or ABORTED, never both; DONE once a read has shown
-before the frame end reaches STATUS                 BUSY 0
-==================================================  ===========================================================
++----------------------------------------------+----------------------------------------------------------+
+| Case                                         | Outcome                                                  |
++==============================================+==========================================================+
+| write to a configuration register while BUSY | the register reads the new value at once, the running    |
+|                                              | frame keeps its copy, and the value applies from the     |
+|                                              | next START                                               |
++----------------------------------------------+----------------------------------------------------------+
+| write to a configuration register in the     | as above: it applies from the next START                 |
+| cycle after START                            |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| START while BUSY                             | ignored, START_IGNORED set                               |
++----------------------------------------------+----------------------------------------------------------+
+| START while CORE_READY is 0                  | ignored, START_IGNORED set                               |
++----------------------------------------------+----------------------------------------------------------+
+| START written while ``core_rst_n`` is low    | START_IGNORED or ABORTED, never both, and no frame runs  |
+| and CORE_READY still reads 1                 | after the release                                        |
++----------------------------------------------+----------------------------------------------------------+
+| START with an illegal GEOMETRY               | refused, GEOMETRY_ERROR set                              |
++----------------------------------------------+----------------------------------------------------------+
+| W1C write in the cycle in which hardware     | the bit stays set                                        |
+| sets the same bit                            |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``core_rst_n`` low during a frame            | the frame stops, the streams drop ``tready`` and         |
+|                                              | ``tvalid`` at once, BUSY clears and ABORTED is set       |
+|                                              | within 16 HCLK cycles of the first HCLK edge after       |
+|                                              | ``core_rst_n`` falls, and DONE is not set                |
++----------------------------------------------+----------------------------------------------------------+
+| ``core_rst_n`` falling within 8 ns after a   | FRAMING_ERROR may be lost, and ABORTED is set            |
+| misplaced beat is taken                      |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``HRESETn`` low during a frame               | every register takes its reset value, and the core       |
+|                                              | finishes the frame with its copy. BUSY reads 1 until it  |
+|                                              | ends, and neither its DONE nor its errors are reported   |
++----------------------------------------------+----------------------------------------------------------+
+| ``HRESETn`` after the last output pixel but  | DONE is not set                                          |
+| before DONE reaches STATUS                   |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``HRESETn`` first sampled low at one of the  | the frame runs with the whole copy taken at START, or    |
+| 4 HCLK edges after the edge that ends the    | does not start. Either may happen, never a mix of old    |
+| START write's data phase                     | and new                                                  |
++----------------------------------------------+----------------------------------------------------------+
+| both resets together                         | every register and the core take their reset state, and  |
+|                                              | no status bit is set                                     |
++----------------------------------------------+----------------------------------------------------------+
+| AHB-Lite transfer while ``HRESETn`` is low   | ignored, with ``HREADYOUT`` 1 and OKAY. ``HRDATA`` is 0  |
+|                                              | when both phases fall inside the reset                   |
++----------------------------------------------+----------------------------------------------------------+
+| AHB-Lite transfer while ``core_rst_n`` is    | served normally, and CORE_READY reads 0                  |
+| low                                          |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| input beat that the DMA offers at the first  | taken and dropped at the next pass start, whatever its   |
+| core_clk edge of a core reset and keeps      | ``tuser``                                                |
+| offering without a handshake until the port  |                                                          |
+| opens                                        |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| input beat first offered after that edge     | dropped at the next pass start unless it carries         |
+|                                              | ``tuser``                                                |
++----------------------------------------------+----------------------------------------------------------+
+| ``core_rst_n`` falling within 2 core_clk     | START_IGNORED or ABORTED, never both                     |
+| cycles before the core takes a START         |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``core_rst_n`` after the last output pixel   | DONE or ABORTED, never both, and DONE once a read has    |
+| but before the frame end reaches STATUS      | shown BUSY 0                                             |
++----------------------------------------------+----------------------------------------------------------+
 
 7 Resets
 ========
@@ -393,14 +444,16 @@ before the frame end reaches STATUS                 BUSY 0
 
 ``HRESETn`` is a synchronous reset of the HCLK logic. A transfer may be
 started in the first HCLK cycle after it rises, and a START written then is
-taken if CORE_READY is 1. It does not reset the core, which carries on as
+taken as section 6.1 gives. It does not reset the core, which carries on as
 section 6.2 states.
 
 ``core_rst_n`` is asynchronous and is synchronized to ``core_clk`` inside
-the engine. While it or its synchronized copy is low, every input ``tready``
-and output ``tvalid`` is 0, the lanes, line buffers and exchange FIFOs are
-emptied, and CORE_READY reads 0 within 16 HCLK cycles. The register file
-keeps its contents.
+the engine. Every input ``tready`` and output ``tvalid`` is 0 from the moment
+``core_rst_n`` is low until its synchronized copy is released in step with
+``core_clk``. While either is low, the lanes, line buffers and exchange FIFOs
+are emptied. CORE_READY reads 0 within 16 HCLK cycles of the first HCLK edge
+after ``core_rst_n`` falls, and returns to 1 within the bound of section
+3.4. The register file keeps its contents.
 
 7.2 Minimum lengths
 -------------------
@@ -413,8 +466,9 @@ handshake in flight.
 Reset           Minimum low time        What must clear
 ==============  ======================  =========================================
 ``HRESETn``     16 HCLK cycles (40 ns)  register file, start handshake on the HCLK side
-``core_rst_n``  40 ns (36 core_clk      core reset synchronizer, every gated stage,
-                and 16 HCLK cycles)     start and status handshakes on both sides
+``core_rst_n``  the longer of 36        core reset synchronizer, every gated stage,
+                core_clk cycles and     start and status handshakes on both sides
+                16 HCLK cycles
 ==============  ======================  =========================================
 
 8 Throughput
@@ -424,7 +478,7 @@ Each lane takes one pixel per core clock cycle while its input is valid and
 its output is not blocked. Lane ``n`` starts each row once lane ``n`` - 1 has
 finished that row, so lane ``n`` runs about one row behind lane ``n`` - 1.
 With full-width strips and no backpressure, each lane accepts at least 990
-pixels in every 1000 cycles within a pass.
+pixels in every 1000 cycles from its first pixel of a pass to its last.
 
 9 Second revision
 =================
@@ -487,18 +541,23 @@ all six passes.
 The outcome of each case in which a write to CLIP_ENABLE meets a frame is
 given below.
 
-==================================================  ===========================================================
-Case                                                Outcome
-==================================================  ===========================================================
-write to CONTROL while BUSY                         CLIP_ENABLE reads the new value at once, the running frame
-                                                    keeps its copy, and the next frame runs with the value of
-                                                    its own START write
-START ignored or refused                            CLIP_ENABLE takes bit 3 of the write, and no frame starts
-``HRESETn`` low during a frame                      CLIP_ENABLE reads 0, and the core finishes the frame with
-                                                    its copy
-``HRESETn`` low within 4 HCLK cycles after START    the frame runs with the whole copy, CLIP_ENABLE included,
-                                                    or does not start
-==================================================  ===========================================================
++----------------------------------------------+----------------------------------------------------------+
+| Case                                         | Outcome                                                  |
++==============================================+==========================================================+
+| write to CONTROL while BUSY                  | CLIP_ENABLE reads the new value at once, the running     |
+|                                              | frame keeps its copy, and the next frame runs with the   |
+|                                              | value of its own START write                             |
++----------------------------------------------+----------------------------------------------------------+
+| START ignored or refused                     | CLIP_ENABLE takes bit 3 of the write, and no frame       |
+|                                              | starts                                                   |
++----------------------------------------------+----------------------------------------------------------+
+| ``HRESETn`` low during a frame               | CLIP_ENABLE reads 0, and the core finishes the frame     |
+|                                              | with its copy                                            |
++----------------------------------------------+----------------------------------------------------------+
+| ``HRESETn`` first sampled low at one of the  | the frame runs with the whole copy, CLIP_ENABLE          |
+| 4 HCLK edges after the edge that ends the    | included, or does not start                              |
+| START write's data phase                     |                                                          |
++----------------------------------------------+----------------------------------------------------------+
 
 The ID register reads the same value in both revisions. Software can tell
 them apart by writing 1 to CLIP_ENABLE and reading it back.

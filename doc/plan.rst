@@ -119,7 +119,7 @@ output skid      two entries of the 44-bit output word, after the final add
 The compare of the recursion is taken as the sign of the previous distance
 plus the left edge cost minus the best upper distance, so one carry chain
 decides it. No saturation is needed inside the loop, because a winning sum
-is below 16383. A pixel leaves the output register 11 cycles after it was
+is below 16383. A pixel is valid at the output 11 cycles after it was
 taken, with continuous input and no backpressure.
 
 The number of upper candidates is the sizing parameter ``UPPER_CANDIDATES``
@@ -196,9 +196,12 @@ The pass sequencer counts passes 1 to 6 and tells the lanes whether a pass
 is the first (the seed rule) or the last (the pass-6 word and the confidence
 map). A new pass starts once every lane has delivered the last pixel of the
 current one. At each pass start a lane drops input beats until it takes one
-with ``tuser`` set, so a beat that the DMA held across a core reset cannot
-shift the frame. A misplaced ``tuser`` or ``tlast`` after that sets
-FRAMING_ERROR, and the lane keeps its own count.
+with ``tuser`` set. A beat that the DMA offers at the first core_clk edge of
+a core reset and keeps offering without a handshake is marked, and is taken
+and dropped when the port opens at the next pass start, whatever its
+``tuser``. A beat held across a core reset therefore cannot shift the next
+frame. A misplaced ``tuser`` or ``tlast`` after that sets FRAMING_ERROR, and
+the lane keeps its own count.
 
 8 Control and clock domains
 ===========================
@@ -223,17 +226,34 @@ through ``sync_cell`` as levels.
 so the HCLK logic takes it directly as a synchronous reset and serves a
 transfer in the first cycle after it rises. It is timed as an HCLK input
 under the AHB-Lite budget. ``core_rst_n`` is asynchronous and goes through
-``reset_sync``. Each domain's side of a crossing is reset by its own
-domain, and a reset of one domain reaches the other only through a
-synchronizer. The ``clock_gate`` wrapper ORs its domain's reset into the
-enable, so every gated register is clocked while in reset.
+``reset_sync``, which raises the core reset as soon as the pin falls and
+releases it in step with core_clk. Each domain's side of a crossing is
+reset by its own domain, and a reset of one domain reaches the other only
+through a synchronizer.
 
-The core reset therefore leaves the second stage of ``reset_sync`` as a
-single-cycle path to the enable of every clock gate. It passes the reset's
-buffer tree, the OR of each of the 62 gates, and that
-gate's enable net, which after the tree feeds every clone of the gate on
-the leaves (2,464 clones on F16), and it ends at the clone's clock gating
-check. It is the longest path of its kind in the block, because the enable
+Core registers with a reset take the core reset synchronously, except the
+22 flops below, which take it asynchronously.
+
+* The ready and valid registers (``in_ready`` and ``out_valid``) of each
+  lane's input and output skid buffers (16 flops).
+* The six status levels that the HCLK side samples (``ready_core``,
+  ``taken_core``, ``frame_core``, ``done_core``, ``exchange_core`` and
+  ``framing_core`` in ``config_crossing``).
+
+They clear as soon as ``core_rst_n`` falls, so every ``s_axis<n>_tready``
+and ``m_axis<n>_tvalid`` is 0 from then until the core reset ends, and a
+reset edge inside their setup window cannot leave a port or a level that
+HCLK samples metastable. ASAP7's scan flops have no asynchronous reset, so
+the 22 flops are kept out of the scan chains, as the reset and
+clock-crossing synchronizers are.
+
+The ``clock_gate`` wrapper ORs its domain's reset into the enable, so every
+gated register is clocked while in reset. The core reset therefore leaves
+the second stage of ``reset_sync`` as a single-cycle path to the enable of
+every clock gate. It passes the reset's buffer tree, the OR of each of the
+62 gates, and that gate's enable net, which after the tree feeds every
+clone of the gate on the leaves (2,464 clones on F16), and it ends at the
+clone's clock gating check. It is the longest path of its kind in the block, because the enable
 nets span their lane's stages, and it is timed at the core period without
 exception. On F14 it was the worst setup path of the layout, at +8.2 ps at
 SS (u_core_reset/second_stage to a leaf clone's ENA). The flow repairs it

@@ -217,6 +217,14 @@ def source(run):
     return f"run {run[0]} (commit {run[1]})"
 
 
+# The kit has a typical view of the SRAM macro only, and every corner reads
+# it with a 10% derate, so a figure at SS or FF that rests on it is an
+# estimate. The page says so under each table of timing, slew or power.
+def estimate(corners):
+    return paragraph("Every corner uses the typical view of the SRAM macro with a 10% derate, "
+                     f"so the figures at {corners} are estimates.")
+
+
 # What the page calls each build that it summarises
 SUBJECTS = {"base": ("base revision summary", "the base revision"),
             "eco": ("eco revision summary", "the eco revision"),
@@ -243,7 +251,8 @@ def page(options, signoff, route, clocks):
             "are given below, with slack in ps. The setup side covers register, output and recovery "
             "paths, and the hold side register, output and removal paths.")
     out += [section(2, "Timing"), paragraph(text), "",
-            table(("Mode", "Corner", "Check", "Slack", "Start", "End"), timing(signoff)), ""]
+            table(("Mode", "Corner", "Check", "Slack", "Start", "End"), timing(signoff)), "",
+            estimate("SS and FF"), ""]
 
     rows, length = congestion(route)
     text = (f"Global routing in {source(options.global_route_run)} ended with {rows[-1][6]} overflow "
@@ -264,7 +273,8 @@ def page(options, signoff, route, clocks):
             "and skew below, in ps, over the register and macro clock pins. The figures carry the late "
             "derate and the clock port driver of the SDC.")
     out += [section(5, "Clock tree"), paragraph(text), "",
-            table(("Corner", "Clock", "Modes", "Min", "Mean", "Max", "Skew"), rows), ""]
+            table(("Corner", "Clock", "Modes", "Min", "Mean", "Max", "Skew"), rows), "",
+            estimate("SS and FF"), ""]
     text = f"The clock report ended with {passed} passed and {failed} failed."
     if failures:
         out += [paragraph(text + " The failures were:"), ""]
@@ -292,7 +302,8 @@ def power(options, signoff):
     rows.insert(5, ("Outside the SRAMs", f"{outside:.2f}"))
     text = (f"The sign-off command's power at SS on the released workload in "
             f"{source(options.signoff_run)} is given below by group, in mW.")
-    return [section(6, "Power"), paragraph(text), "", table(("Group", "mW"), rows), ""]
+    return [section(6, "Power"), paragraph(text), "", table(("Group", "mW"), rows), "",
+            estimate("SS"), ""]
 
 
 def main():

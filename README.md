@@ -48,6 +48,10 @@ the derivative's final layout of run L1; no sign-off run.
 (d) The patched RTL is proved equal to the frozen RTL (`make prove-lp`);
 the netlist against RTL check of the sign-off command was not run.
 
+Every corner uses the typical view of the SRAM macro with a 10% derate
+(*Depth completion engine: integration*, section 8.2), so the timing, slew
+and power figures at SS and FF are estimates.
+
 The low-power derivative's specification (section 15) keeps the base's
 core clock of 891 MHz (1.122 ns) and the released outline (die area at
 most 43,291 um2), and limits power to 80.0 mW at SS on the released
