@@ -9,7 +9,7 @@ MUTANT_RUN    = python3 formal/mutants/run_proof.py --build $(MUTANT_PROOF)
 # Runs
 # --------------------------------------------------------------------------
 
-# Mutants 99 and 28 are proved in parts: the base invariants with those of
+# Mutants 99 and 29 are proved in parts: the base invariants with those of
 # one lane per run, then the rest with all of them taken as assumptions.
 MUTANT_LANE_ONLY = --define WITHOUT_FIFOS --define WITHOUT_STATUS --only-lemmas
 MUTANT_LANES     = 0 1 2 3
@@ -25,16 +25,16 @@ mutant104_free = $(MUTANT_POWER_ON) --mutant 104 --mode free --kind search --eng
 mutant99_tied  = $(MUTANT_POWER_ON) --mutant 99  --mode tied --kind prove  --engine "smtbmc yices" --depth 1   --timeout 1200 --lemmas exchange.v \
                  --define ASSUME_BASE --define ASSUME_LANES
 mutant99_free  = $(MUTANT_POWER_ON) --mutant 99  --mode free --kind search --engine "smtbmc yices" --depth 170 --timeout 1800 --lemmas guide.v
-mutant28_tied  = $(MUTANT_POWER_ON) --mutant 28  --mode tied --kind prove  --engine "smtbmc yices" --depth 1   --timeout 1200 --lemmas exchange_ack.v \
+mutant29_tied  = $(MUTANT_POWER_ON) --mutant 29  --mode tied --kind prove  --engine "smtbmc yices" --depth 1   --timeout 1200 --lemmas exchange_ack.v \
                  --define ASSUME_BASE --define ASSUME_LANES
-mutant28_free  = $(MUTANT_POWER_ON) --mutant 28  --mode free --kind search --engine "smtbmc yices" --depth 170 --timeout 1800 --lemmas guide.v
+mutant29_free  = $(MUTANT_POWER_ON) --mutant 29  --mode free --kind search --engine "smtbmc yices" --depth 170 --timeout 1800 --lemmas guide.v
 mutant97_tied  = $(MUTANT_POWER_ON) --mutant 97  --mode tied --kind prove  --engine "smtbmc yices" --depth 60  --timeout 1800
 mutant97_free  = $(MUTANT_POWER_ON) --mutant 97  --mode free --kind search --engine "smtbmc yices" --depth 90  --timeout 1800 --lemmas guide.v
 reach_tied     = $(MUTANT_POWER_ON) --mutant 99  --mode tied --kind cover  --engine "smtbmc yices" --depth 80  --timeout 1800 --lemmas reach.v
 
 $(foreach lane,$(MUTANT_LANES),$(eval mutant99_tied_lane$(lane) = $(MUTANT_POWER_ON) --mutant 99 --mode tied --kind prove \
   --engine "smtbmc yices" --depth 1 --timeout 900 --lemmas exchange.v $(MUTANT_LANE_ONLY) $(call mutant_without,$(lane))))
-$(foreach lane,$(MUTANT_LANES),$(eval mutant28_tied_lane$(lane) = $(MUTANT_POWER_ON) --mutant 28 --mode tied --kind prove \
+$(foreach lane,$(MUTANT_LANES),$(eval mutant29_tied_lane$(lane) = $(MUTANT_POWER_ON) --mutant 29 --mode tied --kind prove \
   --engine "smtbmc yices" --depth 1 --timeout 900 --lemmas exchange_ack.v $(MUTANT_LANE_ONLY) $(call mutant_without,$(lane))))
 
 mutant99_free_long   = $(MUTANT_POWER_ON) --mutant 99 --mode free --kind search --engine "smtbmc yices" --depth 200 --timeout 2700 \
@@ -60,9 +60,9 @@ mutant104_tied_short = --mutant 104 --mode tied --kind prove  --engine "smtbmc y
 mutant104_free_short = --mutant 104 --mode free --kind search --engine "smtbmc yices" --depth 40 --timeout 900
 mutant99_free_short  = --mutant 99  --mode free --kind search --engine "smtbmc yices" --depth 40 --timeout 900
 
-MUTANT_LANE_RUNS = $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane) mutant28_tied_lane$(lane))
+MUTANT_LANE_RUNS = $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane) mutant29_tied_lane$(lane))
 MUTANT_RUNS      = mutant104_tied mutant104_free $(MUTANT_LANE_RUNS) mutant99_tied mutant99_free \
-                   mutant28_tied mutant28_free mutant97_tied mutant97_free reach_tied \
+                   mutant29_tied mutant29_free mutant97_tied mutant97_free reach_tied \
                    mutant104_tied_short mutant104_free_short mutant99_free_short mutant99_free_long \
                    mutant97_tied_lemmas
 
@@ -74,14 +74,14 @@ MUTANT_RUNS      = mutant104_tied mutant104_free $(MUTANT_LANE_RUNS) mutant99_ti
 # unless every run concluded. Run with -j3 at most: each run is one process.
 MUTANT_SUMMARY = python3 formal/mutants/summary.py $(MUTANT_PROOF)/results
 
-.PHONY: prove-mutants prove-mutant104 prove-mutant99 prove-mutant28 prove-mutant97 $(MUTANT_RUNS)
+.PHONY: prove-mutants prove-mutant104 prove-mutant99 prove-mutant29 prove-mutant97 $(MUTANT_RUNS)
 
 $(MUTANT_RUNS):
 	-$(MUTANT_RUN) --name $@ $($@)
 
-# The final runs of 99 and 28 assume what the lane runs prove
+# The final runs of 99 and 29 assume what the lane runs prove
 mutant99_tied: $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane))
-mutant28_tied: $(foreach lane,$(MUTANT_LANES),mutant28_tied_lane$(lane))
+mutant29_tied: $(foreach lane,$(MUTANT_LANES),mutant29_tied_lane$(lane))
 mutant97_tied_lemmas: mutant99_tied_lane2
 
 prove-mutants: $(MUTANT_RUNS)
@@ -94,8 +94,8 @@ prove-mutant104: mutant104_tied mutant104_free mutant104_tied_short mutant104_fr
 prove-mutant99: mutant99_tied mutant99_free mutant99_free_short mutant99_free_long reach_tied
 	@$(MUTANT_SUMMARY) $(foreach lane,$(MUTANT_LANES),mutant99_tied_lane$(lane)) $^
 
-prove-mutant28: mutant28_tied mutant28_free
-	@$(MUTANT_SUMMARY) $(foreach lane,$(MUTANT_LANES),mutant28_tied_lane$(lane)) $^
+prove-mutant29: mutant29_tied mutant29_free
+	@$(MUTANT_SUMMARY) $(foreach lane,$(MUTANT_LANES),mutant29_tied_lane$(lane)) $^
 
 prove-mutant97: mutant97_tied mutant97_free mutant97_tied_lemmas
 	@$(MUTANT_SUMMARY) mutant99_tied_lane2 $^

@@ -4,6 +4,7 @@
 # ============================================================
 
 import argparse
+import hashlib
 import json
 import re
 import shutil
@@ -23,7 +24,7 @@ RTL_FILES = ["sync_cell", "reset_sync", "clock_gate", "sram_256x128", "stream_sk
 # and assumes the rest equal, which narrows it to traces that keep the rest
 # equal, so every trace it finds is real.
 SEARCHES = {
-    28:  {"own_prefix": ["u_"], "ports": r"HRDATA|irq|s_axis\d_tready|m_axis\d_tvalid"},
+    29:  {"own_prefix": ["u_"], "ports": r"HRDATA|irq|s_axis\d_tready|m_axis\d_tvalid"},
     97:  {"own_prefix": ["u_lane2."], "ports": r"m_axis2_tdata"},
     99:  {"own_prefix": ["u_register_file.exchange_error"], "ports": r"HRDATA|irq"},
     104: {"own_prefix": ["u_lane0.", "u_west_fifo0.", "u_east_fifo1."],
@@ -31,7 +32,7 @@ SEARCHES = {
 }
 
 MUTANTS = {
-    28:  {"own": ["u_config_crossing.exchange_ack_hclk", "u_config_crossing.u_sync_exchange_ack.first_stage",
+    29:  {"own": ["u_config_crossing.exchange_ack_hclk", "u_config_crossing.u_sync_exchange_ack.first_stage",
                   "u_config_crossing.u_sync_exchange_ack.second_stage"], "own_ram": []},
     97:  {"own": [], "own_ram": ["u_lane2.u_line_buffer.u_state_even.u_macro"]},
     99:  {"own": ["u_register_file.exchange_error"], "own_ram": []},
@@ -62,6 +63,21 @@ def flatten(source, out, log, memories=True):
     script_file.write_text(script + "\n")
     if run(["yosys", "-q", str(script_file)], log) != 0:
         sys.exit(f"yosys failed, see {log}")
+
+
+def digest(paths):
+    text = hashlib.sha256()
+    for path in paths:
+        text.update(path.read_bytes())
+    return text.hexdigest()
+
+
+def lemma_files(lemma):
+    """The lemma file and the files that it includes, by name."""
+    files = {lemma.name: lemma}
+    for name in re.findall(r'^`include "([^"]+)"', lemma.read_text(), re.M):
+        files[name] = lemma.parent / name
+    return files
 
 
 def rtl_copy(build, mutant):
@@ -259,6 +275,14 @@ def main():
     gold_rtl = rtl_copy(work, None)
     gate_rtl = Path(args.gate_rtl).absolute() if args.gate_rtl else rtl_copy(work, args.mutant)
     memories = not args.no_implicit_memories
+
+    # A run that assumes the invariants of another holds only if both read
+    # the same RTL and lemma files, which the summary checks
+    result["rtl_digest"] = digest(gold_rtl / f"{module}.sv" for module in RTL_FILES)
+    if args.lemmas:
+        result["lemma_digests"] = {file: digest([path]) for file, path in
+                                   lemma_files(HERE / "lemmas" / args.lemmas).items()}
+
     flatten(gold_rtl, work / "gold.json", work / "gold.log", memories)
     flatten(gate_rtl, work / "gate.json", work / "gate.log", memories)
 

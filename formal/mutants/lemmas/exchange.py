@@ -42,6 +42,7 @@ OTHER_SIGNALS = [
     ("u_config_crossing__u_sync_exchange__first_stage", 1),
     ("u_config_crossing__u_sync_exchange__second_stage", 1),
     ("u_register_file__exchange_error", 1),
+    ("core_rst", 1),
 ]
 
 
@@ -79,7 +80,8 @@ def main():
                 connections += [f".{side}_pending({g}{side}_pending)", f".{side}_valid({g}{side}_valid)"]
             else:
                 connections += [f".{side}_pending(1'b0)", f".{side}_valid(1'b0)"]
-        connections += [".released(released)", ".held(held)", ".active(active)", ".col_last(col_last)",
+        connections += [".released(released)", ".held(held)", ".active(active)", ".core_reset(core_reset)",
+                        ".col_last(col_last)",
                         ".col_next_to_last(col_next_to_last)", ".row_last(row_last)",
                         f".push_east(push_east[{3 * lane + 2}:{3 * lane}])",
                         f".push_west(push_west[{3 * lane + 2}:{3 * lane}])",
@@ -104,7 +106,7 @@ def main():
                            name="lemma_exchange", extra="")
     Path(__file__).with_name("exchange.v").write_text(text)
 
-    # Mutant 28 adds the acknowledge of the exchange event in both copies
+    # Mutant 29 adds the acknowledge of the exchange event in both copies
     ack = ["u_config_crossing__exchange_ack_hclk", "u_config_crossing__u_sync_exchange_ack__first_stage",
            "u_config_crossing__u_sync_exchange_ack__second_stage"]
     ports += [f"  input [0:0] {side}__{name}" for side in ("gold", "gate") for name in ack]
@@ -159,6 +161,7 @@ module lane_invariants (
   input        released,
   input        held,
   input        active,
+  input        core_reset,
   input  [9:0] col_last,
   input  [9:0] col_next_to_last,
   input [11:0] row_last,
@@ -226,6 +229,10 @@ module lane_invariants (
             !u_input_skid__spare_valid);
   end
 
+  // Stream registers, cleared as soon as core_rst rises
+  always @* if (core_reset)
+    `LANE_RULE (!u_input_skid__in_ready && !u_input_skid__out_valid);
+
   // Between passes
   always @* if (released && !active) begin
     `LANE_RULE (idle);
@@ -283,10 +290,11 @@ module {name} (
 {ports}
 );
 
-  wire released = miter__reset_released;
-  wire held     = !released && miter__reset_core_after != 6'd0;
-  wire running  = gold__u_pass_sequencer__running;
-  wire active   = running && !gold__u_pass_sequencer__pass_start;
+  wire released   = miter__reset_released;
+  wire held       = !released && miter__reset_core_after != 6'd0;
+  wire running    = gold__u_pass_sequencer__running;
+  wire active     = running && !gold__u_pass_sequencer__pass_start;
+  wire core_reset = gold__core_rst;
 
   wire  [9:0] col_last         = gold__u_pass_sequencer__col_last;
   wire  [9:0] col_next_to_last = gold__u_pass_sequencer__col_next_to_last;
@@ -321,6 +329,11 @@ module {name} (
     `BASE_RULE (!gold__u_config_crossing__exchange_pending && !gold__u_config_crossing__exchange_core);
   end
 
+  // Levels that HCLK samples, cleared as soon as core_rst rises
+  always @* if (core_reset)
+    `BASE_RULE (!gold__u_config_crossing__taken_core && !gold__u_config_crossing__frame_core &&
+                !gold__u_config_crossing__done_core && !gold__u_config_crossing__exchange_core);
+
   // HCLK domain once it has ticked in reset
   always @* if (!released && miter__reset_hclk_seen) begin
     `BASE_RULE (gold__u_config_crossing__owned_state == 2'd0 && !gold__u_config_crossing__request_hclk);
@@ -341,6 +354,9 @@ module {name} (
   // Start handshake and geometry
   // ------------------------------------------------------------
 
+  // The levels that HCLK samples clear as soon as core_rst rises, the rest
+  // of the frame control on the next core_clk tick. With test_mode low,
+  // core_rst falls only after such a tick.
   always @* if (released) begin
     `BASE_RULE (gold__u_config_crossing__owned_state != 2'd3);
     `BASE_RULE (!gold__u_config_crossing__request_hclk || gold__u_config_crossing__owned_state == 2'd1);
@@ -350,12 +366,12 @@ module {name} (
              !gold__u_config_crossing__u_sync_request__second_stage));
     `BASE_RULE (!gold__u_config_crossing__frame_start_core ||
             (legal(gold__u_config_crossing__config_core) && !running &&
-             gold__u_config_crossing__taken_core && gold__u_config_crossing__frame_core &&
-             !gold__u_config_crossing__done_core && !gold__u_config_crossing__draining));
-    `BASE_RULE (!running || (gold__u_config_crossing__frame_core && !gold__u_config_crossing__draining &&
-                         !gold__u_config_crossing__done_core));
-    `BASE_RULE (!gold__u_config_crossing__draining || (gold__u_config_crossing__frame_core &&
-                                                   !gold__u_config_crossing__done_core));
+             !gold__u_config_crossing__done_core && !gold__u_config_crossing__draining &&
+             (core_reset || (gold__u_config_crossing__taken_core && gold__u_config_crossing__frame_core))));
+    `BASE_RULE (!running || (!gold__u_config_crossing__draining && !gold__u_config_crossing__done_core &&
+                         (core_reset || gold__u_config_crossing__frame_core)));
+    `BASE_RULE (!gold__u_config_crossing__draining || (!gold__u_config_crossing__done_core &&
+                                                   (core_reset || gold__u_config_crossing__frame_core)));
     `BASE_RULE (!gold__u_config_crossing__done_core || gold__u_config_crossing__frame_core);
     `BASE_RULE (gold__u_pass_sequencer__frame_busy == running);
     `BASE_RULE (!gold__u_pass_sequencer__pass_start || running);

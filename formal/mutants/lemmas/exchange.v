@@ -24,6 +24,7 @@ module lane_invariants (
   input        released,
   input        held,
   input        active,
+  input        core_reset,
   input  [9:0] col_last,
   input  [9:0] col_next_to_last,
   input [11:0] row_last,
@@ -90,6 +91,10 @@ module lane_invariants (
     `LANE_RULE (port_state == 2'd0 && !u_input_skid__in_ready && !u_input_skid__out_valid &&
             !u_input_skid__spare_valid);
   end
+
+  // Stream registers, cleared as soon as core_rst rises
+  always @* if (core_reset)
+    `LANE_RULE (!u_input_skid__in_ready && !u_input_skid__out_valid);
 
   // Between passes
   always @* if (released && !active) begin
@@ -308,13 +313,15 @@ module lemma_exchange (
   input [0:0] gold__u_config_crossing__u_sync_exchange__first_stage,
   input [0:0] gold__u_config_crossing__u_sync_exchange__second_stage,
   input [0:0] gold__u_register_file__exchange_error,
+  input [0:0] gold__core_rst,
   input [0:0] gate__u_register_file__exchange_error
 );
 
-  wire released = miter__reset_released;
-  wire held     = !released && miter__reset_core_after != 6'd0;
-  wire running  = gold__u_pass_sequencer__running;
-  wire active   = running && !gold__u_pass_sequencer__pass_start;
+  wire released   = miter__reset_released;
+  wire held       = !released && miter__reset_core_after != 6'd0;
+  wire running    = gold__u_pass_sequencer__running;
+  wire active     = running && !gold__u_pass_sequencer__pass_start;
+  wire core_reset = gold__core_rst;
 
   wire  [9:0] col_last         = gold__u_pass_sequencer__col_last;
   wire  [9:0] col_next_to_last = gold__u_pass_sequencer__col_next_to_last;
@@ -349,6 +356,11 @@ module lemma_exchange (
     `BASE_RULE (!gold__u_config_crossing__exchange_pending && !gold__u_config_crossing__exchange_core);
   end
 
+  // Levels that HCLK samples, cleared as soon as core_rst rises
+  always @* if (core_reset)
+    `BASE_RULE (!gold__u_config_crossing__taken_core && !gold__u_config_crossing__frame_core &&
+                !gold__u_config_crossing__done_core && !gold__u_config_crossing__exchange_core);
+
   // HCLK domain once it has ticked in reset
   always @* if (!released && miter__reset_hclk_seen) begin
     `BASE_RULE (gold__u_config_crossing__owned_state == 2'd0 && !gold__u_config_crossing__request_hclk);
@@ -369,6 +381,9 @@ module lemma_exchange (
   // Start handshake and geometry
   // ------------------------------------------------------------
 
+  // The levels that HCLK samples clear as soon as core_rst rises, the rest
+  // of the frame control on the next core_clk tick. With test_mode low,
+  // core_rst falls only after such a tick.
   always @* if (released) begin
     `BASE_RULE (gold__u_config_crossing__owned_state != 2'd3);
     `BASE_RULE (!gold__u_config_crossing__request_hclk || gold__u_config_crossing__owned_state == 2'd1);
@@ -378,12 +393,12 @@ module lemma_exchange (
              !gold__u_config_crossing__u_sync_request__second_stage));
     `BASE_RULE (!gold__u_config_crossing__frame_start_core ||
             (legal(gold__u_config_crossing__config_core) && !running &&
-             gold__u_config_crossing__taken_core && gold__u_config_crossing__frame_core &&
-             !gold__u_config_crossing__done_core && !gold__u_config_crossing__draining));
-    `BASE_RULE (!running || (gold__u_config_crossing__frame_core && !gold__u_config_crossing__draining &&
-                         !gold__u_config_crossing__done_core));
-    `BASE_RULE (!gold__u_config_crossing__draining || (gold__u_config_crossing__frame_core &&
-                                                   !gold__u_config_crossing__done_core));
+             !gold__u_config_crossing__done_core && !gold__u_config_crossing__draining &&
+             (core_reset || (gold__u_config_crossing__taken_core && gold__u_config_crossing__frame_core))));
+    `BASE_RULE (!running || (!gold__u_config_crossing__draining && !gold__u_config_crossing__done_core &&
+                         (core_reset || gold__u_config_crossing__frame_core)));
+    `BASE_RULE (!gold__u_config_crossing__draining || (!gold__u_config_crossing__done_core &&
+                                                   (core_reset || gold__u_config_crossing__frame_core)));
     `BASE_RULE (!gold__u_config_crossing__done_core || gold__u_config_crossing__frame_core);
     `BASE_RULE (gold__u_pass_sequencer__frame_busy == running);
     `BASE_RULE (!gold__u_pass_sequencer__pass_start || running);
@@ -421,6 +436,7 @@ module lemma_exchange (
     .released(released),
     .held(held),
     .active(active),
+    .core_reset(core_reset),
     .col_last(col_last),
     .col_next_to_last(col_next_to_last),
     .row_last(row_last),
@@ -451,6 +467,7 @@ module lemma_exchange (
     .released(released),
     .held(held),
     .active(active),
+    .core_reset(core_reset),
     .col_last(col_last),
     .col_next_to_last(col_next_to_last),
     .row_last(row_last),
@@ -481,6 +498,7 @@ module lemma_exchange (
     .released(released),
     .held(held),
     .active(active),
+    .core_reset(core_reset),
     .col_last(col_last),
     .col_next_to_last(col_next_to_last),
     .row_last(row_last),
@@ -511,6 +529,7 @@ module lemma_exchange (
     .released(released),
     .held(held),
     .active(active),
+    .core_reset(core_reset),
     .col_last(col_last),
     .col_next_to_last(col_next_to_last),
     .row_last(row_last),
