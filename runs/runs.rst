@@ -46,6 +46,7 @@ S1     global route, trial  3          +10.2     0         --          0        
 S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
 L0     closure, power       3          +11.1     0         +10.0       0        0        --          -- (F17 again)
 L1     closure, partial     3          +34.0     0         +10.5       0        --        86,916      12,441 with taps (low-power; slew fails)
+F18    closure, slew open   3          +46.2     0         +8.8        0        --       89,797      12,760 with taps (core 161 x 258)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -136,6 +137,7 @@ Each run that decided something has a record of its own in this folder:
 * S2: *S2: 1.0 GHz grade routed and signed off*
 * L0: *L0: base rebuilt and its power broken down*
 * L1: *L1: low-power derivative, first attempt*
+* F18: *F18: base laid out again with the core reset repair*
 
 The releases, with the commits of their figures, are listed in the
 *Release record*.

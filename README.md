@@ -14,6 +14,8 @@ A 1.0 GHz grade runs the base's function on the same outline.
 
 The targets and the measured figures are listed below, with their sources
 in the *Release record*, section 8. "Grade" marks the grade's own limits.
+The figures are those of the released layouts, which were built from the
+RTL before the core reset repair of commit 7cea01f (see Status).
 
 | Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) |
 |---|---|---|---|---|---|
@@ -64,14 +66,16 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Release 1.2, in progress. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the locked testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
+- Core reset repair, in progress, not signed off. Commit 7cea01f mends two faults at the core reset in the RTL of every configuration: the stream ports stayed live up to a `core_clk` edge after `core_rst_n` fell, and a pixel (0, 0) held across a core reset shifted the next frame (design review S3 and S5). The testbench checks both (commit 412bd9e), and the surviving mutants are proved again on the repaired RTL (commit 330cf2f). The base is laid out again from empty as run F18 (record *F18: base laid out again with the core reset repair*, commit 7cea01f) through both closure rounds: the sign-off command's slack check passes (+46.2 ps setup at SS, +8.8 ps hold), and its electrical check fails on 6 clock-gate enable pins at SS, whose slew passes 320 ps by up to 6.7 ps. The clip revision's ECO on F18 and the grade's new layout run (S3, built to its tree stage) have not run yet, so no configuration of the repaired RTL is signed off.
+- Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
+- The core reset repair is not signed off in any configuration. F18 fails the slew limit on 6 clock-gate enable pins after its second closure round (326.7 ps at worst, the same effect as in run L1), and the round that would mend it is not run. The clip revision's ECO on F18, the grade's route and closure rounds from its tree stage (whose port registers read -24.3 to +51.6 ps against the mean arrival at SS on the placement estimate, one register over the 50 ps window), the sign-offs, release runs, views and summary pages of the three configurations are still to run.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
-- Mutant 97 is proved equal with the test pins tied (`mutant97_tied_lemmas`), but undecided with them free, as is mutant 28 with the test pins free, so `make prove-mutants` still exits 1.
+- Mutant 97 is proved equal with the test pins tied (`mutant97_tied_lemmas`, 1510 s of its 1800 s time-out), but undecided with them free, as is mutant 29 with the test pins free, so `make prove-mutants` still exits 1.
 - The testbench cannot reach the two scan-mode counterexamples of mutants 99 and 104, because it holds both test pins at 0.
 - A comment in `flow/closure.tcl` still names a removed trial stage. The released stamps hash that file.
 - The router left 1 end-of-line marker on M3 of F17-ECO4, which the sign-off command's routing check did not find.
@@ -87,11 +91,11 @@ It runs the model's self-test and the case comparison, the reset
 simulation, the sign-off command's lock, design, bench, mutant and coverage
 groups, the flow through global placement with its checks, the early
 sign-off and the floorplan and scan check, and ends with a line `N passed,
-M failed`. It also runs the locked testbench on the low-power derivative's
+M failed`. It also runs the testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
-6c662e8 with an empty HOME it passed 10 of 10 steps on 8 threads in 51
-minutes, at low priority beside a 12-thread layout run. The commits after
-it change documents and records only.
+330cf2f with an empty HOME it passed 10 of 10 steps on 8 threads in 36
+minutes, at low priority beside a 12-thread closure round. The commits
+after it change documents and records only.
 
 The sign-off targets are listed below.
 
