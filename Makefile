@@ -76,6 +76,14 @@ CLOSURE_INPUTS = flow/closure.tcl flow/hold_clocks.tcl flow/setup.tcl
 # follow.
 CLOSURE1_RESULTS = $(WORK)/results/asap7/depth_completion/closure1
 
+# Settings of the last round, which its own stamp hashes, so that a change
+# to them runs that round again and not the first. The last round routes
+# every signal net again, which on F18 lengthened lane 1's enable net of
+# u_gate_level from 306.6 to 326.7 ps of slew at SS (320 ps allowed), after
+# a repair to 97% of the limit. It repairs slew to 90%, as the second
+# revision's round does.
+CLOSURE2_SETTINGS = CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10 CLOSURE_SLEW_FRACTION=0.90
+
 # One round: variant $(1), from the routed database in folder $(2), with
 # the settings $(3). OpenROAD reads its script as it runs, so a round runs a
 # copy of it. A speed grade passes the folder $(4) of its own final stage,
@@ -116,6 +124,9 @@ $$(STAMPS)/$(2)final.sha: $$(STAMPS)/$(2)route.sha FORCE
 $$(STAMPS)/$(2)closure.sha: $$(STAMPS)/$(2)final.sha FORCE
 	$$(call stamp,$$< $$(CLOSURE_INPUTS$(1)),)
 
+$$(STAMPS)/$(2)closure2.sha: $$(STAMPS)/$(2)closure.sha FORCE
+	$$(call stamp,$$<,$$(CLOSURE2_SETTINGS))
+
 .PHONY: synth$(3) floorplan$(3) place$(3) cts$(3) route$(3) final$(3) closure$(3)
 
 synth$(3): $$(RESULTS$(1))/1_synth.odb
@@ -142,7 +153,7 @@ $$(RESULTS$(1))/3_place.odb: $$(RESULTS$(1))/3_3_place_gp.odb
 	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/3_place.sdc)
 
 $$(RESULTS$(1))/4_cts.odb: $$(RESULTS$(1))/3_place.odb $$(STAMPS)/$(2)cts.sha
-	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_LATE)" do-cts
+	$$(STAGES_ORFS$(1)) DONT_USE_CELLS="$$(DONT_USE_LATE)" $$(CTS_SETTINGS$(1)) do-cts
 	$$(call STAGE_CHECK$(1),$$(RESULTS$(1))/4_cts.sdc)
 
 $$(RESULTS$(1))/5_route.odb: $$(RESULTS$(1))/4_cts.odb $$(STAMPS)/$(2)route.sha
@@ -160,8 +171,8 @@ $$(CLOSURE1_RESULTS$(1))/6_final.odb: $$(CLOSURE1_RESULTS$(1))/6_1_fill.odb
 	$$(ORFS$(1)) FLOW_VARIANT=$(2)closure1 DONT_USE_CELLS="$$(DONT_USE_LATE)" do-6_report
 	$$(call STAGE_CHECK$(1),$$(CLOSURE1_RESULTS$(1))/6_final.sdc)
 
-$$(CLOSURE_RESULTS$(1))/6_1_fill.odb: $$(CLOSURE1_RESULTS$(1))/6_final.odb
-	$$(call closure_round,$(2)closure,$$(CLOSURE1_RESULTS$(1)),CLOSURE_CLOCK_MOVES=threshold CLOSURE_HOLD_MARGIN=10,$$(RESULTS$(1)),$$(ORFS$(1)),$$(CLOSURE_COPY$(1)))
+$$(CLOSURE_RESULTS$(1))/6_1_fill.odb: $$(CLOSURE1_RESULTS$(1))/6_final.odb $$(STAMPS)/$(2)closure2.sha
+	$$(call closure_round,$(2)closure,$$(CLOSURE1_RESULTS$(1)),$$(CLOSURE2_SETTINGS),$$(RESULTS$(1)),$$(ORFS$(1)),$$(CLOSURE_COPY$(1)))
 
 $$(CLOSURE_RESULTS$(1))/6_final.odb: $$(CLOSURE_RESULTS$(1))/6_1_fill.odb
 	$$(ORFS$(1)) FLOW_VARIANT=$(2)closure DONT_USE_CELLS="$$(DONT_USE_LATE)" do-6_report do-gds
@@ -172,7 +183,10 @@ $(eval $(call flow_stages,,,))
 
 # 1.0 GHz grade: variants 1ghz, 1ghz_closure1 and 1ghz_closure
 include flow/1ghz/grade.mk
-CTS_INPUTS_1GHZ = $(CTS_INPUTS)
+# The grade's tree hook runs the released one and then moves port
+# registers that sit far from their leaf stage (flow/1ghz/cts_post.tcl).
+CTS_INPUTS_1GHZ   = $(CTS_INPUTS) flow/1ghz/cts_post.tcl flow/1ghz/port_leaves.tcl flow/port_registers.tcl
+CTS_SETTINGS_1GHZ = POST_CTS_TCL=flow/1ghz/cts_post.tcl
 $(eval $(call flow_stages,_1GHZ,1ghz_,-1ghz))
 
 # Low-power derivative: variants lp, lp_closure1 and lp_closure

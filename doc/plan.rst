@@ -662,7 +662,12 @@ list for that class.
 2. The port registers' leaves (input and output skids of every lane) are
    balanced to the mean arrival after the tree, and the window of 50 ps
    (5% of the period) is measured then, before routing. Clocked at the
-   mean, the stream input paths gain up to 59 ps.
+   mean, the stream input paths gain up to 59 ps. The grade's tree hook
+   (``flow/1ghz/cts_post.tcl``) runs the released one and then moves each
+   register on a stream or scan port path that lies more than 20 um from
+   its leaf stage to the nearest stage of its own kind (a clone of the same
+   clock gate, or a leaf buffer) that is at least 10 um nearer and drives
+   fewer than eight registers. Only the clock pin changes.
 3. The input skids of lanes 1 and 2 and the output skids of lanes 0 and 3
    are placed by region at their pins if the stream classes still miss
    after steps 1 and 2, with the nets across the die on M6 and M7.
@@ -708,7 +713,10 @@ Recursion (result registers)             +21.0 ps       +103.3 ps
 
 The port registers' window of step 2 was measured after the tree (run S1)
 and again on the final layout, at -24.1 to +42.6 ps at SS, inside 50 ps,
-so no leaf was moved. Steps 3 and 4 were not needed: the skid registers
+with no leaf moved. On the RTL of the core reset repair the tree builder
+clustered the scan flop ``u_lane3/window_prior[8]`` 41 um from its gate
+clone, and the tree stage read it at +51.6 ps at SS, so the move of step 2
+was added to the grade's tree hook (run S3). Steps 3 and 4 were not needed: the skid registers
 are placed as in the base, and the grade runs the released RTL with no
 patch, and its only exceptions are the released ones, with the crossing
 bounds set to one core period. The final utilization is 52.6%

@@ -40,16 +40,8 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 if {!$count} { error "no register clock pin has an arrival" }
 set mean [expr {$total / $count}]
 
-# Registers that take a stream or scan input or drive an output port
-set core_inputs  [get_ports {s_axis* m_axis*_tready scan_in*}]
-set core_outputs [get_ports {m_axis*_tdata* m_axis*_tvalid m_axis*_tlast m_axis*_tuser s_axis*_tready scan_out*}]
-set port_cells {}
-foreach end [find_timing_paths -from $core_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_cells [get_cells -quiet -of_objects [get_property $end endpoint]]
-}
-foreach end [find_timing_paths -to $core_outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    lappend port_cells [get_cells -quiet -of_objects [get_property $end startpoint]]
-}
+source flow/port_registers.tcl
+set port_cells [port_registers]
 
 # --------------------------------------------------------------------------
 # Report
@@ -59,7 +51,7 @@ set report [open $::env(REPORT_FILE) w]
 puts $report [format "corner %s, mean arrival of %d register clock pins %.1f ps" $::env(WINDOW_CORNER) $count $mean]
 set low  {}
 set high {}
-foreach cell [lsort -unique [lsearch -all -inline -not $port_cells {}]] {
+foreach cell $port_cells {
     set pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {![llength $pin]} continue
     set names {}
