@@ -247,7 +247,12 @@ made yet is marked open.
        final layout (run S2): -24.1 to +42.6 ps at SS and -22.7 to
        +36.2 ps at FF, and the sign-off command's clock group passed (16
        of 16). No leaf was moved towards the mean: the window was inside
-       50 ps as built.
+       50 ps as built. On the RTL of the core reset repair (run S3) the
+       tree builder clustered one scan flop 41 um from its gate clone
+       (+51.6 ps at SS); the grade's tree hook now moves port registers
+       far from their leaf stage, and S3's tree stage reads -24.3 to
+       +42.1 ps at SS and -21.7 to +36.0 ps at FF; open until S3's final
+       layout is judged.
    * - G4
      - The bench and the power workload take core_clk's period from the
        design file (1.122 ns), so IR drop would be judged on about 11% too

@@ -53,7 +53,13 @@ Detailed route (peak 32.0 GB)                         1 h 12 min  12
 Fill, final report and GDS                            9 min       12
 Closure round 1, with its final report                1 h 00 min  12
 Closure round 2, final report and GDS                 1 h 18 min  12
+Closure round 2 again at 90% of the slew limit        1 h 13 min  12
 ====================================================  ==========  =======
+
+The second round ran again the next day from commit 31804ab, which
+repairs slew to 90% of the limit in that round (section 4), with ``make
+closure NUM_CORES=12`` from 00:14 to 01:27. Its detailed route took
+52 min 30 s, peak 34.2 GB.
 
 3 Tree and timing closure
 =========================
@@ -63,7 +69,8 @@ The tree stage inserted 5,487 hold buffers (F17: 5,576). Its hook built
 of 62.3 ps on the placement estimate after balancing. Global routing ended
 with 0 overflow and 740.3 mm of wire (F17: 741.3 mm), and the detailed
 route with 0 violations and 590.4 mm. The flow's final report read a worst
-setup slack of +44.9 ps at SS before the closure rounds, and +47.5 ps after them.
+setup slack of +44.9 ps at SS before the closure rounds, +47.5 ps after
+them, and +47.1 ps after the second round ran again.
 
 The two closure rounds read the extraction once per corner. Their log
 lines before and after the moves of each round are below::
@@ -72,6 +79,11 @@ lines before and after the moves of each round are below::
     closure1, after:   setup +44.9 ps SS, hold +8.2 ps FF;  core_clk 252.1 to 318.6 ps (66.6 ps) at SS, 170.0 to 230.9 ps (60.9 ps) at FF; 3 pin slew misses
     closure, before:   setup +36.3 ps SS, hold +4.0 ps FF;  core_clk 251.7 to 318.5 ps (66.8 ps) at SS, 169.8 to 230.9 ps (61.1 ps) at FF; 4 pin slew misses
     closure, after:    setup +36.3 ps SS, hold +10.1 ps FF; core_clk 251.7 to 318.5 ps (66.8 ps) at SS, 169.8 to 230.9 ps (61.1 ps) at FF; 0 pin slew misses
+
+The round run again at 90% of the slew limit read the same figures before
+and after its repair. Its repair buffered 13 nets with 14 buffers, split 5
+nets of clock-gate enables behind 11 buffers, added 6 hold buffers, and
+added or resized 31 cells in all.
 
 The routed tree came out with less spread than F17's (79.9 against 88.8 ps
 at SS, 65.2 against 80.4 ps at FF), so the first round put only 13 delay
@@ -84,8 +96,8 @@ added or resized 11 cells.
 4 Checks on the final layout
 ============================
 
-The sign-off command's slack and electrical checks ran on the closure
-rounds' final database (``signoff run signoff/depth_completion.toml
+The sign-off command's slack and electrical checks ran first on the
+closure rounds' final database (``signoff run signoff/depth_completion.toml
 --only slack,electrical``, output folder ``build/signoff/f18-final``, 8
 threads). The slack check passed 45 of 45 items, and the electrical check
 failed on slew::
@@ -101,26 +113,41 @@ configuration naming it, output folder ``build/signoff/f18-round1``)
 passed slack (+41.2 ps setup, +4.0 ps hold) and failed slew on 4 SE pins
 of lane 3's colour-difference gate clones at FF (325.5 ps at worst). The
 second round split that net and read 0 pin slew misses on its estimate,
-but each round repairs to 97% of the limit and then routes every signal
-net again, and the new routes moved other enable nets of clock-gate
-clones over the limit by up to 6.7 ps. The low-power derivative's run L1
-met the same effect. The fix, a last round that repairs to 90% of the
-limit as the second revision's round does, or a scripted ECO that splits
-the nets over the limit and routes only those again, is not run yet.
+but it repaired to 97% of the limit and then routed every signal net
+again. On the first round's extraction the two enable pins above read
+306.6 ps at SS, under 97% of the limit, and the new routes took them to
+326.7 ps. The low-power derivative's run L1 met the same effect.
+
+The second round therefore repairs to 90% of the limit, as the second
+revision's round does (commit 31804ab), and was run again. The same two
+checks on its database (output folder ``build/signoff/f18b-final``)
+passed::
+
+    PASS  electrical   13 of 13 items passed, 315 s
+          slew/func/SS: 0 pins over; worst u_lane1/place10748/A 0.3013 ns (at most 0.32)
+          slew/func/FF: 0 pins over; worst u_lane0/u_gate_delta/u_icg_leaf761/SE 0.2759 ns (at most 0.32)
+    PASS  slack        45 of 45 items passed, 318 s
+          setup/func/SS: 0.04713 ns, u_config_crossing/config_core[2]$_SDFFE_PP0P_/QN to u_lane2/weight_left_pair[6]$_DFF_P_/D
+          hold/func/FF: 0.009433 ns, u_lane2/result_tag[15]$_DFFE_PN_/QN to u_lane2/cost_prior[14]$_DFF_P_/SI
+    figures: period_ns=1.122 setup_slack_ns=0.04713 hold_slack_ns=0.009433
+
+The figures below are those of the final database after the second round
+ran again.
 
 The layout check (``make check-layout``) passed 8 of 8:
 
 ======================  ===============================================
 Figure                  F18, final
 ======================  ===============================================
-Utilization             51.8% (cells and taps 12,760 um2, target 52%)
-SLVT share              3.4% (3,059 of 89,797 cells)
+Utilization             51.9% (cells and taps 12,762 um2, target 52%)
+SLVT share              3.4% (3,059 of 89,817 cells)
 Pin sides               669 ports, stream inputs west, outputs east
 Scan chains             16, lengths 850 and 851 (chain 15: 387), 13,150
                         scan flops
 ======================  ===============================================
 
-The own clock report (``make clock-report``, 403 s) passed 30 of 30. Its
+The own clock report (``make clock-report``, 498 s beside the clip
+revision's ECO) passed 30 of 30. Its
 core_clk figures, over the register and macro clock pins in both modes,
 are below, in ps. The base's targets (at most 340 ps of insertion and 75 ps
 of skew at SS) hold.
@@ -128,22 +155,58 @@ of skew at SS) hold.
 ========  =========  ======
 Corner    Insertion  Skew
 ========  =========  ======
-SS        318.7      67.3
-FF        231.1      61.2
-TT        260.6      61.8
+SS        318.2      66.7
+FF        230.6      60.7
+TT        260.2      61.4
 ========  =========  ======
 
-The layout picture is ``runs/f18_final.png``.
+The layout picture is ``runs/f18_final.png``, of the same database.
 
-5 Not run
+5 Sign-off
+==========
+
+``make signoff-base NUM_CORES=14`` ran from the checkout at commit 31804ab
+(the later changes are records only) from 04:32 to 05:25 UTC, alone on
+the machine. It wrote the base's hand-off views (``make views-base``,
+8 min, run beforehand beside the clip revision's closure round), compared
+the feed points written again from the floorplan with the committed file,
+and ran ``scripts/signoff.sh base``::
+
+    SIGNOFF PASS depth_completion: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    6 passed, 0 failed
+
+=============  =========  ==========================================================
+Group          Result     Detail
+=============  =========  ==========================================================
+slack          pass       setup +47.1 ps at SS (func), hold +9.4 ps at FF; shift
+                          setup +777.2 ps at SS
+electrical     pass       0 pins over 320 ps: worst 301.3 ps at SS
+clocks         pass       port registers within 38.7 ps of the mean at SS (836
+                          registers, at most 56.1 ps); clock pin slew 50.2 ps
+equiv          pass       13,194 of 13,194 registers against the synthesized
+                          netlist
+routing, lvs   pass       0 violations, 0 shorts, 0 of 91,736 signal nets open
+drc            pass       0 markers judged (258 rules run)
+power, ir      pass       85.09 mW at SS on the workload; VDD 2.12%, VSS 2.10%
+mutants        pass       29 of 30 caught; 17 of 20 control mutants
+faults         pass       5 of 5 planted faults seen to fail
+=============  =========  ==========================================================
+
+The own checks passed 6 of 6: scan shift (16 chains), clock report (30 of
+30, figures as in section 4), layout check, reset simulation (226 of 226),
+recursion reserve (+94.7 ps at ``u_lane2/result_tag[3]``, reserve 5.0 ps)
+and the sign-off run. The run recorded the base's figures in
+``runs/signoff.csv`` and ``doc/summary_base.rst`` was generated from its
+report.
+
+6 Not run
 =========
 
-The base is not signed off. The other groups of the sign-off command, the
-release bars, the hand-off views, the own scan shift simulation, the
-recursion reserve and the summary page were not run on F18. The clip
-revision's ECO on F18 and the 1.0 GHz grade's layout (S3, built to its
-tree stage beside this run) have not run. The grade's tree stage reads
-its port registers at -24.3 to +51.6 ps against the mean arrival at SS on
-the placement estimate (``make port-window``), one register
-(``u_lane3/window_prior[8]``, a scan flop) over the 50 ps window, so its
-leaf must be moved before that layout can pass.
+The release bars (``make release-base``) were not run on F18. The clip
+revision's ECO on F18 was stopped in its last stage (record *F18-ECO: clip
+revision on the base with the core reset repair*), so that revision is
+not signed off. The 1.0 GHz grade's layout (S3) is built to its tree stage
+only. Its tree hook now moves port registers that lie far from their leaf
+stage, and the tree stage reads its port registers at -24.3 to +42.1 ps
+against the mean arrival at SS and -21.7 to +36.0 ps at FF on the
+placement estimate (``make port-window``), inside the 50 ps window.

@@ -46,7 +46,8 @@ S1     global route, trial  3          +10.2     0         --          0        
 S2     sign-off, grade      3          +18.2     0         +8.1        0        0        91,800      12,756 (grade, 1.000 ns)
 L0     closure, power       3          +11.1     0         +10.0       0        0        --          -- (F17 again)
 L1     closure, partial     3          +34.0     0         +10.5       0        --        86,916      12,441 with taps (low-power; slew fails)
-F18    closure, slew open   3          +46.2     0         +8.8        0        --       89,797      12,760 with taps (core 161 x 258)
+F18    sign-off             3          +47.1     0         +9.4        0        0        89,817      12,567 (core 161 x 258)
+F18E   ECO, stopped         3          +9.8      --        +7.1        0        --       --          -- (round's read; last stage stopped)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -99,10 +100,17 @@ low-power derivative's first attempt, with the cluster drivers resized and
 the capture registers gated, through both closure rounds; its figures are
 the sign-off command's slack, electrical and power checks alone on its
 final layout (77.44 mW), and its cells and area the layout check's.
+F18 lays the base out again from an empty build with the RTL of the core
+reset repair, with its second closure round run again at 90% of the slew
+limit; its figures are those of its sign-off run (``make signoff-base``). F18E is the clip revision's ECO on F18's base,
+stopped in its last stage; its figures are the closure round's read of
+the eco_route extraction.
 
-RTL freeze is declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 and
-every later run use that RTL, and a functional change goes through the ECO
-revision.
+RTL freeze was declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 to
+L1 use that RTL, and a functional change goes through the ECO revision.
+The core reset repair (commit 7cea01f) mends two faults in the RTL of
+every configuration, so F18 and later runs use the repaired RTL, with
+UPPER_CANDIDATES = 3.
 
 2 Records
 =========
@@ -138,6 +146,7 @@ Each run that decided something has a record of its own in this folder:
 * L0: *L0: base rebuilt and its power broken down*
 * L1: *L1: low-power derivative, first attempt*
 * F18: *F18: base laid out again with the core reset repair*
+* F18E: *F18-ECO: clip revision on the base with the core reset repair*
 
 The releases, with the commits of their figures, are listed in the
 *Release record*.

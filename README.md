@@ -15,7 +15,9 @@ A 1.0 GHz grade runs the base's function on the same outline.
 The targets and the measured figures are listed below, with their sources
 in the *Release record*, section 8. "Grade" marks the grade's own limits.
 The figures are those of the released layouts, which were built from the
-RTL before the core reset repair of commit 7cea01f (see Status).
+RTL before the core reset repair of commit 7cea01f. The base laid out
+again with the repair (F18) is signed off with the figures given in
+Status.
 
 | Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) |
 |---|---|---|---|---|---|
@@ -66,12 +68,12 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Core reset repair, in progress, not signed off. Commit 7cea01f mends two faults at the core reset in the RTL of every configuration: the stream ports stayed live up to a `core_clk` edge after `core_rst_n` fell, and a pixel (0, 0) held across a core reset shifted the next frame (design review S3 and S5). The testbench checks both (commit 412bd9e), and the surviving mutants are proved again on the repaired RTL (commit 330cf2f). The base is laid out again from empty as run F18 (record *F18: base laid out again with the core reset repair*, commit 7cea01f) through both closure rounds: the sign-off command's slack check passes (+46.2 ps setup at SS, +8.8 ps hold), and its electrical check fails on 6 clock-gate enable pins at SS, whose slew passes 320 ps by up to 6.7 ps. The clip revision's ECO on F18 and the grade's new layout run (S3, built to its tree stage) have not run yet, so no configuration of the repaired RTL is signed off.
+- Core reset repair, in progress. Commit 7cea01f mends two faults at the core reset in the RTL of every configuration: the stream ports stayed live up to a `core_clk` edge after `core_rst_n` fell, and a pixel (0, 0) held across a core reset shifted the next frame (design review S3 and S5). The testbench checks both (commit 412bd9e), and the surviving mutants are proved again on the repaired RTL (commit 330cf2f). The base is laid out again from empty as run F18 (record *F18: base laid out again with the core reset repair*, RTL of 7cea01f), with its last closure round run again at commit 31804ab, which repairs slew to 90% of the limit in that round. **The base F18 is signed off**: `make signoff-base` at commit 31804ab gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with setup +47.1 ps at SS, hold +9.4 ps at FF, worst slew 301.3 ps, 85.09 mW, IR drop 2.12% / 2.10%, core_clk 318.2 ps of insertion and 66.7 ps of skew at SS, 89,817 placed cells and a recursion reserve of +94.7 ps; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F18 (record *F18-ECO*) went through its eco_route stage and closure round and was stopped in its last stage's route, so it is not signed off. The grade's new layout (S3) is built to its tree stage, where its port registers now lie within -24.3 to +42.1 ps of the mean arrival at SS.
 - Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
-- The core reset repair is not signed off in any configuration. F18 fails the slew limit on 6 clock-gate enable pins after its second closure round (326.7 ps at worst, the same effect as in run L1), and the round that would mend it is not run. The clip revision's ECO on F18, the grade's route and closure rounds from its tree stage (whose port registers read -24.3 to +51.6 ps against the mean arrival at SS on the placement estimate, one register over the 50 ps window), the sign-offs, release runs, views and summary pages of the three configurations are still to run.
+- The core reset repair is signed off on the base only (F18, not released). The clip revision's last stage on F18 (`make eco-layout` restarts there), its views and sign-off, the grade's route, final stage and closure rounds from its tree stage with its sign-off, the release runs of all three, and the release record are still to run.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
@@ -93,9 +95,9 @@ groups, the flow through global placement with its checks, the early
 sign-off and the floorplan and scan check, and ends with a line `N passed,
 M failed`. It also runs the testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
-330cf2f with an empty HOME it passed 10 of 10 steps on 8 threads in 36
-minutes, at low priority beside a 12-thread closure round. The commits
-after it change documents and records only.
+31804ab with an empty HOME it passed 10 of 10 steps on 8 threads in 31
+minutes, at low priority beside a 12-thread layout run. The commits after
+it change documents and records only.
 
 The sign-off targets are listed below.
 
