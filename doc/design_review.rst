@@ -187,9 +187,11 @@ the fix now in the specification and the test or run that covers it.
        reset, and a fall inside their setup window can leave a port or a
        status level that HCLK samples metastable.
      - serious
-     - The ready and valid registers of the stream skid buffers and the six
-       status levels into HCLK take the core reset asynchronously, and are
-       kept out of the scan chains.
+     - Each stream ready and valid port is its skid buffer's register gated
+       by the core reset, which ``reset_sync`` raises at once; the register
+       and the six status levels into HCLK, which HCLK reads only through
+       synchronizers, take the reset synchronously and stay scan flops on
+       the chains.
      - every bench run (ports checked 5 ps after each fall and on the first
        edge of the reset), and ``core_reset`` (falls at 12 phases of
        core_clk with the streams live)

@@ -124,11 +124,14 @@ Ports                             Input delay  Output delay  Driver and load
 AHB-Lite, ``HRESETn``, ``irq``    1.25 ns      1.25 ns       BUFx2, 5 fF
 ================================  ===========  ============  =================
 
-Every stream port meets a register at the boundary: ``s_axis*_tready`` and
-all ``m_axis*`` outputs leave a register, and ``m_axis*_tready`` drives only
-the output register's hold select and a registered copy. ``HRDATA`` is
-driven from registers only. ``core_rst_n`` and the test controls carry no
-budget.
+Every stream port meets a register at the boundary: all ``m_axis*`` outputs
+leave a register, ``s_axis*_tready`` and ``m_axis*_tvalid`` each leave a
+register gated by the core reset (an AND with the inverted output of the
+core reset synchronizer), and ``m_axis*_tready`` drives only the output
+register's hold select and a registered copy. The core reset's path
+through that gate to the two ports is timed against the same output
+budget. ``HRDATA`` is driven from registers only. ``core_rst_n`` and the
+test controls carry no budget.
 
 5 Physical
 ==========
@@ -146,14 +149,11 @@ macro at 2 mW, and the top's drop adds to it.
 ======
 
 Scan is full with 16 chains. Chains 0 to 14 hold core_clk flops and chain 15
-the HCLK flops. The reset and clock-crossing synchronizers are kept out of
-the chains, and so are the 22 core_clk flops that take the core reset
-asynchronously (the ready and valid registers of the eight stream skid
-buffers and the six status levels that the HCLK side samples), because
-ASAP7's scan flops have no asynchronous reset. In shift mode ``scan_en``
-and ``test_mode`` are both 1 and both clocks run at 100 MHz. ``test_mode``
-also bypasses the core reset synchronizer, so that the tester controls the
-core reset directly.
+the HCLK flops. Every flop is a scan flop on a chain except the reset and
+clock-crossing synchronizers, which are kept out of the chains. In shift
+mode ``scan_en`` and ``test_mode`` are both 1 and both clocks run at
+100 MHz. ``test_mode`` also bypasses the core reset synchronizer, so that
+the tester controls the core reset directly.
 
 7 Clip enable
 =============

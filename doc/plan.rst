@@ -231,21 +231,26 @@ releases it in step with core_clk. Each domain's side of a crossing is
 reset by its own domain, and a reset of one domain reaches the other only
 through a synchronizer.
 
-Core registers with a reset take the core reset synchronously, except the
-22 flops below, which take it asynchronously.
+Core registers with a reset, apart from the two stages of ``reset_sync``,
+take the core reset synchronously, and all of them are scan flops; ASAP7's
+scan flops have no asynchronous reset. Two
+groups get the reset's asynchronous assertion in other ways.
 
-* The ready and valid registers (``in_ready`` and ``out_valid``) of each
-  lane's input and output skid buffers (16 flops).
+* Each ``s_axis<n>_tready`` and ``m_axis<n>_tvalid`` is the ready or valid
+  register of its skid buffer (``in_ready_reg``, ``out_valid_reg``) gated
+  by the core reset, so the port is 0 as soon as ``core_rst_n`` falls and
+  stays 0 until ``reset_sync`` releases the reset in step with core_clk.
+  The register clears at a clock edge within the reset and has the whole
+  reset to settle, so a reset edge inside its setup window cannot leave a
+  port metastable. The skid buffer's own logic reads the gated values, as
+  the DMA and the ISP do.
 * The six status levels that the HCLK side samples (``ready_core``,
   ``taken_core``, ``frame_core``, ``done_core``, ``exchange_core`` and
-  ``framing_core`` in ``config_crossing``).
-
-They clear as soon as ``core_rst_n`` falls, so every ``s_axis<n>_tready``
-and ``m_axis<n>_tvalid`` is 0 from then until the core reset ends, and a
-reset edge inside their setup window cannot leave a port or a level that
-HCLK samples metastable. ASAP7's scan flops have no asynchronous reset, so
-the 22 flops are kept out of the scan chains, as the reset and
-clock-crossing synchronizers are.
+  ``framing_core`` in ``config_crossing``) are read there only through
+  two-flop synchronizers (``sync_cell``), and otherwise only by core logic
+  that is in reset with them. A reset edge inside their setup window can
+  make only a synchronizer's first stage metastable, which is what the
+  synchronizer is for.
 
 The ``clock_gate`` wrapper ORs its domain's reset into the enable, so every
 gated register is clocked while in reset. The core reset therefore leaves
@@ -557,7 +562,9 @@ it writes drive the top-level testbench. The testbench is written from the
 interface specification by another author than the RTL's. Its runs are
 listed in the testbench's own README. Sign-off is the ``signoff`` command on
 the block's configuration. The project's own scripts cover the floorplan and
-scan targets, the scan shift simulation, the four-state reset simulation and
+scan targets (among them full scan: every flop outside the reset and
+clock-crossing synchronizers is a scan flop on a chain), the scan shift
+simulation, the four-state reset simulation and
 the clock tree's insertion delay and skew at every corner.
 
 14 Speed grade at 1.0 GHz

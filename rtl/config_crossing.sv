@@ -191,10 +191,10 @@ module config_crossing (
   // so that no late edge can be counted against the new frame.
   assign take = request_seen & ~taken_core & ~frame_core & ~done_ack_seen & errors_quiet;
 
-  // The levels that HCLK samples clear as soon as the core reset rises, so
-  // a reset edge inside their setup window cannot leave them metastable
-  // while the HCLK side, which is not in reset, samples them.
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // HCLK reads these levels only through the sync_cell synchronizers above,
+  // so they take the core reset synchronously: a reset edge inside their
+  // setup window can make only a synchronizer's first stage metastable.
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       ready_core <= 1'b0;
       taken_core <= 1'b0;
@@ -263,8 +263,8 @@ module config_crossing (
     end
   end
 
-  // HCLK samples these two levels, so they clear at once like the ones above
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // HCLK reads these two levels through synchronizers, as the ones above
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       exchange_core <= 1'b0;
       framing_core  <= 1'b0;

@@ -16,12 +16,22 @@ module stream_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic             in_ready_reg;
+  logic             out_valid_reg;
   logic             spare_valid;
   logic             spare_valid_next;
   logic [WIDTH-1:0] spare_data;
   logic             take;
   logic             give;
   logic             out_load;
+
+  // The ready and valid ports are their registers gated by the reset. The
+  // reset rises at once when the core reset pin falls (reset_sync), so both
+  // ports are 0 from that moment, and stay 0 until reset_sync releases the
+  // reset in step with clk; the registers clear synchronously meanwhile and
+  // have the whole reset to settle. The registers are plain scan flops.
+  assign in_ready  = in_ready_reg & ~rst;
+  assign out_valid = out_valid_reg & ~rst;
 
   assign take     = in_valid & in_ready;
   assign give     = out_valid & out_ready;
@@ -30,26 +40,17 @@ module stream_skid #(
   // The spare entry fills only when the output register is held
   assign spare_valid_next = spare_valid ? ~give : (take & out_valid & ~give);
 
-  // The ready and valid registers drive the stream ports, so they clear as
-  // soon as the reset rises, which reset_sync does at once, and stay clear
-  // until reset_sync releases it in step with clk. A reset that rises inside
-  // their setup window then cannot leave a port metastable or live.
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      in_ready  <= 1'b0;
+      out_valid_reg <= 1'b0;
+      spare_valid   <= 1'b0;
+      in_ready_reg  <= 1'b0;
     end else begin
       if (out_load)
-        out_valid <= spare_valid | take;
-      in_ready <= accept & ~spare_valid_next;
+        out_valid_reg <= spare_valid | take;
+      spare_valid  <= spare_valid_next;
+      in_ready_reg <= accept & ~spare_valid_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      spare_valid <= 1'b0;
-    else
-      spare_valid <= spare_valid_next;
   end
 
   // Data registers

@@ -294,6 +294,55 @@ proc scan_sinks {net} {
     return $sinks
 }
 
+# Synchronizer flops are kept out of the chains. The synthesized netlist
+# keeps one module per instance named after the instance path, as the scan
+# swap reads it. It is NETLIST_FILE where that is set, else the one beside
+# the database, else that of the configuration's synthesis folder beside the
+# database's folder (1ghz for the grade's variants, lp for the derivative's,
+# base for the base's closure rounds and the revision's ECO on the base).
+set odb_folder [file dirname [file normalize $::env(ODB_FILE)]]
+set netlist_file [file join $odb_folder 1_2_yosys.v]
+if {![file exists $netlist_file]} {
+    set variant [file tail $odb_folder]
+    set synthesis base
+    if {[string match 1ghz* $variant]} { set synthesis 1ghz }
+    if {[string match lp* $variant]} { set synthesis lp }
+    set netlist_file [file join [file dirname $odb_folder] $synthesis 1_2_yosys.v]
+}
+if {[info exists ::env(NETLIST_FILE)]} { set netlist_file $::env(NETLIST_FILE) }
+if {![file exists $netlist_file]} { stop "synthesized netlist $netlist_file not found" }
+set synchronizers {}
+set handle [open $netlist_file]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^module \\(sync_cell|reset_sync)\$[^.]+\.(\S+)} $line -> kind path]} {
+        lappend synchronizers "[string map {. /} $path]/*"
+    }
+}
+close $handle
+if {![llength $synchronizers]} { stop "no synchronizer module found in $netlist_file" }
+
+proc is_synchronizer {name} {
+    foreach pattern $::synchronizers {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# Sequential standard cells are those with a CLK pin. Clock gates (ICG)
+# take scan_en on their own test enable and are not chain members.
+set functional_flops {}
+set synchronizer_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$master findMTerm CLK] eq "NULL"} continue
+    if {[is_synchronizer [$inst getName]]} {
+        incr synchronizer_flops
+    } else {
+        lappend functional_flops $inst
+    }
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -311,6 +360,7 @@ if {!$stitched} {
     set problems {}
     set lengths {}
     set visited 0
+    set on_chain [dict create]
     for {set index 0} {$index < 16} {incr index} {
         set port [$block findBTerm "scan_in\[$index\]"]
         if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -334,6 +384,7 @@ if {!$stitched} {
             }
             if {[llength $inputs] == 1 && ![llength $ports]} {
                 set flop [[lindex $inputs 0] getInst]
+                dict set on_chain [$flop getName] 1
                 dict set domains [clock_source [$flop findITerm CLK]] 1
                 incr length
                 set net [[$flop findITerm QN] getNet]
@@ -354,6 +405,21 @@ if {!$stitched} {
     report "scan chains" [expr {![llength $problems] && $visited == $scan_flops}] \
         [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "16 chains, one clock each, lengths $lengths, $visited of $scan_flops scan flops"}]
 }
+
+# Full scan: every sequential cell outside the reset and clock-crossing
+# synchronizers is a scan flop, and once the chains are stitched, one that
+# a chain passes through.
+set off_chain {}
+foreach inst $functional_flops {
+    set name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        lappend off_chain "$name ([[$inst getMaster] getName])"
+    } elseif {$stitched && ![dict exists $on_chain $name]} {
+        lappend off_chain "$name (on no chain)"
+    }
+}
+report "full scan" [expr {![llength $off_chain]}] \
+    [expr {[llength $off_chain] ? "[llength $off_chain] of [llength $functional_flops] functional flops outside the chains: [join [lrange $off_chain 0 5] {; }]" : "[llength $functional_flops] functional flops, all scan flops[expr {$stitched ? { on a chain} : {, chains not stitched yet}}]; $synchronizer_flops synchronizer flops kept out"}]
 
 # --------------------------------------------------------------------------
 # Verdict
