@@ -210,3 +210,11 @@ only. Its tree hook now moves port registers that lie far from their leaf
 stage, and the tree stage reads its port registers at -24.3 to +42.1 ps
 against the mean arrival at SS and -21.7 to +36.0 ps at FF on the
 placement estimate (``make port-window``), inside the 50 ps window.
+
+7 Superseded
+============
+
+The 22 asynchronous-clear flops of this RTL have no scan twin in ASAP7,
+so they were on no scan chain and scan was not full. F19 (record *F19:
+base laid out again with full scan*) lays the base out again with the RTL
+that makes them scan flops again, and supersedes F18.

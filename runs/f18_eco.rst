@@ -77,3 +77,12 @@ the ECO comparison and the revision's summary are still to run. The
 change count so far is 168 cells added and 8 removed by the ECO and 12
 added or resized by the round; the ECO comparison gives the count that
 sign-off judges (at most 250).
+
+4 Superseded
+============
+
+The base that this ECO was built on is superseded by F19 (record *F19:
+base laid out again with full scan*), whose RTL makes the stream ready and
+valid registers and the HCLK-sampled levels scan flops again. The clip
+revision's ECO is run on F19's routed database instead, and this one is
+not taken further.

@@ -48,6 +48,7 @@ L0     closure, power       3          +11.1     0         +10.0       0        
 L1     closure, partial     3          +34.0     0         +10.5       0        --        86,916      12,441 with taps (low-power; slew fails)
 F18    sign-off             3          +47.1     0         +9.4        0        0        89,817      12,567 (core 161 x 258)
 F18E   ECO, stopped         3          +9.8      --        +7.1        0        --       --          -- (round's read; last stage stopped)
+F19    sign-off             3          +9.2      0         +6.2        0        0        91,697      12,696 (core 161 x 258)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -104,12 +105,16 @@ F18 lays the base out again from an empty build with the RTL of the core
 reset repair, with its second closure round run again at 90% of the slew
 limit; its figures are those of its sign-off run (``make signoff-base``). F18E is the clip revision's ECO on F18's base,
 stopped in its last stage; its figures are the closure round's read of
-the eco_route extraction.
+the eco_route extraction. F19 lays the base out again from an empty build with the RTL of
+full scan (commit 9f130a2), in which the stream ready and valid registers
+and the HCLK-sampled levels are scan flops again; its figures are those of
+its sign-off run, and F18 and F18E are superseded by it.
 
 RTL freeze was declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 to
 L1 use that RTL, and a functional change goes through the ECO revision.
 The core reset repair (commit 7cea01f) mends two faults in the RTL of
-every configuration, so F18 and later runs use the repaired RTL, with
+every configuration, and commit 9f130a2 restores full scan on it, so F18
+uses the repaired RTL and F19 and later runs the RTL of full scan, all with
 UPPER_CANDIDATES = 3.
 
 2 Records
@@ -147,6 +152,7 @@ Each run that decided something has a record of its own in this folder:
 * L1: *L1: low-power derivative, first attempt*
 * F18: *F18: base laid out again with the core reset repair*
 * F18E: *F18-ECO: clip revision on the base with the core reset repair*
+* F19: *F19: base laid out again with full scan*
 
 The releases, with the commits of their figures, are listed in the
 *Release record*.

@@ -1,18 +1,18 @@
 name,figure,value
 depth_completion,bench_lane_pixels_per_kcycle,1000
-depth_completion,cell_area_um2,12566.9
+depth_completion,cell_area_um2,12696.2
 depth_completion,core_area_um2,41463.7
 depth_completion,die_area_um2,43290.5
-depth_completion,excepted_endpoints,7188
+depth_completion,excepted_endpoints,10390
 depth_completion,exceptions,11
-depth_completion,hold_slack_ns,0.009433
+depth_completion,hold_slack_ns,0.006189
 depth_completion,max_delays_ns,11.122
 depth_completion,period_ns,1.122
-depth_completion,power_mw,85.0932
-depth_completion,setup_slack_ns,0.04713
-depth_completion,synth_cells,81588
-depth_completion,timed_endpoints,61317
-depth_completion,wire_length_um,590521
+depth_completion,power_mw,85.5832
+depth_completion,setup_slack_ns,0.009185
+depth_completion,synth_cells,81491
+depth_completion,timed_endpoints,61289
+depth_completion,wire_length_um,599519
 depth_completion-eco,bench_lane_pixels_per_kcycle,1000
 depth_completion-eco,cell_area_um2,12726.6
 depth_completion-eco,core_area_um2,41463.7

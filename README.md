@@ -14,35 +14,36 @@ A 1.0 GHz grade runs the base's function on the same outline.
 
 The targets and the measured figures are listed below, with their sources
 in the *Release record*, section 8. "Grade" marks the grade's own limits.
-The figures are those of the released layouts, which were built from the
-RTL before the core reset repair of commit 7cea01f. The base laid out
-again with the repair (F18) is signed off with the figures given in
-Status.
+The first four columns are those of the released layouts and of the
+deferred derivative, built from the RTL before the core reset repair. The
+last column is the base laid out again with the core reset repair and
+full scan (run F19, RTL of commit 9f130a2), which is signed off and not
+yet released.
 
-| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | +34.0 ps (b) |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | +10.5 ps (FF) (b) |
-| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | +743.9 ps (b) |
-| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | 316.4 / 222.8 / 255.4 ps (c) |
-| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | 69.1 / 60.9 / 63.6 ps (c) |
-| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | not measured on the final layout |
-| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | 327.5 ps: fails, 9 pins at SS, 4 at FF (b) |
-| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | not run (d) |
-| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | not run |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | not run (0 router violations) |
-| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | 77.44 mW (b) |
-| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | 1000 (patched RTL) |
-| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | 86,916 |
-| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 |
-| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | 50.6% |
-| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | 3.6% |
-| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | 669 ports |
-| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 |
-| Scan | 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (tree stage) |
-| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | 226 of 226 (patched RTL) |
-| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | not run |
-| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | -- |
+| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) | Base (F19, not released) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | +34.0 ps (b) | +9.2 ps |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | +10.5 ps (FF) (b) | +6.2 ps (FF) |
+| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | +743.9 ps (b) | +739.9 ps |
+| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | 316.4 / 222.8 / 255.4 ps (c) | 331.9 / 244.8 / 273.4 ps |
+| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | 69.1 / 60.9 / 63.6 ps (c) | 70.7 / 67.2 / 65.6 ps |
+| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | not measured on the final layout | within 33.0 / 32.7 ps (838 registers) |
+| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | 327.5 ps: fails, 9 pins at SS, 4 at FF (b) | 313.6 ps (FF) |
+| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | not run (d) | 13,194 of 13,194 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | not run | 2.59% / 2.12% |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | not run (0 router violations) | 0, 0 shorts |
+| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | 77.44 mW (b) | 85.58 mW |
+| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | 1000 (patched RTL) | 1000 |
+| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | 86,916 | 91,697 |
+| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 |
+| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | 50.6% | 52.4% |
+| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | 3.6% | 2.5% |
+| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | 669 ports | 669 ports |
+| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 |
+| Scan | full scan, 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (tree stage) | 16 of 16, 13,172 of 13,172 functional flops on a chain |
+| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | 226 of 226 (patched RTL) | 226 of 226 |
+| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | not run | 127.9 ps |
+| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | -- | -- |
 
 (a) Against the RTL, two holding-register points of the clip revision and
 of the grade rest on 64 random runs.
@@ -68,12 +69,12 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Core reset repair, in progress. Commit 7cea01f mends two faults at the core reset in the RTL of every configuration: the stream ports stayed live up to a `core_clk` edge after `core_rst_n` fell, and a pixel (0, 0) held across a core reset shifted the next frame (design review S3 and S5). The testbench checks both (commit 412bd9e), and the surviving mutants are proved again on the repaired RTL (commit 330cf2f). The base is laid out again from empty as run F18 (record *F18: base laid out again with the core reset repair*, RTL of 7cea01f), with its last closure round run again at commit 31804ab, which repairs slew to 90% of the limit in that round. **The base F18 is signed off**: `make signoff-base` at commit 31804ab gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with setup +47.1 ps at SS, hold +9.4 ps at FF, worst slew 301.3 ps, 85.09 mW, IR drop 2.12% / 2.10%, core_clk 318.2 ps of insertion and 66.7 ps of skew at SS, 89,817 placed cells and a recursion reserve of +94.7 ps; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F18 (record *F18-ECO*) went through its eco_route stage and closure round and was stopped in its last stage's route, so it is not signed off. The grade's new layout (S3) is built to its tree stage, where its port registers now lie within -24.3 to +42.1 ps of the mean arrival at SS.
+- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F19 and the grade's new layout are not yet signed off (Open).
 - Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
-- The core reset repair is signed off on the base only (F18, not released). The clip revision's last stage on F18 (`make eco-layout` restarts there), its views and sign-off, the grade's route, final stage and closure rounds from its tree stage with its sign-off, the release runs of all three, and the release record are still to run.
+- The core reset repair with full scan is signed off on the base only (F19, not released). The clip revision's ECO on F19 with its sign-off, the grade's new layout from empty with its sign-off (`make signoff-1ghz`), the release runs of all three, and the release record are still to run.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
@@ -102,7 +103,7 @@ it change documents and records only.
 The sign-off targets are listed below.
 
 | Command | Result |
-|---|---|
+|---|---|---|
 | `make signoff WORK=build/flow NUM_CORES=14` | both revisions built and signed off, stale stages only |
 | `make signoff-1ghz` | the 1.0 GHz grade |
 | `make signoff-all` | both revisions, then the grade, then the low-power derivative |
@@ -123,7 +124,7 @@ the layout picture.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `doc/` | the specification, interface (both revisions), integration notes and design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its self-test |
