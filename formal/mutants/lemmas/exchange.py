@@ -21,7 +21,7 @@ COUNTERS = [("reset_core_seen", 1), ("reset_hclk_seen", 1), ("reset_core_after",
             ("reset_hclk_after", 5), ("reset_core_final", 2), ("reset_released", 1)]
 
 LANE_SIGNALS = [("take_col", 10), ("take_row", 12), ("front_done", 1), ("last_sent", 1), ("pass_done", 1),
-                ("port_state", 2), ("u_input_skid__in_ready", 1), ("u_input_skid__out_valid", 1),
+                ("port_state", 2), ("u_input_skid__in_ready_reg", 1), ("u_input_skid__out_valid_reg", 1),
                 ("u_input_skid__spare_valid", 1)]
 LANE_SIGNALS += [(f"{stage}_valid", 1) for stage in STAGES]
 LANE_SIGNALS += [(f"{stage}_position", 6) for stage in STAGES]
@@ -171,8 +171,8 @@ module lane_invariants (
   input        last_sent,
   input        pass_done,
   input  [1:0] port_state,
-  input        u_input_skid__in_ready,
-  input        u_input_skid__out_valid,
+  input        u_input_skid__in_ready_reg,
+  input        u_input_skid__out_valid_reg,
   input        u_input_skid__spare_valid,
   input  [9:0] valid,
   input [59:0] position,
@@ -225,19 +225,15 @@ module lane_invariants (
   always @* if (held) begin
     `LANE_RULE (idle && !front_done && !last_sent && !pass_done);
     `LANE_RULE (take_col == 10'd0 && take_row == 12'd0);
-    `LANE_RULE (port_state == 2'd0 && !u_input_skid__in_ready && !u_input_skid__out_valid &&
+    `LANE_RULE (port_state == 2'd0 && !u_input_skid__in_ready_reg && !u_input_skid__out_valid_reg &&
             !u_input_skid__spare_valid);
   end
-
-  // Stream registers, cleared as soon as core_rst rises
-  always @* if (core_reset)
-    `LANE_RULE (!u_input_skid__in_ready && !u_input_skid__out_valid);
 
   // Between passes
   always @* if (released && !active) begin
     `LANE_RULE (idle);
-    `LANE_RULE (front_done || (port_state == 2'd0 && !u_input_skid__in_ready &&
-                           !u_input_skid__out_valid && !u_input_skid__spare_valid));
+    `LANE_RULE (front_done || (port_state == 2'd0 && !u_input_skid__in_ready_reg &&
+                           !u_input_skid__out_valid_reg && !u_input_skid__spare_valid));
   end
 
   // Counters and pipeline within a pass
@@ -329,11 +325,6 @@ module {name} (
     `BASE_RULE (!gold__u_config_crossing__exchange_pending && !gold__u_config_crossing__exchange_core);
   end
 
-  // Levels that HCLK samples, cleared as soon as core_rst rises
-  always @* if (core_reset)
-    `BASE_RULE (!gold__u_config_crossing__taken_core && !gold__u_config_crossing__frame_core &&
-                !gold__u_config_crossing__done_core && !gold__u_config_crossing__exchange_core);
-
   // HCLK domain once it has ticked in reset
   always @* if (!released && miter__reset_hclk_seen) begin
     `BASE_RULE (gold__u_config_crossing__owned_state == 2'd0 && !gold__u_config_crossing__request_hclk);
@@ -354,8 +345,8 @@ module {name} (
   // Start handshake and geometry
   // ------------------------------------------------------------
 
-  // The levels that HCLK samples clear as soon as core_rst rises, the rest
-  // of the frame control on the next core_clk tick. With test_mode low,
+  // Every core register clears on a core_clk tick in reset. The terms
+  // under core_reset below are wider than that needs. With test_mode low,
   // core_rst falls only after such a tick.
   always @* if (released) begin
     `BASE_RULE (gold__u_config_crossing__owned_state != 2'd3);

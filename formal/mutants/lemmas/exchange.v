@@ -34,8 +34,8 @@ module lane_invariants (
   input        last_sent,
   input        pass_done,
   input  [1:0] port_state,
-  input        u_input_skid__in_ready,
-  input        u_input_skid__out_valid,
+  input        u_input_skid__in_ready_reg,
+  input        u_input_skid__out_valid_reg,
   input        u_input_skid__spare_valid,
   input  [9:0] valid,
   input [59:0] position,
@@ -88,19 +88,15 @@ module lane_invariants (
   always @* if (held) begin
     `LANE_RULE (idle && !front_done && !last_sent && !pass_done);
     `LANE_RULE (take_col == 10'd0 && take_row == 12'd0);
-    `LANE_RULE (port_state == 2'd0 && !u_input_skid__in_ready && !u_input_skid__out_valid &&
+    `LANE_RULE (port_state == 2'd0 && !u_input_skid__in_ready_reg && !u_input_skid__out_valid_reg &&
             !u_input_skid__spare_valid);
   end
-
-  // Stream registers, cleared as soon as core_rst rises
-  always @* if (core_reset)
-    `LANE_RULE (!u_input_skid__in_ready && !u_input_skid__out_valid);
 
   // Between passes
   always @* if (released && !active) begin
     `LANE_RULE (idle);
-    `LANE_RULE (front_done || (port_state == 2'd0 && !u_input_skid__in_ready &&
-                           !u_input_skid__out_valid && !u_input_skid__spare_valid));
+    `LANE_RULE (front_done || (port_state == 2'd0 && !u_input_skid__in_ready_reg &&
+                           !u_input_skid__out_valid_reg && !u_input_skid__spare_valid));
   end
 
   // Counters and pipeline within a pass
@@ -162,8 +158,8 @@ module lemma_exchange (
   input [0:0] gold__u_lane0__last_sent,
   input [0:0] gold__u_lane0__pass_done,
   input [1:0] gold__u_lane0__port_state,
-  input [0:0] gold__u_lane0__u_input_skid__in_ready,
-  input [0:0] gold__u_lane0__u_input_skid__out_valid,
+  input [0:0] gold__u_lane0__u_input_skid__in_ready_reg,
+  input [0:0] gold__u_lane0__u_input_skid__out_valid_reg,
   input [0:0] gold__u_lane0__u_input_skid__spare_valid,
   input [0:0] gold__u_lane0__input_valid,
   input [0:0] gold__u_lane0__window_valid,
@@ -193,8 +189,8 @@ module lemma_exchange (
   input [0:0] gold__u_lane1__last_sent,
   input [0:0] gold__u_lane1__pass_done,
   input [1:0] gold__u_lane1__port_state,
-  input [0:0] gold__u_lane1__u_input_skid__in_ready,
-  input [0:0] gold__u_lane1__u_input_skid__out_valid,
+  input [0:0] gold__u_lane1__u_input_skid__in_ready_reg,
+  input [0:0] gold__u_lane1__u_input_skid__out_valid_reg,
   input [0:0] gold__u_lane1__u_input_skid__spare_valid,
   input [0:0] gold__u_lane1__input_valid,
   input [0:0] gold__u_lane1__window_valid,
@@ -226,8 +222,8 @@ module lemma_exchange (
   input [0:0] gold__u_lane2__last_sent,
   input [0:0] gold__u_lane2__pass_done,
   input [1:0] gold__u_lane2__port_state,
-  input [0:0] gold__u_lane2__u_input_skid__in_ready,
-  input [0:0] gold__u_lane2__u_input_skid__out_valid,
+  input [0:0] gold__u_lane2__u_input_skid__in_ready_reg,
+  input [0:0] gold__u_lane2__u_input_skid__out_valid_reg,
   input [0:0] gold__u_lane2__u_input_skid__spare_valid,
   input [0:0] gold__u_lane2__input_valid,
   input [0:0] gold__u_lane2__window_valid,
@@ -259,8 +255,8 @@ module lemma_exchange (
   input [0:0] gold__u_lane3__last_sent,
   input [0:0] gold__u_lane3__pass_done,
   input [1:0] gold__u_lane3__port_state,
-  input [0:0] gold__u_lane3__u_input_skid__in_ready,
-  input [0:0] gold__u_lane3__u_input_skid__out_valid,
+  input [0:0] gold__u_lane3__u_input_skid__in_ready_reg,
+  input [0:0] gold__u_lane3__u_input_skid__out_valid_reg,
   input [0:0] gold__u_lane3__u_input_skid__spare_valid,
   input [0:0] gold__u_lane3__input_valid,
   input [0:0] gold__u_lane3__window_valid,
@@ -356,11 +352,6 @@ module lemma_exchange (
     `BASE_RULE (!gold__u_config_crossing__exchange_pending && !gold__u_config_crossing__exchange_core);
   end
 
-  // Levels that HCLK samples, cleared as soon as core_rst rises
-  always @* if (core_reset)
-    `BASE_RULE (!gold__u_config_crossing__taken_core && !gold__u_config_crossing__frame_core &&
-                !gold__u_config_crossing__done_core && !gold__u_config_crossing__exchange_core);
-
   // HCLK domain once it has ticked in reset
   always @* if (!released && miter__reset_hclk_seen) begin
     `BASE_RULE (gold__u_config_crossing__owned_state == 2'd0 && !gold__u_config_crossing__request_hclk);
@@ -381,8 +372,8 @@ module lemma_exchange (
   // Start handshake and geometry
   // ------------------------------------------------------------
 
-  // The levels that HCLK samples clear as soon as core_rst rises, the rest
-  // of the frame control on the next core_clk tick. With test_mode low,
+  // Every core register clears on a core_clk tick in reset. The terms
+  // under core_reset below are wider than that needs. With test_mode low,
   // core_rst falls only after such a tick.
   always @* if (released) begin
     `BASE_RULE (gold__u_config_crossing__owned_state != 2'd3);
@@ -424,8 +415,8 @@ module lemma_exchange (
     .last_sent(gold__u_lane0__last_sent),
     .pass_done(gold__u_lane0__pass_done),
     .port_state(gold__u_lane0__port_state),
-    .u_input_skid__in_ready(gold__u_lane0__u_input_skid__in_ready),
-    .u_input_skid__out_valid(gold__u_lane0__u_input_skid__out_valid),
+    .u_input_skid__in_ready_reg(gold__u_lane0__u_input_skid__in_ready_reg),
+    .u_input_skid__out_valid_reg(gold__u_lane0__u_input_skid__out_valid_reg),
     .u_input_skid__spare_valid(gold__u_lane0__u_input_skid__spare_valid),
     .valid({gold__u_lane0__blend_valid, gold__u_lane0__level_valid, gold__u_lane0__result_valid, gold__u_lane0__best_valid, gold__u_lane0__pick_valid, gold__u_lane0__cost_valid, gold__u_lane0__weight_valid, gold__u_lane0__delta_valid, gold__u_lane0__window_valid, gold__u_lane0__input_valid}),
     .position({gold__u_lane0__blend_position, gold__u_lane0__level_position, gold__u_lane0__result_position, gold__u_lane0__best_position, gold__u_lane0__pick_position, gold__u_lane0__cost_position, gold__u_lane0__weight_position, gold__u_lane0__delta_position, gold__u_lane0__window_position, gold__u_lane0__input_position}),
@@ -455,8 +446,8 @@ module lemma_exchange (
     .last_sent(gold__u_lane1__last_sent),
     .pass_done(gold__u_lane1__pass_done),
     .port_state(gold__u_lane1__port_state),
-    .u_input_skid__in_ready(gold__u_lane1__u_input_skid__in_ready),
-    .u_input_skid__out_valid(gold__u_lane1__u_input_skid__out_valid),
+    .u_input_skid__in_ready_reg(gold__u_lane1__u_input_skid__in_ready_reg),
+    .u_input_skid__out_valid_reg(gold__u_lane1__u_input_skid__out_valid_reg),
     .u_input_skid__spare_valid(gold__u_lane1__u_input_skid__spare_valid),
     .valid({gold__u_lane1__blend_valid, gold__u_lane1__level_valid, gold__u_lane1__result_valid, gold__u_lane1__best_valid, gold__u_lane1__pick_valid, gold__u_lane1__cost_valid, gold__u_lane1__weight_valid, gold__u_lane1__delta_valid, gold__u_lane1__window_valid, gold__u_lane1__input_valid}),
     .position({gold__u_lane1__blend_position, gold__u_lane1__level_position, gold__u_lane1__result_position, gold__u_lane1__best_position, gold__u_lane1__pick_position, gold__u_lane1__cost_position, gold__u_lane1__weight_position, gold__u_lane1__delta_position, gold__u_lane1__window_position, gold__u_lane1__input_position}),
@@ -486,8 +477,8 @@ module lemma_exchange (
     .last_sent(gold__u_lane2__last_sent),
     .pass_done(gold__u_lane2__pass_done),
     .port_state(gold__u_lane2__port_state),
-    .u_input_skid__in_ready(gold__u_lane2__u_input_skid__in_ready),
-    .u_input_skid__out_valid(gold__u_lane2__u_input_skid__out_valid),
+    .u_input_skid__in_ready_reg(gold__u_lane2__u_input_skid__in_ready_reg),
+    .u_input_skid__out_valid_reg(gold__u_lane2__u_input_skid__out_valid_reg),
     .u_input_skid__spare_valid(gold__u_lane2__u_input_skid__spare_valid),
     .valid({gold__u_lane2__blend_valid, gold__u_lane2__level_valid, gold__u_lane2__result_valid, gold__u_lane2__best_valid, gold__u_lane2__pick_valid, gold__u_lane2__cost_valid, gold__u_lane2__weight_valid, gold__u_lane2__delta_valid, gold__u_lane2__window_valid, gold__u_lane2__input_valid}),
     .position({gold__u_lane2__blend_position, gold__u_lane2__level_position, gold__u_lane2__result_position, gold__u_lane2__best_position, gold__u_lane2__pick_position, gold__u_lane2__cost_position, gold__u_lane2__weight_position, gold__u_lane2__delta_position, gold__u_lane2__window_position, gold__u_lane2__input_position}),
@@ -517,8 +508,8 @@ module lemma_exchange (
     .last_sent(gold__u_lane3__last_sent),
     .pass_done(gold__u_lane3__pass_done),
     .port_state(gold__u_lane3__port_state),
-    .u_input_skid__in_ready(gold__u_lane3__u_input_skid__in_ready),
-    .u_input_skid__out_valid(gold__u_lane3__u_input_skid__out_valid),
+    .u_input_skid__in_ready_reg(gold__u_lane3__u_input_skid__in_ready_reg),
+    .u_input_skid__out_valid_reg(gold__u_lane3__u_input_skid__out_valid_reg),
     .u_input_skid__spare_valid(gold__u_lane3__u_input_skid__spare_valid),
     .valid({gold__u_lane3__blend_valid, gold__u_lane3__level_valid, gold__u_lane3__result_valid, gold__u_lane3__best_valid, gold__u_lane3__pick_valid, gold__u_lane3__cost_valid, gold__u_lane3__weight_valid, gold__u_lane3__delta_valid, gold__u_lane3__window_valid, gold__u_lane3__input_valid}),
     .position({gold__u_lane3__blend_position, gold__u_lane3__level_position, gold__u_lane3__result_position, gold__u_lane3__best_position, gold__u_lane3__pick_position, gold__u_lane3__cost_position, gold__u_lane3__weight_position, gold__u_lane3__delta_position, gold__u_lane3__window_position, gold__u_lane3__input_position}),

@@ -78,8 +78,8 @@ Open:
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
-- Mutant 97 is proved equal with the test pins tied (`mutant97_tied_lemmas`, 1510 s of its 1800 s time-out), but undecided with them free, as is mutant 29 with the test pins free, so `make prove-mutants` still exits 1.
-- The testbench cannot reach the two scan-mode counterexamples of mutants 99 and 104, because it holds both test pins at 0.
+- The sign-off draw on the present RTL leaves four survivors, 29, 99, 101 and 106, which the proofs name 29, 97, 99 and 104 (their numbers on commit 7cea01f's RTL). Run again on the present RTL, mutant 97 is proved equal with the test pins tied (`mutant97_tied_lemmas`, 981 s of its 1800 s time-out) but undecided with them free, as is mutant 29 with the test pins free, so `make prove-mutants` still exits 1.
+- The testbench cannot reach the two scan-mode counterexamples of mutants 99 and 104 (proof numbers), because it holds both test pins at 0.
 - A comment in `flow/closure.tcl` still names a removed trial stage. The released stamps hash that file.
 - The router left 1 end-of-line marker on M3 of F17-ECO4, which the sign-off command's routing check did not find.
 - The cell count is about twice the estimate of 50,000.
