@@ -49,6 +49,7 @@ L1     closure, partial     3          +34.0     0         +10.5       0        
 F18    sign-off             3          +47.1     0         +9.4        0        0        89,817      12,567 (core 161 x 258)
 F18E   ECO, stopped         3          +9.8      --        +7.1        0        --       --          -- (round's read; last stage stopped)
 F19    sign-off             3          +9.2      0         +6.2        0        0        91,697      12,696 (core 161 x 258)
+F19E   ECO, laid out        3          +8.7      --        +3.1        0        0        --          -- (round's read; flow report -9.6)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -108,7 +109,9 @@ stopped in its last stage; its figures are the closure round's read of
 the eco_route extraction. F19 lays the base out again from an empty build with the RTL of
 full scan (commit 9f130a2), in which the stream ready and valid registers
 and the HCLK-sampled levels are scan flops again; its figures are those of
-its sign-off run, and F18 and F18E are superseded by it.
+its sign-off run, and F18 and F18E are superseded by it. F19E is the clip
+revision's ECO on F19, laid out to its final database and not yet signed
+off; its figures are the closure round's read after repair.
 
 RTL freeze was declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 to
 L1 use that RTL, and a functional change goes through the ECO revision.
@@ -153,6 +156,7 @@ Each run that decided something has a record of its own in this folder:
 * F18: *F18: base laid out again with the core reset repair*
 * F18E: *F18-ECO: clip revision on the base with the core reset repair*
 * F19: *F19: base laid out again with full scan*
+* F19E: *F19-ECO: clip revision on the base with full scan*
 
 The releases, with the commits of their figures, are listed in the
 *Release record*.

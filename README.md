@@ -69,12 +69,12 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F19 and the grade's new layout are not yet signed off (Open).
+- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F19 is laid out to its final database with 0 router violations (record *F19-ECO*), where the flow's own final report reads -9.61 ps of setup; its sign-off has not run. The grade is not laid out again (Open).
 - Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
-- The core reset repair with full scan is signed off on the base only (F19, not released). The clip revision's ECO on F19 with its sign-off, the grade's new layout from empty with its sign-off (`make signoff-1ghz`), the release runs of all three, and the release record are still to run.
+- The core reset repair with full scan is signed off on the base only (F19, not released). The clip revision's sign-off on F19 (`make signoff-eco`, from the ECO's final database; a closure step if its slack fails), the grade's new layout from empty with its sign-off (`make signoff-1ghz`), the release runs of all three, and the release record are still to run.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
@@ -96,9 +96,10 @@ groups, the flow through global placement with its checks, the early
 sign-off and the floorplan and scan check, and ends with a line `N passed,
 M failed`. It also runs the testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
-31804ab with an empty HOME it passed 10 of 10 steps on 8 threads in 31
+9f130a2 with an empty HOME it passed 10 of 10 steps on 8 threads in 23
 minutes, at low priority beside a 12-thread layout run. The commits after
-it change documents and records only.
+it change documents, records and the mutant proofs' lemmas only, which
+CI does not run.
 
 The sign-off targets are listed below.
 
