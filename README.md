@@ -104,7 +104,7 @@ CI does not run.
 The sign-off targets are listed below.
 
 | Command | Result |
-|---|---|---|
+|---|---|
 | `make signoff WORK=build/flow NUM_CORES=14` | both revisions built and signed off, stale stages only |
 | `make signoff-1ghz` | the 1.0 GHz grade |
 | `make signoff-all` | both revisions, then the grade, then the low-power derivative |
@@ -125,7 +125,7 @@ the layout picture.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `doc/` | the specification, interface (both revisions), integration notes and design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model and its self-test |
