@@ -32,13 +32,13 @@ def main():
 
     # Lane 0 is the only lane without a left neighbour, so HAS_LEFT selects
     # its output buffer alone. The register behind m_axis0_tvalid then keeps
-    # whatever it powered up with.
+    # whatever it powered up with, which the port shows once the reset ends.
     patch(args.out / "stream_skid.sv",
           "  parameter int WIDTH = 8\n",
           "  parameter int WIDTH = 8,\n  parameter bit VALID_RESET = 1'b1\n")
     patch(args.out / "stream_skid.sv",
-          "      out_valid   <= 1'b0;\n",
-          "      if (VALID_RESET)\n        out_valid <= 1'b0;\n")
+          "      out_valid_reg <= 1'b0;\n",
+          "      if (VALID_RESET)\n        out_valid_reg <= 1'b0;\n")
     patch(args.out / "depth_lane.sv",
           "  stream_skid #(\n    .WIDTH (44)\n  ) u_output_skid (",
           "  stream_skid #(\n    .WIDTH       (44),\n    .VALID_RESET (HAS_LEFT)\n  ) u_output_skid (")
