@@ -527,7 +527,7 @@ stage's state and edge. The base must keep that cost plus 5 ps, that is
 5 ps, on those registers and on the line-buffer write data at SS, and
 ``scripts/recursion_reserve`` fails sign-off below it.
 
-The second revision is laid out in three stages on the base's final
+The second revision is laid out in four stages on the base's final
 database. ``eco/clip_eco.tcl`` copies the patched netlist's changed cones in,
 hangs each new flop on its stage's leaf clock net and in a scan chain
 beside a flop of that stage, legalizes only the new cells, moves any new
@@ -551,6 +551,16 @@ over 95% of the slew limit at SS into groups of at most 12 loads behind
 buffers (``flow/slew_split.tcl``), since the round judges the nets that it
 adds without their wires, and checks the pin clearance again, stopping on
 a cell that is too close and on a held clock net.
+The round picks the port budgets' reference register before it reads the
+parasitics, so it can misjudge stream port paths against sign-off, which
+picks it on the extracted tree. A last step therefore extracts the routed
+database in a session of its own and mends setup at SS by threshold swaps
+alone, with the parasitics read ahead of the constraints
+(``flow/threshold_swap.tcl``): each endpoint under 12 ps gets SLVT twins of
+cells on its worst path, a swap is kept only where hold through the cell at
+FF stays at least 5 ps, and cells that the ECO added or resized are tried
+before cells of the base, of which at most 8 may change. Pins, places and
+wires stay, so only the GDS changes.
 ``scripts/eco_compare`` then counts the changes against the base (at most
 250) and checks that macros, pins, special wires and clock nets are kept.
 

@@ -89,10 +89,40 @@ $(ECO_RESULTS)/6_0_round.odb: $(ECO_ROUTE_RESULTS)/6_final.odb $(STAMPS)/eco_rep
 $(STAMPS)/eco_obstructed.sha: $(STAMPS)/eco_repair.sha FORCE
 	$(call stamp,$< flow/route_obstructed.tcl flow/held_nets.tcl flow/pin_clearance.tcl flow/slew_split.tcl flow/extract_spef.tcl,)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstructed.sha
+$(ECO_RESULTS)/6_0_routed.odb: $(ECO_RESULTS)/6_0_round.odb $(STAMPS)/eco_obstructed.sha
 	cp flow/route_obstructed.tcl $(dir $@)route_obstructed.tcl
 	$(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS="$(DONT_USE_LATE)" ROUTE_INPUT=$(abspath $<) ROUTE_OUTPUT=$(abspath $@) \
 	    RUN_SCRIPT=$(dir $@)route_obstructed.tcl RUN_LOG_NAME_STEM=6_0_route_obstructed run
+	test -s $@
+
+# The round judges the port budgets from a reference register that its
+# constraints pick before the parasitics are read. On F19-ECO that
+# register's clock arrived at 267.2 ps at SS, against 296.1 ps for
+# sign-off's pick, so the round read input paths 29 ps better than
+# sign-off does, and sign-off failed three stream input paths
+# (s_axis<n>_tuser to the clip bit of each input buffer) by up to 17.7 ps. The last step mends setup on
+# the routed database by threshold swaps alone, judged as sign-off judges
+# the budgets (flow/threshold_swap.tcl), with no routing. Swaps of cells
+# that the ECO added or resized cost nothing against the 250 changes; at
+# most SWAP_LIMIT cells of the base may be swapped.
+ECO_SWAP_SETTINGS = SWAP_SETUP_TARGET=12 SWAP_HOLD_MARGIN=5 SWAP_LIMIT=8
+
+$(STAMPS)/eco_swap.sha: $(STAMPS)/eco_obstructed.sha FORCE
+	$(call stamp,$< flow/threshold_swap.tcl flow/cell_masters.tcl flow/extract_spef.tcl,$(ECO_SWAP_SETTINGS))
+
+$(ECO_RESULTS)/6_0_routed.spef: $(ECO_RESULTS)/6_0_routed.odb $(STAMPS)/eco_swap.sha
+	ODB_FILE=$< SPEF_FILE=$@.new RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(WORK)/logs/asap7/depth_completion/eco/6_0_extract.log
+	mv $@.new $@
+
+$(ECO_RESULTS)/base_masters.txt: $(ECO_BASE_RESULTS)/6_final.odb $(STAMPS)/eco_swap.sha
+	ODB_FILE=$< MASTERS_FILE=$@ $(OPENROAD) flow/cell_masters.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb $(ECO_RESULTS)/6_0_routed.spef $(ECO_RESULTS)/base_masters.txt \
+        $(STAMPS)/eco_swap.sha
+	SWAP_INPUT=$< SWAP_SPEF=$(ECO_RESULTS)/6_0_routed.spef SWAP_BASE_MASTERS=$(ECO_RESULTS)/base_masters.txt \
+	    SWAP_OUTPUT=$@ $(ECO_SWAP_SETTINGS) $(OPENROAD) flow/threshold_swap.tcl \
+	    2>&1 | tee $(WORK)/logs/asap7/depth_completion/eco/6_0_threshold_swap.log
 	test -s $@
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb

@@ -173,9 +173,12 @@ patch   = "tests/faults/skid_valid_unreset.patch"
 command = "python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2"
 says    = "FAIL  rtl  both  m_axis0_tvalid"
 
-# Layout check: one line-buffer macro turned to R180
+# Layout check: one line-buffer macro turned to R180. The check reads the
+# synchronizers from the synthesized netlist, which a copy leaves out once
+# the project passes 3 GB, so the fault names it.
 [[fault]]
 name    = "macro_turned"
+needs   = ["$work/results/asap7/depth_completion/base/1_2_yosys.v"]
 build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/closure/6_final.odb tests/faults/turn_macro.tcl TURN_MACRO=u_lane2/u_line_buffer/u_guide/u_macro"
 command = "ODB_FILE=$work/results/asap7/depth_completion/closure/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
 says    = "FAIL  macro orientation"

@@ -28,7 +28,7 @@ gds   = "$work/results/asap7/depth_completion/eco/6_final.gds"
 # is. The new registers are new clock sinks, and the ECO sweeps the base's
 # gates that the patch leaves without a load. Those differ from run to
 # run with the base's repair buffers, and each run's ECO log lists them
-# (FLW-2018). The ones below are those of run F17's ECO.
+# (FLW-2018). The ones below are those of run F19's ECO.
 [frozen]
 start  = "$work/results/asap7/depth_completion/closure/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -38,10 +38,9 @@ except = ["u_lane*/window_clip*", "u_lane*/delta_clip*", "u_lane*/weight_clip*",
           "u_lane*/u_input_skid/out_data*73*", "u_lane*/u_input_skid/spare_data*73*",
           "u_config_crossing/holding*182*", "u_config_crossing/config_core*182*",
           "u_register_file/clip_enable*",
-          "u_lane0/_18688_", "u_lane0/_18692_", "u_lane0/_18696_",
-          "u_lane2/place10134", "u_lane2/place10135", "u_lane2/place8788",
-          "u_lane3/place8501", "u_lane3/place9960",
-          "u_register_file/_1410_", "u_register_file/_1411_"]
+          "u_lane0/place9607", "u_lane1/place10301", "u_lane1/place10303",
+          "u_lane2/place10155", "u_lane3/place10025", "u_lane3/place10026",
+          "u_register_file/_1374_", "u_register_file/_1375_"]
 reason = "the clip flag's registers are new clock sinks on existing leaf stages, and the ECO removes the gates that its patch leaves without a load"
 
 # ------------------------------------------------------------
@@ -200,9 +199,12 @@ build   = "make eco-rtl"
 command = "python3 scripts/reset_xsim/run_reset_xsim.py --jobs 2 --rtl-dir build/eco/rtl --out build/faults/reset_xsim"
 says    = "FAIL  rtl  both  m_axis0_tvalid"
 
-# Layout check: one line-buffer macro turned to R180
+# Layout check: one line-buffer macro turned to R180. The check reads the
+# synchronizers from the synthesized netlist, which a copy leaves out once
+# the project passes 3 GB, so the fault names it.
 [[fault]]
 name    = "macro_turned"
+needs   = ["$work/results/asap7/depth_completion/base/1_2_yosys.v"]
 build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/eco/6_final.odb tests/faults/turn_macro.tcl TURN_MACRO=u_lane2/u_line_buffer/u_guide/u_macro"
 command = "ODB_FILE=$work/results/asap7/depth_completion/eco/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
 says    = "FAIL  macro orientation"
