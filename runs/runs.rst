@@ -49,7 +49,7 @@ L1     closure, partial     3          +34.0     0         +10.5       0        
 F18    sign-off             3          +47.1     0         +9.4        0        0        89,817      12,567 (core 161 x 258)
 F18E   ECO, stopped         3          +9.8      --        +7.1        0        --       --          -- (round's read; last stage stopped)
 F19    sign-off             3          +9.2      0         +6.2        0        0        91,697      12,696 (core 161 x 258)
-F19E   ECO, laid out        3          +8.7      --        +3.1        0        0        --          -- (round's read; flow report -9.6)
+F19E   ECO, sign-off        3          +13.5     0         +4.7        0        0        91,912      12,724 (core 161 x 258)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -110,8 +110,9 @@ the eco_route extraction. F19 lays the base out again from an empty build with t
 full scan (commit 9f130a2), in which the stream ready and valid registers
 and the HCLK-sampled levels are scan flops again; its figures are those of
 its sign-off run, and F18 and F18E are superseded by it. F19E is the clip
-revision's ECO on F19, laid out to its final database and not yet signed
-off; its figures are the closure round's read after repair.
+revision's ECO on F19 with the threshold swap step on its routed
+database; its figures are those of its sign-off run (``make
+signoff-eco``).
 
 RTL freeze was declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 to
 L1 use that RTL, and a functional change goes through the ECO revision.

@@ -14,19 +14,19 @@ depth_completion,synth_cells,81491
 depth_completion,timed_endpoints,61289
 depth_completion,wire_length_um,599519
 depth_completion-eco,bench_lane_pixels_per_kcycle,1000
-depth_completion-eco,cell_area_um2,12726.6
+depth_completion-eco,cell_area_um2,12724.2
 depth_completion-eco,core_area_um2,41463.7
 depth_completion-eco,die_area_um2,43290.5
-depth_completion-eco,excepted_endpoints,7204
+depth_completion-eco,excepted_endpoints,10412
 depth_completion-eco,exceptions,11
-depth_completion-eco,hold_slack_ns,0.006487
+depth_completion-eco,hold_slack_ns,0.004714
 depth_completion-eco,max_delays_ns,11.122
 depth_completion-eco,period_ns,1.122
-depth_completion-eco,power_mw,85.9798
-depth_completion-eco,setup_slack_ns,0.010768
-depth_completion-eco,synth_cells,81508
-depth_completion-eco,timed_endpoints,61453
-depth_completion-eco,wire_length_um,594924
+depth_completion-eco,power_mw,86.3219
+depth_completion-eco,setup_slack_ns,0.013474
+depth_completion-eco,synth_cells,82541
+depth_completion-eco,timed_endpoints,61429
+depth_completion-eco,wire_length_um,602522
 depth_completion_1ghz,bench_lane_pixels_per_kcycle,1000
 depth_completion_1ghz,cell_area_um2,12755.8
 depth_completion_1ghz,core_area_um2,41463.7

@@ -16,34 +16,34 @@ The targets and the measured figures are listed below, with their sources
 in the *Release record*, section 8. "Grade" marks the grade's own limits.
 The first four columns are those of the released layouts and of the
 deferred derivative, built from the RTL before the core reset repair. The
-last column is the base laid out again with the core reset repair and
-full scan (run F19, RTL of commit 9f130a2), which is signed off and not
-yet released.
+last two columns are the base laid out again with the core reset repair
+and full scan (run F19, RTL of commit 9f130a2) and the clip revision's ECO
+on it (run F19-ECO), both signed off and not yet released.
 
-| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) | Base (F19, not released) |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | +34.0 ps (b) | +9.2 ps |
-| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | +10.5 ps (FF) (b) | +6.2 ps (FF) |
-| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | +743.9 ps (b) | +739.9 ps |
-| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | 316.4 / 222.8 / 255.4 ps (c) | 331.9 / 244.8 / 273.4 ps |
-| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | 69.1 / 60.9 / 63.6 ps (c) | 70.7 / 67.2 / 65.6 ps |
-| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | not measured on the final layout | within 33.0 / 32.7 ps (838 registers) |
-| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | 327.5 ps: fails, 9 pins at SS, 4 at FF (b) | 313.6 ps (FF) |
-| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | not run (d) | 13,194 of 13,194 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | not run | 2.59% / 2.12% |
-| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | not run (0 router violations) | 0, 0 shorts |
-| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | 77.44 mW (b) | 85.58 mW |
-| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | 1000 (patched RTL) | 1000 |
-| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | 86,916 | 91,697 |
-| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 |
-| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | 50.6% | 52.4% |
-| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | 3.6% | 2.5% |
-| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | 669 ports | 669 ports |
-| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 |
-| Scan | full scan, 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (tree stage) | 16 of 16, 13,172 of 13,172 functional flops on a chain |
-| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | 226 of 226 (patched RTL) | 226 of 226 |
-| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | not run | 127.9 ps |
-| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | -- | -- |
+| Target | Specification | Base (F17) | Clip revision (F17-ECO4) | 1.0 GHz grade (S2) | Low-power (L1, not signed off) | Base (F19, not released) | Clip revision (F19-ECO, not released) |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS | 891 MHz, 1.122 ns (grade 1.000 ns) | +11.1 ps | +10.8 ps | +18.2 ps | +34.0 ps (b) | +9.2 ps | +13.5 ps |
+| Hold | SS and FF, both modes | +5.8 ps (FF) | +6.5 ps (FF) | +8.1 ps (FF) | +10.5 ps (FF) (b) | +6.2 ps (FF) | +4.7 ps (FF) |
+| Shift mode setup | 100 MHz | +745.9 ps | +746.7 ps | +596.2 ps | +743.9 ps (b) | +739.9 ps | +735.4 ps |
+| Insertion delay, SS / FF / TT | at most 350 ps (base 340 ps) | 334.0 / 248.5 / 276.7 ps | 338.7 / 252.3 / 280.9 ps | 317.0 / 230.7 / 259.6 ps | 316.4 / 222.8 / 255.4 ps (c) | 331.9 / 244.8 / 273.4 ps | 332.7 / 246.6 / 274.3 ps |
+| Skew, SS / FF / TT | within 80 ps (base 75 ps) | 74.5 / 69.4 / 69.8 ps | 79.0 / 73.3 / 73.8 ps | 69.1 / 63.3 / 64.6 ps | 69.1 / 60.9 / 63.6 ps (c) | 70.7 / 67.2 / 65.6 ps | 70.7 / 67.5 / 65.1 ps |
+| Port registers to mean arrival, SS / FF | within 5% of the period (grade 50 ps) | -- | -- | -24.1 to +42.6 / -22.7 to +36.2 ps | not measured on the final layout | within 33.0 / 32.7 ps (838 registers) | within 31.6 / 32.5 ps (846 registers) |
+| Pin slew, worst | 320 ps | 313.5 ps | 306.5 ps (FF) | 305.4 ps (SS) | 327.5 ps: fails, 9 pins at SS, 4 at FF (b) | 313.6 ps (FF) | 314.1 ps (FF) |
+| Function, registers equal (a) | netlist equals RTL | 13,186 of 13,186 | 13,221 of 13,221 | 13,186 of 13,186 | not run (d) | 13,194 of 13,194 | 13,229 of 13,229 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.17% / 1.92% | 2.20% / 1.93% | 2.36% / 2.23% | not run | 2.59% / 2.12% | 2.60% / 2.13% |
+| DRC, LVS | no class beyond a stock block's | 0, 0 shorts | 0, 0 shorts, 0 routing markers | 0, 0 routing markers | not run (0 router violations) | 0, 0 shorts | 0, 0 shorts, 0 routing markers |
+| Power at SS, workload | -- | 85.26 mW | 85.98 mW | 95.41 mW | 77.44 mW (b) | 85.58 mW | 86.32 mW |
+| Throughput, pixels per lane per 1000 cycles | at least 990 | 1000 | 1000 | 1000 | 1000 (patched RTL) | 1000 | 1000 |
+| Size, placed cells | about 50,000 (estimate) | 91,348 | 91,547 | 91,800 | 86,916 | 91,697 | 91,912 |
+| Die area | at most 44,460 um2 (grade 43,291 um2) | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 | 43,290 um2 |
+| Utilization of the free core | 52% (grade at most 54%) | 52.4% | 52.5% | 52.6% | 50.6% | 52.4% | 52.5% |
+| SLVT share | at most 35% | 2.3% | 2.3% | 4.3% | 3.6% | 2.5% | 2.5% |
+| Pin sides | stream inputs west, outputs east, the rest north | 669 ports | 669 ports | 669 ports | 669 ports | 669 ports | 669 ports |
+| Layers | signal M1 to M7, power M8 and M9 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 | signal M2 to M7 |
+| Scan | full scan, 16 chains, flushed | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (tree stage) | 16 of 16, 13,172 of 13,172 functional flops on a chain | 16 of 16, 13,207 of 13,207 functional flops on a chain |
+| Reset | no control output unknown | 226 of 226 | 226 of 226 | 226 of 226 | 226 of 226 (patched RTL) | 226 of 226 | 226 of 226 |
+| Recursion reserve at SS | clip change's cost plus 5 ps | at least 143.0 ps | -- | -- | not run | 127.9 ps | -- |
+| Second revision, changed cells | at most 250, macros, pins, grid and tree kept | -- | 220 | -- | -- | -- | 240 |
 
 (a) Against the RTL, two holding-register points of the clip revision and
 of the grade rest on 64 random runs.
@@ -69,12 +69,13 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run has not been made. The clip revision's ECO on F19 is laid out to its final database with 0 router violations (record *F19-ECO*), where the flow's own final report reads -9.61 ps of setup; its sign-off has not run. The grade is not laid out again (Open).
+- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run (`make release-base` at commit d4ff30a) passed under the release bars with its record compared (30 groups). **The clip revision's ECO on F19 is signed off** (record *F19-ECO*): its first sign-off run failed three stream input paths by up to 17.7 ps, which a threshold swap step on the routed database (`flow/threshold_swap.tcl`) mended with six SLVT hold buffers of the ECO and no base cell; `make signoff-eco` at commit d4ff30a then gave SIGNOFF PASS (30 groups, 6 of 6 own checks, 240 of 250 changes), with the figures of the last column above; its summary is `doc/summary_eco.rst`. Its release run has not been made. The grade is being laid out again (Open).
 - Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
-- The core reset repair with full scan is signed off on the base only (F19, not released). The clip revision's sign-off on F19 (`make signoff-eco`, from the ECO's final database; a closure step if its slack fails), the grade's new layout from empty with its sign-off (`make signoff-1ghz`), the release runs of all three, and the release record are still to run.
+- The core reset repair with full scan is signed off on the base (F19) and the clip revision (F19-ECO). The grade's new layout from empty with its sign-off (`make signoff-1ghz`), the release runs of the clip revision and the grade, and the release record are still to run.
+- The closure rounds (`flow/closure.tcl`) read the constraints before the parasitics, so the port budgets' reference register is picked on the unextracted tree; on F19-ECO's eco_route database its clock arrived 29 ps earlier at SS than that of sign-off's pick, and the rounds read stream input paths that much better than sign-off. The clip revision mends the result by its threshold swap step; the script is unchanged, since the released stamps hash it.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
 - The sign-off command's exception audit counts 14 exceptions on the grade against the base's 11. Only the recorded figure is affected.
 - The grade's stages were never run from an empty build in one sequence.
