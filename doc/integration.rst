@@ -200,6 +200,14 @@ File                                    Contents
 ``depth_completion_base_shift.sdc``     constraints of shift mode, flattened
 ======================================  ===========================================================
 
+The pins are placed from each layout's own placement. Every layout of
+the present RTL (the base, the clip revision on it, and the 1.0 GHz
+grade) has the same outline, and each port keeps its edge and layer, but
+the pins lie elsewhere along their edges than in the base of release 1.0
+(up to 41.7 um away, half of them more than 1.8 um, and not in the same
+order). A top floorplan takes the abstract of the release that it
+integrates.
+
 8.2 Corners
 -----------
 
