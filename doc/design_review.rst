@@ -253,8 +253,10 @@ made yet is marked open.
        tree builder clustered one scan flop 41 um from its gate clone
        (+51.6 ps at SS); the grade's tree hook now moves port registers
        far from their leaf stage, and S3's tree stage reads -24.3 to
-       +42.1 ps at SS and -21.7 to +36.0 ps at FF; open until S3's final
-       layout is judged.
+       +42.1 ps at SS and -21.7 to +36.0 ps at FF. On the RTL of full
+       scan (run S4) the tree stage reads -24.6 to +38.8 ps at SS and
+       -24.8 to +32.5 ps at FF, and on S4's final layout the sign-off
+       command's clock group passed (16 of 16).
    * - G4
      - The bench and the power workload take core_clk's period from the
        design file (1.122 ns), so IR drop would be judged on about 11% too

@@ -22,6 +22,8 @@ Release  Content                                 Runs of the figures
 1.0.1    both revisions from an empty build      R101
 1.1      1.0 GHz grade                           S2
 1.2      low-power derivative, in progress       pending
+1.3      core reset repair and full scan on all  F19, F19-ECO, S4
+         three, in progress
 =======  ======================================  ====================
 
 The RTL is frozen at commit 9cfa886 (``rtl/`` unchanged since), with
@@ -423,7 +425,75 @@ and passed its slack check, but failed its electrical check on 9
 clock-gate enable pins at SS and 4 at FF (327.5 ps at worst against
 320 ps). No sign-off run and no release run have been made.
 
-6 Sign-off flow
+6 Release 1.3
+=============
+
+6.1 Content
+-----------
+
+Release 1.3 is in progress. It lays every configuration out again on the
+RTL that mends two faults at the core reset and keeps full scan (commit
+9f130a2): each ``s_axis<n>_tready`` and ``m_axis<n>_tvalid`` is its
+register gated by the core reset, so it is 0 as soon as ``core_rst_n``
+falls, a pixel (0, 0) held across a core reset is dropped, and every flop
+but the reset and clock-crossing synchronizers is a scan flop on a chain.
+The outline, macro placement, power grid and each port's edge and layer
+are those of release 1.0. The pins lie elsewhere along their edges
+(*Depth completion engine: integration*, section 8.1). The records are
+*F19: base laid out again with full scan*, *F19-ECO: clip revision on the
+base with full scan* and *S4: 1.0 GHz grade laid out again with full
+scan*.
+
+6.2 Commits of the figures
+--------------------------
+
+=============  ======  ===================================  ===============  ===========
+Revision       Run     Layout                               Sign-off         Release run
+=============  ======  ===================================  ===============  ===========
+Base           F19     ``make closure`` at commit 9f130a2   9f130a2          d4ff30a
+Clip revision  F19E    ``make eco-layout`` at 9f130a2, its  d4ff30a          not run
+                       threshold swap step at d4ff30a
+Grade          S4      from commit c757771 to 1387ca3 (S4,  failed, 4d46bff  not run
+                       section 1)
+=============  ======  ===================================  ===============  ===========
+
+6.3 Sign-off
+------------
+
+=========================  ======  ============================================
+Command                    Groups  Result
+=========================  ======  ============================================
+``make signoff-base``      29      SIGNOFF PASS, 6 of 6 own checks (F19)
+``make release-base``      30      SIGNOFF PASS under the release bars, with
+                                   F19's record compared, 6 of 6 own checks
+``make signoff-eco``       27      SIGNOFF FAIL on slack, frozen and faults
+                                   (first run, commit 1306a62)
+``make signoff-eco``       30      SIGNOFF PASS, 6 of 6 own checks, 240 of 250
+                                   changes (commit d4ff30a)
+``make signoff-1ghz``      --      SIGNOFF FAIL on the electrical group: 63
+                                   scan-enable pins of leaf clock gates over
+                                   320 ps at SS, 78 at FF (S4, commit 4d46bff)
+=========================  ======  ============================================
+
+6.4 Open
+--------
+
+- The grade (S4) is not signed off: its second closure round's reroute
+  left scan-enable nets of leaf clock gates over the slew limit. It needs
+  a step on its routed database that splits them on the final extraction
+  and routes them again, then ``make signoff-1ghz``.
+- The release runs of the clip revision and of the grade (``make
+  release-eco``, ``make release-1ghz``) have not been made, so release
+  1.3 is not declared. Release 1.1's grade (S2) stands.
+- The closure rounds read the constraints before the parasitics, so the
+  port budgets count from a reference register picked on the unextracted
+  tree (29 ps early at SS on F19-ECO's eco_route database). The clip
+  revision mends what that hid by its threshold swap step; the script is
+  unchanged, since the released stamps hash it.
+- The items of section 4.7 stand, except that the grade's stages have now
+  run from an empty build in one session (run S4).
+
+7 Sign-off flow
 ===============
 
 ``make signoff WORK=build/flow NUM_CORES=14`` builds the base to GDS
@@ -445,7 +515,7 @@ Finally it runs ``scripts/signoff.sh base`` and ``scripts/signoff.sh eco``
 side by side on half the threads each. Each runs the sign-off command with
 ``--record`` on ``signoff/depth_completion.toml`` or
 ``signoff/depth_completion_eco.toml``, and beside it the project's own
-checks, which cover what the command does not measure (section 7).
+checks, which cover what the command does not measure (section 8).
 
 Every stage is redone only when the content of its inputs changes, and
 ``make -n signoff`` lists only the stages that are stale. ``make release``
@@ -491,7 +561,7 @@ by path class. ``make prove-mutants`` runs the mutant proofs outside CI
 buffers of a tree stage's database by endpoint and corner. Outputs go to
 ``build/flow/`` unless ``WORK`` is given.
 
-7 Own checks
+8 Own checks
 ============
 
 The project's own checks run beside the sign-off command and are listed
@@ -543,7 +613,7 @@ Each check is also a ``[[fault]]`` entry of the sign-off configuration,
 which plants the bad input in a copy of the project and expects the check
 to fail.
 
-8 Sources of the figures
+9 Sources of the figures
 ========================
 
 Each target is measured by the check named below, which also gives the
