@@ -121,10 +121,9 @@ routing again (``flow/slew_split.tcl``, ``flow/route_obstructed.tcl``);
 the grade has no such stage.
 
 The groups that had ended when this record was written are below; the
-run was still in its IR drop, gate-level, equivalence against the RTL
-and planted-fault groups, and the own checks (scan shift, clock
-report, layout check, reset simulation, abstract comparison) had not
-started. Their results are not recorded here.
+run was still in its planted-fault group, and the own checks (scan
+shift, clock report, layout check, reset simulation, abstract
+comparison) had not started. Their results are not recorded here.
 
 =============  =========  ==========================================================
 Group          Result     Detail
@@ -136,6 +135,8 @@ clocks         pass       16 of 16, port registers inside the 50 ps window
 equiv          pass       6 of 6 against the grade's synthesized netlist
 routing, lvs   pass       6 of 6 and 7 of 7
 drc            pass       3 of 3
+rtl, gatesim   pass       7 of 7 against the RTL, 24 of 24 gate-level runs
+ir, goals      pass       2 of 2 and 2 of 2
 power          pass       4 of 4
 lock, design,  pass       the lock 3 of 3, the bench 16 of 16, mutants 2 of 2,
 bench, others             and the placement, size, structure, grid, coverage,
