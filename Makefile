@@ -181,7 +181,8 @@ endef
 
 $(eval $(call flow_stages,,,))
 
-# 1.0 GHz grade: variants 1ghz, 1ghz_closure1 and 1ghz_closure
+# 1.0 GHz grade: variants 1ghz, 1ghz_closure1 and 1ghz_closure, and its last
+# stage 1ghz_slew (flow/1ghz/grade.mk)
 include flow/1ghz/grade.mk
 # The grade's tree hook runs the released one and then moves port
 # registers that sit far from their leaf stage (flow/1ghz/cts_post.tcl).
@@ -282,8 +283,8 @@ check-layout:
 clock-report:
 	python3 scripts/clock_report/run_clock_report.py $(FINAL_ODB) $(WORK)/clock_report
 
-# The grade's last round, with its own constraints and utilization bound
-FINAL_ODB_1GHZ ?= $(CLOSURE_RESULTS_1GHZ)/6_final.odb
+# The grade's last stage, with its own constraints and utilization bound
+FINAL_ODB_1GHZ ?= $(SLEW_RESULTS_1GHZ)/6_final.odb
 
 .PHONY: check-layout-1ghz clock-report-1ghz
 check-layout-1ghz:

@@ -281,8 +281,8 @@ made yet is marked open.
      - One flow variant cannot hold three stages, and ``closure/6_final.odb``
        is the second revision's frozen start.
      - minor
-     - Variants ``1ghz``, ``1ghz_closure1`` and ``1ghz_closure`` with
-       stamps of their own.
+     - Variants ``1ghz``, ``1ghz_closure1``, ``1ghz_closure`` and the
+       last stage ``1ghz_slew`` with stamps of their own.
      - the dry run of G2
    * - G7
      - A utilization bound set from the grade's own result cannot fail.

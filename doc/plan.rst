@@ -693,6 +693,19 @@ list for that class.
    RTL, as the second revision's, and passes the locked testbench,
    equivalence and the reset simulation.
 
+After its two closure rounds the grade takes a last stage of its own on
+the routed database (variant ``1ghz_slew``, ``flow/1ghz/slew_route.tcl``),
+from which it signs off. The second round judges the nets that its repair
+adds without their wires, so the stage reads the round's final extraction
+at SS and FF and splits every signal net with a pin over 85% of the slew
+limit behind buffers of at most twelve loads each. It then routes every
+signal net again, except those that timing or slew leaves little room
+(on the worst path of an endpoint under 50 ps of setup at SS or 20 ps of
+hold at FF, or over 70% of the slew limit), which keep their wires with
+the clock nets. A last step (``flow/1ghz/slew_mend.tcl``) swaps the driver
+of any net still over the limit to a faster threshold twin, with no
+placement or routing.
+
 The utilization bound of the grade's layout check was fixed from a trial
 global route with no overflow, before the first full run (record *S1:
 grade through a trial global route*). The trial reached 52.6% of the free

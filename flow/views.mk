@@ -7,7 +7,7 @@ VIEW_MODES   = func shift
 
 BASE_VIEW_RESULTS  = $(WORK)/results/asap7/depth_completion/closure
 ECO_VIEW_RESULTS   = $(WORK)/results/asap7/depth_completion/eco
-GRADE_VIEW_RESULTS = $(CLOSURE_RESULTS_1GHZ)
+GRADE_VIEW_RESULTS = $(SLEW_RESULTS_1GHZ)
 
 .PHONY: views views-base views-eco views-1ghz
 views: views-base views-eco

@@ -30,7 +30,7 @@ case $revision in
         name=depth_completion-eco
         ;;
     1ghz)
-        results=$work/results/asap7/depth_completion/1ghz_closure
+        results=$work/results/asap7/depth_completion/1ghz_slew
         config=signoff/depth_completion_1ghz.toml
         name=depth_completion_1ghz
         ;;

@@ -16,8 +16,8 @@ work = "build/flow"
 
 [files]
 synth = "$work/results/asap7/depth_completion/1ghz/1_2_yosys.v"
-odb   = "$work/results/asap7/depth_completion/1ghz_closure/6_final.odb"
-gds   = "$work/results/asap7/depth_completion/1ghz_closure/6_final.gds"
+odb   = "$work/results/asap7/depth_completion/1ghz_slew/6_final.odb"
+gds   = "$work/results/asap7/depth_completion/1ghz_slew/6_final.gds"
 
 # ------------------------------------------------------------
 # Modes
@@ -159,15 +159,15 @@ reason = "the clip flag (bit 73) is ignored by the base revision's RTL, which th
 # typical corner in func mode only, which keeps the fault short
 [[fault]]
 name    = "clock_detour"
-build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb scripts/clock_report/make_bad_tree.tcl 'DETOUR_FLOP=u_register_file/data_word[4]$_SDFF_PN0_' DETOUR_BUFFERS=6 UNTAP_MACRO="
-command = "python3 scripts/clock_report/run_clock_report.py $work/results/asap7/depth_completion/1ghz_closure/6_final.odb build/faults/clock_report --corners typical --modes func --sdc-prefix constraints/1ghz/depth_completion_1ghz"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_slew/6_final.odb scripts/clock_report/make_bad_tree.tcl 'DETOUR_FLOP=u_register_file/data_word[4]$_SDFF_PN0_' DETOUR_BUFFERS=6 UNTAP_MACRO="
+command = "python3 scripts/clock_report/run_clock_report.py $work/results/asap7/depth_completion/1ghz_slew/6_final.odb build/faults/clock_report --corners typical --modes func --sdc-prefix constraints/1ghz/depth_completion_1ghz"
 says    = "FAIL  typical func HCLK: skew"
 
 # Scan shift: flops 100 and 140 of chain 3 swap their scan inputs
 [[fault]]
 name    = "scan_swap"
-build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb tests/faults/swap_scan_inputs.tcl SCAN_CHAIN=3 FIRST_POSITION=100 SECOND_POSITION=140"
-command = "python3 scripts/scan_shift/scan_shift.py $work/results/asap7/depth_completion/1ghz_closure/6_final.odb build/faults/scan_shift"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_slew/6_final.odb tests/faults/swap_scan_inputs.tcl SCAN_CHAIN=3 FIRST_POSITION=100 SECOND_POSITION=140"
+command = "python3 scripts/scan_shift/scan_shift.py $work/results/asap7/depth_completion/1ghz_slew/6_final.odb build/faults/scan_shift"
 says    = "FAIL  chain 3 has"
 
 # Reset simulation: stream buffer output without reset
@@ -182,8 +182,8 @@ says    = "FAIL  rtl  both  m_axis0_tvalid"
 [[fault]]
 name    = "macro_turned"
 needs   = ["$work/results/asap7/depth_completion/1ghz/1_2_yosys.v"]
-build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb tests/faults/turn_macro.tcl TURN_MACRO=u_lane2/u_line_buffer/u_guide/u_macro"
-command = "ODB_FILE=$work/results/asap7/depth_completion/1ghz_closure/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_slew/6_final.odb tests/faults/turn_macro.tcl TURN_MACRO=u_lane2/u_line_buffer/u_guide/u_macro"
+command = "ODB_FILE=$work/results/asap7/depth_completion/1ghz_slew/6_final.odb openroad -no_init -no_splash -threads 2 -exit scripts/check_floorplan.tcl"
 says    = "FAIL  macro orientation"
 
 # Abstract comparison: the pin of s_axis0_tuser moved four tracks along the
@@ -191,6 +191,6 @@ says    = "FAIL  macro orientation"
 # committed dump of its final database.
 [[fault]]
 name    = "pin_moved"
-build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_closure/6_final.odb scripts/abstract_compare/move_pin.tcl MOVE_PORT=s_axis0_tuser MOVE_TRACKS=4"
-command = "python3 scripts/abstract_compare/abstract_compare.py flow/1ghz/released_abstract.txt $work/results/asap7/depth_completion/1ghz_closure/6_final.odb --work build/faults/abstract_compare"
+build   = "tests/faults/plant.sh $work/results/asap7/depth_completion/1ghz_slew/6_final.odb scripts/abstract_compare/move_pin.tcl MOVE_PORT=s_axis0_tuser MOVE_TRACKS=4"
+command = "python3 scripts/abstract_compare/abstract_compare.py flow/1ghz/released_abstract.txt $work/results/asap7/depth_completion/1ghz_slew/6_final.odb --work build/faults/abstract_compare"
 says    = "pin s_axis0_tuser:"

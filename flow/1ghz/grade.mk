@@ -10,6 +10,7 @@ GRADE_SDC_PREFIX = constraints/1ghz/depth_completion_1ghz
 RESULTS_1GHZ          = $(WORK)/results/asap7/depth_completion/1ghz
 CLOSURE1_RESULTS_1GHZ = $(WORK)/results/asap7/depth_completion/1ghz_closure1
 CLOSURE_RESULTS_1GHZ  = $(WORK)/results/asap7/depth_completion/1ghz_closure
+SLEW_RESULTS_1GHZ     = $(WORK)/results/asap7/depth_completion/1ghz_slew
 
 ORFS_1GHZ        = $(call orfs,flow/1ghz/config.mk)
 STAGES_ORFS_1GHZ = $(ORFS_1GHZ) FLOW_VARIANT=1ghz
@@ -37,6 +38,71 @@ CLOSURE_COPY_1GHZ = python3 flow/1ghz/edit_copy.py flow/closure.tcl $(dir $@)clo
 # rounds added 0.3 points to the base. The released bound of 54% leaves
 # the grade's rounds 1.4 points.
 UTILIZATION_LIMIT_1GHZ = 54.0
+
+# --------------------------------------------------------------------------
+# Last stage: long nets split and routed again
+# --------------------------------------------------------------------------
+
+# The second closure round judges the nets that its repair adds without
+# their wires, and on S4 three of them ended over the slew limit once
+# routed. The last stage splits every signal net with a pin over 85% of
+# the slew limit at SS or FF on the round's final extraction and routes
+# every signal net again, except those that timing or slew leaves little
+# room, which keep their wires with the clock nets
+# (flow/1ghz/slew_route.tcl). The grade signs off from this variant.
+# OpenROAD reads its script as it runs, so the stage runs a copy of it.
+SLEW_SETTINGS_1GHZ = SLEW_SPLIT_FRACTION=0.85 SLEW_KEEP_FRACTION=0.70 SLEW_KEEP_SETUP=50 SLEW_KEEP_HOLD=20
+
+.PHONY: slew-1ghz slew-trial-1ghz
+slew-1ghz: $(SLEW_RESULTS_1GHZ)/6_final.odb
+slew-trial-1ghz: $(CLOSURE_RESULTS_1GHZ)/6_final.odb $(STAMPS)/1ghz_slew.sha
+	$(call slew_route_1ghz,6_0_slew_route_trial.odb,SLEW_ROUTE_TRIAL=1)
+
+$(STAMPS)/1ghz_slew.sha: $(STAMPS)/1ghz_closure2.sha FORCE
+	$(call stamp,$< flow/1ghz/slew_route.tcl flow/slew_split.tcl flow/hold_clocks.tcl flow/held_patches.tcl \
+	    flow/held_nets.tcl flow/pin_clearance.tcl flow/setup.tcl \
+	    $(SDC_FILES) $(GRADE_SDC_FILES),$(SLEW_SETTINGS_1GHZ))
+
+# $(1): the database that the stage writes, $(2): further settings
+define slew_route_1ghz
+	mkdir -p $(SLEW_RESULTS_1GHZ)
+	cp $(CLOSURE_RESULTS_1GHZ)/6_final.sdc $(SLEW_RESULTS_1GHZ)/6_1_fill.sdc
+	cp $(CLOSURE_RESULTS_1GHZ)/6_final.sdc $(SLEW_RESULTS_1GHZ)/6_final.sdc
+	cp flow/1ghz/slew_route.tcl $(SLEW_RESULTS_1GHZ)/slew_route.tcl
+	$(ORFS_1GHZ) FLOW_VARIANT=1ghz_slew DONT_USE_CELLS="$(DONT_USE_LATE)" \
+	    ROUTE_INPUT=$(abspath $(CLOSURE_RESULTS_1GHZ)/6_final.odb) ROUTE_SPEF=$(abspath $(CLOSURE_RESULTS_1GHZ)/6_final.spef) \
+	    ROUTE_OUTPUT=$(abspath $(SLEW_RESULTS_1GHZ)/$(1)) $(SLEW_SETTINGS_1GHZ) $(2) \
+	    RUN_SCRIPT=$(SLEW_RESULTS_1GHZ)/slew_route.tcl RUN_LOG_NAME_STEM=6_0_slew_route run
+	test -s $(SLEW_RESULTS_1GHZ)/$(1)
+endef
+
+$(SLEW_RESULTS_1GHZ)/6_0_slew_routed.odb: $(CLOSURE_RESULTS_1GHZ)/6_final.odb $(STAMPS)/1ghz_slew.sha
+	$(call slew_route_1ghz,6_0_slew_routed.odb,)
+
+# The route can leave a net over the slew limit. The step after it swaps
+# the driver of each such net to a faster threshold twin, judged on the
+# route's extraction, with no placement or routing (flow/1ghz/slew_mend.tcl).
+SLEW_MEND_SETTINGS_1GHZ = MEND_SLEW_FRACTION=0.97 MEND_HOLD_MARGIN=5
+
+$(STAMPS)/1ghz_slew_mend.sha: $(STAMPS)/1ghz_slew.sha FORCE
+	$(call stamp,$< flow/1ghz/slew_mend.tcl flow/extract_spef.tcl,$(SLEW_MEND_SETTINGS_1GHZ))
+
+$(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.odb $(STAMPS)/1ghz_slew_mend.sha
+	ODB_FILE=$< SPEF_FILE=$@.new RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(WORK)/logs/asap7/depth_completion/1ghz_slew/6_0_extract.log
+	mv $@.new $@
+
+$(SLEW_RESULTS_1GHZ)/6_1_fill.odb: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.odb $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef \
+        $(STAMPS)/1ghz_slew_mend.sha
+	MEND_INPUT=$< MEND_SPEF=$(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef \
+	    MEND_DRC=$(WORK)/reports/asap7/depth_completion/1ghz_slew/slew_route_drc.rpt MEND_OUTPUT=$@ \
+	    $(SLEW_MEND_SETTINGS_1GHZ) $(OPENROAD) flow/1ghz/slew_mend.tcl \
+	    2>&1 | tee $(WORK)/logs/asap7/depth_completion/1ghz_slew/6_0_slew_mend.log
+	test -s $@
+
+$(SLEW_RESULTS_1GHZ)/6_final.odb: $(SLEW_RESULTS_1GHZ)/6_1_fill.odb
+	$(ORFS_1GHZ) FLOW_VARIANT=1ghz_slew DONT_USE_CELLS="$(DONT_USE_LATE)" do-6_report do-gds
+	$(call STAGE_CHECK_1GHZ,$(SLEW_RESULTS_1GHZ)/6_final.sdc)
 
 # --------------------------------------------------------------------------
 # Slack by path class
@@ -98,7 +164,7 @@ port-window:
 .PHONY: final-picture-1ghz
 final-picture-1ghz: $(WORK)/final_1ghz.png
 
-$(WORK)/final_1ghz.png: $(CLOSURE_RESULTS_1GHZ)/6_final.odb flow/picture.tcl
+$(WORK)/final_1ghz.png: $(SLEW_RESULTS_1GHZ)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$< IMAGE_FILE=$@ \
 	    $(OPENROAD) flow/picture.tcl 2>&1 | tee $(WORK)/final_picture_1ghz.log
 	test -s $@

@@ -28,7 +28,7 @@ $(GRADE_DESIGN): design.json signoff/depth_completion_1ghz.limits.toml flow/1ghz
 $(RESULTS_1GHZ)/1_2_yosys.v: $(RESULTS_1GHZ)/1_synth.odb
 	test -s $@
 
-$(addprefix $(CLOSURE_RESULTS_1GHZ)/6_final.,gds spef v): $(CLOSURE_RESULTS_1GHZ)/6_final.odb
+$(addprefix $(SLEW_RESULTS_1GHZ)/6_final.,gds spef v): $(SLEW_RESULTS_1GHZ)/6_final.odb
 	test -s $@
 
 # The grade shares the committed feed points, so its own floorplan must
@@ -74,7 +74,7 @@ abstract-reference: $(CLOSURE_RESULTS)/6_final.odb scripts/abstract_compare/abst
 # --------------------------------------------------------------------------
 
 SIGNOFF_INPUTS_1GHZ = $(GRADE_DESIGN) $(RESULTS_1GHZ)/1_2_yosys.v \
-                      $(addprefix $(CLOSURE_RESULTS_1GHZ)/6_final.,odb gds spef) \
+                      $(addprefix $(SLEW_RESULTS_1GHZ)/6_final.,odb gds spef) \
                       $(ABSTRACT_REFERENCE) views-1ghz power-sources-check-1ghz
 
 signoff-1ghz: $(SIGNOFF_INPUTS_1GHZ)
