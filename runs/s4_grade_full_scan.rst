@@ -144,18 +144,87 @@ bench, others             and the placement, size, structure, grid, coverage,
                           constrained and sdc groups
 =============  =========  ==========================================================
 
-4 Not run
+4 Last stage on S4's database
+=============================
+
+The three nets behind the slew misses of section 3 (``net21952``,
+``net21956`` and ``net21960``, 83 to 86 scan-enable pins of leaf clock
+gates each, driven by BUFx16f repeaters ``wire219xx``) were new in the
+second closure round: its repair buffered the scan-enable distribution
+again and judged the new nets without their wires. The drivers' own
+output slew was 31 ps, so the wire sets the slew. FF reads about 5% more
+than SS on these nets, since the SE pins load more at FF. Between the two
+rounds' final extractions, the nets that both rounds kept changed their
+slew at FF by -8% to +9% (one net, ``net13583``, by +22%).
+
+The grade's last stage (variant ``1ghz_slew``, ``make slew-1ghz``, commit
+585506c) was written on S4's routed database of the second closure round
+and run on it at 14 threads. The trials on the way are given first.
+
+=======================================  ==================================================
+Trial                                    Result
+=======================================  ==================================================
+Split the nets over the limit, then      Stopped three times by the detailed router
+route the changed nets alone, with       (DRT-1231, no access point) on pins of scan
+every other wire kept as a wire          flops away from the new buffers:
+                                         ``u_config_crossing/config_core[111]$_SDFFE_PP0P_/SE``
+                                         (225 nets left dirty), ``u_lane0/weight_tag[62]$_DFF_P_/SI``
+                                         (783 dirty nets, 387 of them scan-enable nets) and
+                                         ``u_lane3/pick_left[35]$_DFF_P_/SE``; routing only
+                                         three nets stopped again on
+                                         ``u_lane3/weight_tag[18]$_DFF_P_/SE``. The router rips
+                                         up kept wires that it meets and then needs their pins,
+                                         so this form is not used.
+Split, then route every signal net       6 pins over the slew limit after the route
+again with only the clock nets held      (``input286/A`` at 347.2 ps at worst, the pins of
+as routing obstructions                  ``u_lane1/_00330_`` at 336 ps, ``input326/A``), and the
+                                         flow's final report read -6.88 ps of setup on a cost
+                                         path to ``u_lane0/weight_pair[9]``. Dropped.
+Split, then route every signal net       Kept as the stage (below).
+again with the clock nets and the
+nets of little slack or slew held
+=======================================  ==================================================
+
+The stage as committed read the round's final extraction at SS and FF.
+Ten signal nets had a pin over 85% of the limit; eight were split behind
+42 BUFx4 buffers, and two nets of three loads each were not split. The
+message that counts the split nets (FLW-4126) counts those two as well,
+and the stage counts them as changed, so their wires were routed again
+instead of being kept; this fault of ``flow/1ghz/slew_route.tcl`` is
+described in ``flow/1ghz/slew_mend.tcl`` and is not mended. 4,582 clock
+nets and 2,668 signal nets kept their wires as obstructions (the worst
+paths of 79 endpoints under 50 ps of setup at SS and 1,227 under 20 ps of
+hold at FF, and the nets over 70% of the limit), and 88,014 nets were
+routed again. The detailed route took 33 min at 14 threads with a peak of
+39.2 GB and left one marker (below). One net of the two that were not
+split, ``u_lane1/_00330_``, then read 335.4 ps at its driver, and the
+mend step swapped that driver, ``u_lane1/cost_upper[47]$_SDFF_PP1_``,
+from SDFHx1 RVT to LVT: 272.7 ps, with 70.6 ps of hold through it at FF.
+The flow's final report of the variant read +1.85 ps of worst setup slack
+and no setup, hold or slew violation; the ports ``s_axis2_tdata[42]`` and
+``[70]`` read over 95% of the limit and under 320 ps.
+
+The route left one end-of-line keep-out marker (Lef58EolKeepOut) on M3
+at (107.370, 185.132) um, between ``u_lane1/u_output_skid/_096_`` and a
+held wire. It is listed and not mended.
+
+A ``make signoff-1ghz NUM_CORES=14`` run on this database at commit
+585506c wrote the grade's figures into ``runs/signoff.csv`` (setup
++1.85 ps at SS, hold +8.2 ps at FF), but the working session ended before
+its verdict and own checks were read, and the build was lost with the
+machine. That run is not counted. The grade is laid out again from an empty
+build with the committed stage as run S5.
+
+5 Not run
 =========
 
-- The mend of the slew misses: a scripted step on the grade's routed
-  database that splits the scan-enable nets on the final extraction and
-  routes them again, followed by ``make signoff-1ghz`` and ``make
-  release-1ghz``. It did not fit in the working session.
-- The grade's summary page was not written again, since the grade is not
-  signed off; ``doc/summary_1ghz.rst`` stays that of run S2.
+- The stage's trials and the stage itself ran on S4's database in one
+  working session; none of them was taken through a sign-off run to its
+  end on that database.
 
-5 Picture
+6 Picture
 =========
 
-``runs/s4_final.png``: the grade's final layout, drawn by
-``flow/picture.tcl`` from ``1ghz_closure/6_final.odb``.
+``runs/s4_final.png``: the grade's layout after its second closure round,
+drawn by ``flow/picture.tcl`` from ``1ghz_closure/6_final.odb``, ahead of
+the last stage.

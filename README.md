@@ -96,10 +96,10 @@ groups, the flow through global placement with its checks, the early
 sign-off and the floorplan and scan check, and ends with a line `N passed,
 M failed`. It also runs the testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
-1387ca3 with an empty HOME it passed 10 of 10 steps on 8 threads in 21
-minutes, at low priority beside a 12-thread closure round. The commits
-after it change documents, records and the grade's reference abstract
-only, which CI does not read.
+585506c with an empty HOME it passed 10 of 10 steps on 8 threads in 29
+minutes, at low priority beside the grade's first flow stages. The
+commits after it change documents, records and generated summaries only,
+which CI does not read.
 
 The sign-off targets are listed below.
 
