@@ -166,7 +166,22 @@ hold. The run wrote the revision's figures to ``runs/signoff.csv``.
 figures from F19), and ``runs/f19e_final.png`` is the picture of its final
 database (``flow/picture.tcl``).
 
-4 Not run
-=========
+4 Release run
+=============
 
-The revision's release run (``make release-eco``) has not been made.
+``make release-eco NUM_CORES=7`` ran on F19-ECO's final database from the
+checkout at commit c78fa63, whose files for the revision are those of the
+sign-off run, and ended::
+
+    SIGNOFF PASS depth_completion-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release bars applied, and the record that the sign-off run wrote was
+compared (16 of 16 figures). The own checks passed 6 of 6 (scan shift,
+clock report, layout check, reset simulation, ECO comparison and the
+sign-off run). After the own checks had written their results, the
+wrapper ``scripts/signoff.sh`` printed ``line 126: it: command not
+found``: the script was changed on disk (commit 585506c, the grade's
+results folder) while bash was still reading it. The verdict and the own
+checks' results had been written before that line. The run's report and
+log were kept in the build folder only, which was lost with the machine
+later; the figures above are those read from them at the time.

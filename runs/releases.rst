@@ -451,7 +451,7 @@ scan*.
 Revision       Run     Layout                               Sign-off         Release run
 =============  ======  ===================================  ===============  ===========
 Base           F19     ``make closure`` at commit 9f130a2   9f130a2          d4ff30a
-Clip revision  F19E    ``make eco-layout`` at 9f130a2, its  d4ff30a          not run
+Clip revision  F19E    ``make eco-layout`` at 9f130a2, its  d4ff30a          c78fa63
                        threshold swap step at d4ff30a
 Grade          S4      from commit c757771 to 1387ca3 (S4,  failed, 4d46bff  not run
                        section 1)
@@ -470,6 +470,10 @@ Command                    Groups  Result
                                    (first run, commit 1306a62)
 ``make signoff-eco``       30      SIGNOFF PASS, 6 of 6 own checks, 240 of 250
                                    changes (commit d4ff30a)
+``make release-eco``       31      SIGNOFF PASS under the release bars, with
+                                   F19-ECO's record compared (16 of 16), 6 of
+                                   6 own checks (commit c78fa63; record
+                                   *F19-ECO*, section 4)
 ``make signoff-1ghz``      --      SIGNOFF FAIL on the electrical group: 63
                                    scan-enable pins of leaf clock gates over
                                    320 ps at SS, 78 at FF (S4, commit 4d46bff)
@@ -482,9 +486,8 @@ Command                    Groups  Result
   left scan-enable nets of leaf clock gates over the slew limit. It needs
   a step on its routed database that splits them on the final extraction
   and routes them again, then ``make signoff-1ghz``.
-- The release runs of the clip revision and of the grade (``make
-  release-eco``, ``make release-1ghz``) have not been made, so release
-  1.3 is not declared. Release 1.1's grade (S2) stands.
+- The grade's release run (``make release-1ghz``) has not been made, so
+  release 1.3 is not declared. Release 1.1's grade (S2) stands.
 - The closure rounds read the constraints before the parasitics, so the
   port budgets count from a reference register picked on the unextracted
   tree (29 ps early at SS on F19-ECO's eco_route database). The clip
