@@ -441,8 +441,8 @@ The outline, macro placement, power grid and each port's edge and layer
 are those of release 1.0. The pins lie elsewhere along their edges
 (*Depth completion engine: integration*, section 8.1). The records are
 *F19: base laid out again with full scan*, *F19-ECO: clip revision on the
-base with full scan* and *S4: 1.0 GHz grade laid out again with full
-scan*.
+base with full scan*, *S4: 1.0 GHz grade laid out again with full scan*
+and *S5: 1.0 GHz grade rebuilt from empty with its last stage*.
 
 6.2 Commits of the figures
 --------------------------
@@ -455,6 +455,9 @@ Clip revision  F19E    ``make eco-layout`` at 9f130a2, its  d4ff30a          c78
                        threshold swap step at d4ff30a
 Grade          S4      from commit c757771 to 1387ca3 (S4,  failed, 4d46bff  not run
                        section 1)
+Grade          S5      from empty at commit 585506c,        not run          not run
+                       stopped after the second closure
+                       round
 =============  ======  ===================================  ===============  ===========
 
 6.3 Sign-off
@@ -482,12 +485,17 @@ Command                    Groups  Result
 6.4 Open
 --------
 
-- The grade (S4) is not signed off: its second closure round's reroute
-  left scan-enable nets of leaf clock gates over the slew limit. It needs
-  a step on its routed database that splits them on the final extraction
-  and routes them again, then ``make signoff-1ghz``.
-- The grade's release run (``make release-1ghz``) has not been made, so
-  release 1.3 is not declared. Release 1.1's grade (S2) stands.
+- The grade is not signed off on the present RTL. S4's second closure
+  round left scan-enable nets of leaf clock gates over the slew limit;
+  the grade's last stage (``1ghz_slew``, commit 585506c) splits and routes
+  them again. S5 rebuilt the grade from empty with that commit's files and
+  stopped after its second closure round; the last stage, ``make signoff-1ghz`` and
+  ``make release-1ghz`` have not run. Release 1.3 is not declared, and
+  the grade's last signed-off layout is S2 of release 1.1 (commit
+  bafb866), built from the RTL before the core reset repair, which still
+  takes a tuser beat held across a core reset as pixel (0, 0) and keeps
+  the stream ports live for up to a core_clk cycle after ``core_rst_n``
+  falls.
 - The closure rounds read the constraints before the parasitics, so the
   port budgets count from a reference register picked on the unextracted
   tree (29 ps early at SS on F19-ECO's eco_route database). The clip

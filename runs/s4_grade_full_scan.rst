@@ -213,7 +213,8 @@ A ``make signoff-1ghz NUM_CORES=14`` run on this database at commit
 +1.85 ps at SS, hold +8.2 ps at FF), but the working session ended before
 its verdict and own checks were read, and the build was lost with the
 machine. That run is not counted. The grade is laid out again from an empty
-build with the committed stage as run S5.
+build with the committed stage as run S5 (*S5: 1.0 GHz grade rebuilt
+from empty with its last stage*).
 
 5 Not run
 =========
