@@ -92,12 +92,45 @@ $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.
 	    $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(WORK)/logs/asap7/depth_completion/1ghz_slew/6_0_extract.log
 	mv $@.new $@
 
-$(SLEW_RESULTS_1GHZ)/6_1_fill.odb: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.odb $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef \
+$(SLEW_RESULTS_1GHZ)/6_0_slew_mended.odb: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.odb $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef \
         $(STAMPS)/1ghz_slew_mend.sha
 	MEND_INPUT=$< MEND_SPEF=$(SLEW_RESULTS_1GHZ)/6_0_slew_routed.spef \
 	    MEND_DRC=$(WORK)/reports/asap7/depth_completion/1ghz_slew/slew_route_drc.rpt MEND_OUTPUT=$@ \
 	    $(SLEW_MEND_SETTINGS_1GHZ) $(OPENROAD) flow/1ghz/slew_mend.tcl \
 	    2>&1 | tee $(WORK)/logs/asap7/depth_completion/1ghz_slew/6_0_slew_mend.log
+	test -s $@
+
+# The last route holds wires as obstructions, against which the router
+# does not apply corner spacing or end-of-line keep-out. The nets that
+# broke such a rule against a held wire are routed again with every other
+# net kept as a wire (flow/1ghz/route_mend.tcl, nets listed in
+# flow/1ghz/route_mend_nets.txt). OpenROAD reads its script as it runs,
+# so the step runs a copy of it.
+$(STAMPS)/1ghz_route_mend.sha: $(STAMPS)/1ghz_slew_mend.sha FORCE
+	$(call stamp,$< flow/1ghz/route_mend.tcl flow/1ghz/route_mend_nets.txt flow/held_nets.tcl flow/setup.tcl,)
+
+# A try that stops on DRT-1231 adds the pin that it names to the stopped
+# list, and the next try routes that pin's net again too; the step stops
+# after ROUTE_MEND_TRIES tries.
+ROUTE_MEND_TRIES   = 4
+ROUTE_MEND_STOPPED = $(SLEW_RESULTS_1GHZ)/route_mend_stopped.txt
+ROUTE_MEND_LOG     = $(WORK)/logs/asap7/depth_completion/1ghz_slew/6_0_route_mend.log
+
+$(SLEW_RESULTS_1GHZ)/6_1_fill.odb: $(SLEW_RESULTS_1GHZ)/6_0_slew_mended.odb $(STAMPS)/1ghz_route_mend.sha
+	cp flow/1ghz/route_mend.tcl $(SLEW_RESULTS_1GHZ)/route_mend.tcl
+	rm -f $(ROUTE_MEND_STOPPED) $@
+	touch $(ROUTE_MEND_STOPPED)
+	for try in $$(seq $(ROUTE_MEND_TRIES)); do \
+	    $(ORFS_1GHZ) FLOW_VARIANT=1ghz_slew DONT_USE_CELLS="$(DONT_USE_LATE)" \
+	        ROUTE_MEND_INPUT=$(abspath $<) ROUTE_MEND_NETS=$(abspath flow/1ghz/route_mend_nets.txt) \
+	        ROUTE_MEND_STOPPED=$(abspath $(ROUTE_MEND_STOPPED)) ROUTE_MEND_OUTPUT=$(abspath $@) \
+	        RUN_SCRIPT=$(SLEW_RESULTS_1GHZ)/route_mend.tcl RUN_LOG_NAME_STEM=6_0_route_mend run; \
+	    cp $(ROUTE_MEND_LOG) $(ROUTE_MEND_LOG:.log=_try$$try.log); \
+	    test -s $@ && break; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ROUTE_MEND_LOG) | head -1); \
+	    if [ -z "$$pin" ]; then echo "route mend try $$try stopped, not on DRT-1231"; exit 1; fi; \
+	    echo "route mend try $$try stopped on $$pin"; echo "$$pin" >> $(ROUTE_MEND_STOPPED); \
+	done
 	test -s $@
 
 $(SLEW_RESULTS_1GHZ)/6_final.odb: $(SLEW_RESULTS_1GHZ)/6_1_fill.odb
