@@ -441,8 +441,9 @@ The outline, macro placement, power grid and each port's edge and layer
 are those of release 1.0. The pins lie elsewhere along their edges
 (*Depth completion engine: integration*, section 8.1). The records are
 *F19: base laid out again with full scan*, *F19-ECO: clip revision on the
-base with full scan*, *S4: 1.0 GHz grade laid out again with full scan*
-and *S5: 1.0 GHz grade rebuilt from empty with its last stage*.
+base with full scan*, *S4: 1.0 GHz grade laid out again with full scan*,
+*S5: 1.0 GHz grade rebuilt from empty with its last stage* and *S6: 1.0
+GHz grade rebuilt from empty and taken to sign-off*.
 
 6.2 Commits of the figures
 --------------------------
@@ -458,6 +459,9 @@ Grade          S4      from commit c757771 to 1387ca3 (S4,  failed, 4d46bff  not
 Grade          S5      from empty at commit 585506c,        not run          not run
                        stopped after the second closure
                        round
+Grade          S6      from empty at commit 1f1da97 (flow   failed, 1f1da97  not run
+                       files of 585506c), through the last
+                       stage
 =============  ======  ===================================  ===============  ===========
 
 6.3 Sign-off
@@ -480,6 +484,10 @@ Command                    Groups  Result
 ``make signoff-1ghz``      --      SIGNOFF FAIL on the electrical group: 63
                                    scan-enable pins of leaf clock gates over
                                    320 ps at SS, 78 at FF (S4, commit 4d46bff)
+``make signoff-1ghz``      29      SIGNOFF FAIL on the routing group: 1
+                                   corner-spacing marker on M4 against the
+                                   HCLK root net; 28 groups passed, 5 of 5
+                                   own checks (S6, commit 1f1da97)
 =========================  ======  ============================================
 
 6.4 Open
@@ -488,9 +496,12 @@ Command                    Groups  Result
 - The grade is not signed off on the present RTL. S4's second closure
   round left scan-enable nets of leaf clock gates over the slew limit;
   the grade's last stage (``1ghz_slew``, commit 585506c) splits and routes
-  them again. S5 rebuilt the grade from empty with that commit's files and
-  stopped after its second closure round; the last stage, ``make signoff-1ghz`` and
-  ``make release-1ghz`` have not run. Release 1.3 is not declared, and
+  them again. S6 rebuilt the grade from empty through that stage, and its
+  sign-off failed the routing group on one corner-spacing marker between
+  a rerouted net and a held clock wire. The route mend step (commit
+  389776e) routes such nets again; it had not given a database when the
+  working session ended, and ``make signoff-1ghz`` and ``make
+  release-1ghz`` have not run on it. Release 1.3 is not declared, and
   the grade's last signed-off layout is S2 of release 1.1 (commit
   bafb866), built from the RTL before the core reset repair, which still
   takes a tuser beat held across a core reset as pixel (0, 0) and keeps

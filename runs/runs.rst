@@ -52,6 +52,7 @@ F19    sign-off             3          +9.2      0         +6.2        0        
 F19E   ECO, sign-off        3          +13.5     0         +4.7        0        0        91,912      12,724 (core 161 x 258)
 S4     sign-off, failed     3          +5.3      0         +8.8        0        0        --          -- (grade, 1.000 ns; slew fails)
 S5     closure round 2      3          +5.3      0         +10.0       0        0        --          -- (grade, 1.000 ns; last stage not run)
+S6     sign-off, failed     3          +1.8      0         +8.2        0        1        --          12,855 (grade, 1.000 ns; 1 routing marker)
 =====  ===================  =========  ========  ========  ==========  =======  =======  ==========  ========================
 
 The setup figures of F10 and F11 are the flow's own. They rest on a bound
@@ -119,7 +120,10 @@ on the RTL of full scan; its sign-off run passed slack and failed the
 slew limit on scan-enable pins of leaf clock gates. S5 lays the grade out
 again from an empty build with its last stage (commit 585506c); its
 figures are the flow's final report and the closure round's read of the
-last stage that it reached.
+last stage that it reached. S6 lays the grade out again from an empty build
+with the same files through its last stage; its figures are those of its
+sign-off run, which failed the routing group on one corner-spacing
+marker.
 
 RTL freeze was declared at commit 9cfa886 with UPPER_CANDIDATES = 3. F12 to
 L1 use that RTL, and a functional change goes through the ECO revision.
@@ -167,6 +171,7 @@ Each run that decided something has a record of its own in this folder:
 * F19E: *F19-ECO: clip revision on the base with full scan*
 * S4: *S4: 1.0 GHz grade laid out again with full scan*
 * S5: *S5: 1.0 GHz grade rebuilt from empty with its last stage*
+* S6: *S6: 1.0 GHz grade rebuilt from empty and taken to sign-off*
 
 The releases, with the commits of their figures, are listed in the
 *Release record*.

@@ -107,7 +107,7 @@ $(SLEW_RESULTS_1GHZ)/6_0_slew_mended.odb: $(SLEW_RESULTS_1GHZ)/6_0_slew_routed.o
 # flow/1ghz/route_mend_nets.txt). OpenROAD reads its script as it runs,
 # so the step runs a copy of it.
 $(STAMPS)/1ghz_route_mend.sha: $(STAMPS)/1ghz_slew_mend.sha FORCE
-	$(call stamp,$< flow/1ghz/route_mend.tcl flow/1ghz/route_mend_nets.txt flow/held_nets.tcl flow/setup.tcl,)
+	$(call stamp,$< flow/1ghz/route_mend.tcl flow/1ghz/window_markers.tcl flow/1ghz/route_mend_nets.txt flow/held_nets.tcl flow/setup.tcl,)
 
 # A try that stops on DRT-1231 adds the pin that it names to the stopped
 # list, and the next try routes that pin's net again too; the step stops

@@ -12,8 +12,9 @@
 # starting a comment, loses its wire and is routed again with every other
 # net kept as a wire of its own, so that the router sees the neighbours
 # as wires. The stage stops unless the route ends with no marker, and
-# unless the sign-off command's rule check, run here on a window around
-# each routed net, finds none there either.
+# unless the router's rule check (drt::check_drc, which the sign-off
+# command runs tile by tile), run here on windows around each routed net,
+# finds none of that net there either.
 
 set ::env(ODB_FILE) $::env(ROUTE_MEND_INPUT)
 set ::env(CORNER_LIST) {slow}
@@ -66,27 +67,28 @@ set markers [regexp -all -line {^violation type} [read $file]]
 close $file
 if {$markers} { utl::error FLW 4166 "the route left $markers markers ($drc_report)" }
 
-# A window 3 um around the guides of each routed net, checked as the sign-off command
-# checks a tile
-set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+# A window around the guides of each routed net, checked as the sign-off
+# command checks a tile (flow/1ghz/window_markers.tcl)
+source flow/1ghz/window_markers.tcl
 set total 0
 foreach net $nets {
-    set guides [$net getGuides]
-    if {![llength $guides]} { utl::error FLW 4167 "net [$net getName] has no guides" }
-    set x0 {}; set y0 {}; set x1 {}; set y1 {}
-    foreach guide $guides {
-        set box [$guide getBox]
-        lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+    set stem $::env(REPORTS_DIR)/route_mend_check_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    set near [window_markers $net 3 ${stem}_3um.rpt]
+    set far [window_markers $net 4 ${stem}_4um.rpt]
+    # A marker counts where both windows give it and the net is among its
+    # sources. The rule check also marks shapes of other nets at the edges
+    # of the database's global-routing cells, at the same place in both
+    # windows; the route's own report covers those nets.
+    set both {}
+    foreach marker $near {
+        if {$marker ni $far} continue
+        if {![regexp {srcs: ([^;]*)} $marker -> sources]} { utl::error FLW 4171 "marker without sources: $marker" }
+        if {"net:[$net getName]" ni [split $sources " "]} continue
+        lappend both $marker
     }
-    set window [list [expr {[tcl::mathfunc::min {*}$x0] - $margin}] [expr {[tcl::mathfunc::min {*}$y0] - $margin}] \
-                    [expr {[tcl::mathfunc::max {*}$x1] + $margin}] [expr {[tcl::mathfunc::max {*}$y1] + $margin}]]
-    set report $::env(REPORTS_DIR)/route_mend_check_[regsub -all {[^A-Za-z0-9_]} [$net getName] _].rpt
-    drt::check_drc -box $window -output_file $report -marker_name route_mend
-    set file [open $report]
-    set count [regexp -all -line {^violation type} [read $file]]
-    close $file
-    utl::info FLW 4168 "net [$net getName]: $count markers in its window ($report)"
-    incr total $count
+    foreach marker $both { utl::warn FLW 4170 "net [$net getName]: $marker" }
+    utl::info FLW 4168 "net [$net getName]: [llength $near] and [llength $far] markers in its windows, [llength $both] in both"
+    incr total [llength $both]
 }
 if {$total} { utl::error FLW 4169 "$total markers around the routed nets" }
 
