@@ -499,9 +499,10 @@ Command                    Groups  Result
   them again. S6 rebuilt the grade from empty through that stage, and its
   sign-off failed the routing group on one corner-spacing marker between
   a rerouted net and a held clock wire. The route mend step (commit
-  389776e) routes such nets again; it had not given a database when the
-  working session ended, and ``make signoff-1ghz`` and ``make
-  release-1ghz`` have not run on it. Release 1.3 is not declared, and
+  389776e, its net list and window check of commit 6a173b4) routed such
+  nets again on S6 with 0 markers; ``make signoff-1ghz`` and ``make
+  release-1ghz`` have not run on its database. Release 1.3 is not
+  declared, and
   the grade's last signed-off layout is S2 of release 1.1 (commit
   bafb866), built from the RTL before the core reset repair, which still
   takes a tuser beat held across a core reset as pixel (0, 0) and keeps

@@ -142,8 +142,10 @@ Try    Nets routed again                     Result
 3      the three, and ``net19071``           34, 16, 29, 2, 2 markers, then a route with 0
                                              markers; the window check then counted 18
                                              markers and stopped the step
-4      the four, listed in                   had not ended when the working session ended;
-       ``route_mend_nets.txt``               no database was written
+4      the four, listed in                   34, 16, 29, 2, 2, 2, then 0 markers (detailed
+       ``route_mend_nets.txt``               route 13 min 30 s, peak 32.0 GB); 0 markers of
+                                             the routed nets in their windows; database
+                                             written (17 min in all)
 =====  ====================================  ==================================================
 
 The 18 markers of the third try lay on two lines on M2 (y = 247.39 um
@@ -162,9 +164,11 @@ on the layout that the sign-off command failed.
 5 Not run
 =========
 
-- The route mend step's fourth try, the final report after it, the
-  grade's sign-off on its database, its release run, its summary and its
-  views from a signed-off layout: the working session ended first.
+- The grade's sign-off on the database of the route mend step, its
+  release run, its summary and its views from a signed-off layout: the
+  working session ended first. The flow's final report on that database
+  read +1.85 ps of worst setup, as before the step, and no setup, hold,
+  slew, capacitance or fanout violation; its GDS was still being written.
   ``doc/summary_1ghz.rst`` stays that of run S2.
 - The class-slack and port-window reports of the grade were not made on
   S6.

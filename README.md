@@ -69,12 +69,12 @@ The figures come from the runs and commits below.
 - Release 1.0, signed off. Base F17 from the flow of commit 9dd58b3, sign-off at 19c66ca, release run at 564ab83. Clip revision F17-ECO4 from the flow of 6af24cf with the last stage of f61af77, sign-off at f61af77, release run at fac8247.
 - Release 1.0.1, signed off. Both revisions were rebuilt from an empty build as F17 and F17-ECO4 again and signed off from a clean clone of commit b71a8bf (run R101), so the figures stay those of release 1.0. The layout check of that rebuild from commit 543912d gives the pin sides, layers and SLVT share of both revisions.
 - Release 1.1, signed off. The 1.0 GHz grade (run S2) from the grade's flow files of commit caa6e8c and later, sign-off and release run at commit bafb866.
-- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run (`make release-base` at commit d4ff30a) passed under the release bars with its record compared (30 groups). **The clip revision's ECO on F19 is signed off** (record *F19-ECO*): its first sign-off run failed three stream input paths by up to 17.7 ps, which a threshold swap step on the routed database (`flow/threshold_swap.tcl`) mended with six SLVT hold buffers of the ECO and no base cell; `make signoff-eco` at commit d4ff30a then gave SIGNOFF PASS (30 groups, 6 of 6 own checks, 240 of 250 changes), with the figures of the last column above; its summary is `doc/summary_eco.rst`. Its release run (`make release-eco` at commit c78fa63) passed under the release bars with its record compared (31 groups, 6 of 6 own checks). **The grade is not signed off on the present RTL.** Its layout S4 (record *S4: 1.0 GHz grade laid out again with full scan*) failed the sign-off command's electrical group at commit 4d46bff on 63 scan-enable pins of leaf clock gates at SS and 78 at FF (381.9 ps at worst against 320 ps). The grade's last stage `1ghz_slew` (commit 585506c) splits the nets over 85% of the slew limit on the second closure round's extraction and routes every signal net again around the clock nets and the nets of little slack, which keep their wires. Run S6 (record *S6: 1.0 GHz grade rebuilt from empty and taken to sign-off*) laid the grade out again from an empty build with the same files (commit 1f1da97), every stage equal to S4's, through its last stage: `make signoff-1ghz` at commit 1f1da97 failed the routing group on one corner-spacing marker on M4 between `u_config_crossing/_1232_` and the HCLK root net, with the other 28 groups and 5 of 5 own checks passing (setup +1.8 ps at SS, hold +8.2 ps at FF, worst pin slew 315.9 ps). The last stage routes the signal nets around clock wires held as obstructions, against which the router applies no corner spacing. A route mend step after it (`flow/1ghz/route_mend.tcl`, commit 389776e) routes such nets again with every other net kept as a wire; it had not given a database when the working session ended, so the grade's layout of the present RTL stopped in that step. **The grade's last signed-off layout is therefore S2 of release 1.1 (commit bafb866)**, built from the RTL before the core reset repair: it still takes a tuser beat held across a core reset as pixel (0, 0) of the next frame, and keeps its stream ports live for up to a core_clk cycle after `core_rst_n` falls.
+- Core reset repair with full scan, in progress. The RTL of every configuration mends two faults at the core reset (design review S3 and S5): each `s_axis<n>_tready` and `m_axis<n>_tvalid` is 0 as soon as `core_rst_n` falls (its register gated by the core reset), and a pixel (0, 0) held across a core reset is dropped. Every flop but the reset and clock-crossing synchronizers is a scan flop on a chain (RTL of commit 9f130a2). The testbench checks both faults (commit 412bd9e). **The base is laid out again from empty as run F19 and signed off** (record *F19: base laid out again with full scan*): `make closure` and `make signoff-base` at commit 9f130a2 gave SIGNOFF PASS (29 groups, 6 of 6 own checks), with the figures of the last column above; its summary is `doc/summary_base.rst`. Its release run (`make release-base` at commit d4ff30a) passed under the release bars with its record compared (30 groups). **The clip revision's ECO on F19 is signed off** (record *F19-ECO*): its first sign-off run failed three stream input paths by up to 17.7 ps, which a threshold swap step on the routed database (`flow/threshold_swap.tcl`) mended with six SLVT hold buffers of the ECO and no base cell; `make signoff-eco` at commit d4ff30a then gave SIGNOFF PASS (30 groups, 6 of 6 own checks, 240 of 250 changes), with the figures of the last column above; its summary is `doc/summary_eco.rst`. Its release run (`make release-eco` at commit c78fa63) passed under the release bars with its record compared (31 groups, 6 of 6 own checks). **The grade is not signed off on the present RTL.** Its layout S4 (record *S4: 1.0 GHz grade laid out again with full scan*) failed the sign-off command's electrical group at commit 4d46bff on 63 scan-enable pins of leaf clock gates at SS and 78 at FF (381.9 ps at worst against 320 ps). The grade's last stage `1ghz_slew` (commit 585506c) splits the nets over 85% of the slew limit on the second closure round's extraction and routes every signal net again around the clock nets and the nets of little slack, which keep their wires. Run S6 (record *S6: 1.0 GHz grade rebuilt from empty and taken to sign-off*) laid the grade out again from an empty build with the same files (commit 1f1da97), every stage equal to S4's, through its last stage: `make signoff-1ghz` at commit 1f1da97 failed the routing group on one corner-spacing marker on M4 between `u_config_crossing/_1232_` and the HCLK root net, with the other 28 groups and 5 of 5 own checks passing (setup +1.8 ps at SS, hold +8.2 ps at FF, worst pin slew 315.9 ps). The last stage routes the signal nets around clock wires held as obstructions, against which the router applies no corner spacing. A route mend step after it (`flow/1ghz/route_mend.tcl`, commit 389776e) routes such nets again with every other net kept as a wire; its fourth try on S6 routed four nets with 0 markers, and the flow's final report then read +1.85 ps of setup with no violation, so the grade's layout of the present RTL stopped after that step, ahead of `make signoff-1ghz`. **The grade's last signed-off layout is therefore S2 of release 1.1 (commit bafb866)**, built from the RTL before the core reset repair: it still takes a tuser beat held across a core reset as pixel (0, 0) of the next frame, and keeps its stream ports live for up to a core_clk cycle after `core_rst_n` falls.
 - Release 1.2, deferred. The low-power derivative is specified (specification, section 15) from the signed base's power breakdown (run L0). Its RTL patch is proved equal to the frozen RTL (`make prove-lp`) and passes the testbench. Its first attempt (run L1, the derivative's flow files of commit 1f42b12, built at commit 3db3179) was taken through both closure rounds: the sign-off command's power check gives 77.44 mW on its final layout, under the goal of 80.0 mW, and its slack check passes, but its electrical check fails on 9 clock-gate enable pins at SS and 4 at FF, whose slew passes 320 ps by up to 7.5 ps. It is not signed off.
 
 Open:
 
-- The core reset repair with full scan is signed off on the base (F19) and the clip revision (F19-ECO), not on the grade. The grade's layout of the present RTL (S6) failed sign-off on one routing marker, and its route mend step (`make slew-1ghz`) stopped twice on pins without access points (DRT-1231) and once on its own window check, which was then mended, and its fourth try had not ended when the working session ended; it then needs `make signoff-1ghz` and `make release-1ghz`. From an empty build the grade's stages took 3 h 24 min on this machine, through the last stage, and its sign-off 47 min. Release 1.3 is not declared (*Release record*, section 6).
+- The core reset repair with full scan is signed off on the base (F19) and the clip revision (F19-ECO), not on the grade. The grade's layout of the present RTL (S6) failed sign-off on one routing marker, and its route mend step (`make slew-1ghz`) stopped twice on pins without access points (DRT-1231) and once on its own window check, which was then corrected, and its fourth try routed the four listed nets with 0 markers (flow final report +1.85 ps of setup, no violation); the layout then needs `make signoff-1ghz` and `make release-1ghz`. From an empty build the grade's stages took 3 h 24 min on this machine, through the last stage, and its sign-off 47 min. Release 1.3 is not declared (*Release record*, section 6).
 - The grade's last route left one end-of-line keep-out marker on M3 against a held wire, which the sign-off command's routing check did not report (S6); the route mend step lists its net.
 - The closure rounds (`flow/closure.tcl`) read the constraints before the parasitics, so the port budgets' reference register is picked on the unextracted tree; on F19-ECO's eco_route database its clock arrived 29 ps earlier at SS than that of sign-off's pick, and the rounds read stream input paths that much better than sign-off. The clip revision mends the result by its threshold swap step; the script is unchanged, since the released stamps hash it.
 - The low-power derivative fails the sign-off command's slew limit on 9 clock-gate enable pins after its second closure round (9 at SS and 4 at FF, 327.5 ps at worst, against 320 ps), and its full sign-off, release run, views and summary are not made yet.
@@ -99,7 +99,7 @@ M failed`. It also runs the testbench on the low-power derivative's
 patched RTL and the patch's equivalence proof. On a clean clone of commit
 389776e with an empty HOME it passed 10 of 10 steps in 18 minutes, at low
 priority beside the grade's route mend step. The commits after it change
-that step's script and net list, which CI does not run, one stamp list in
+that step's scripts and net list, which CI does not run, one stamp list in
 `flow/1ghz/grade.mk`, and documents and records.
 
 The sign-off targets are listed below.
